@@ -1,0 +1,74 @@
+module egr_skid #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             hold,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             accept;
+  logic             out_free;
+  logic             out_load;
+  logic             spare_load;
+  logic             spare_valid_next;
+  logic             gclk_out;
+  logic             gclk_spare;
+
+  assign accept = in_valid & in_ready;
+  assign out_free = ~out_valid | out_ready;
+  assign out_load = out_free & (spare_valid | accept);
+  assign spare_load = accept & ~out_free;
+  assign spare_valid_next = spare_valid ? ~out_free : spare_load;
+
+  // handshake state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= spare_valid | accept;
+      end
+      spare_valid <= spare_valid_next;
+      in_ready <= ~spare_valid_next & ~hold;
+    end
+  end
+
+  // data registers
+  egr_clock_gate u_cg_out (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_out)
+  );
+
+  egr_clock_gate u_cg_spare (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_spare)
+  );
+
+  always_ff @(posedge gclk_out) begin
+    if (out_load) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  always_ff @(posedge gclk_spare) begin
+    if (spare_load) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
