@@ -1,0 +1,919 @@
+=================
+Cavally-EGR plan
+=================
+
+Design
+======
+
+Cavally-EGR is the embedding gather-and-reduce engine of one DDR5
+subchannel in a CXL memory buffer. It accepts embedding lookups from the
+host side, fetches each table row from DRAM, and sums the rows of each bag
+in lookup order into FP32 partial sums. A lookup whose row is already being
+fetched shares that fetch. Rows return out of order, but every bag receives
+its rows in its own lookup order, so the pooled results match the reference
+model bit for bit whatever the DRAM timing. Finished bags leave as BF16 in
+the order in which they opened.
+
+The block is flat, one level with the top module ``cavally_egr``, on ASAP7
+at 1.1 GHz. It holds 8 SRAM macros and, by the plan's estimate, about 47,000
+standard cells. The trial synthesis sets the cell count and with it the
+number of reduction lanes (``LANES``), which is planned at 8 and may be 4.
+
+Everything seen at the ports and registers is specified in the interface
+specification. This document gives the units, the pipeline, the memories,
+the clocks, test, the floorplan, the power grid and the budgets.
+
+.. list-table:: Fixed names
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``cavally_egr``
+   * - Clocks (ports and constraint names)
+     - ``core_clk`` (1.1 GHz), ``fabric_clk`` (400 MHz, asynchronous)
+   * - Resets (ports, active low, asynchronous)
+     - ``core_rst_n``, ``fabric_rst_n``
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``LANES``, reduction lanes, 8 planned
+
+Data flow
+=========
+
+Lookups enter on the north edge (``lk_``). The intake reads the table's
+descriptor, checks the lookup, and runs the duplicate filter. A lookup that
+misses takes a row-buffer slot and leaves as a tagged read request on the
+south edge (``rq_``). A lookup that hits a slot whose fetch is outstanding
+shares it. Every lookup, error lookups included, joins its bag's list in
+the lookup-order queue.
+
+Rows return on the south edge (``rr_``) as four 256-bit beats and are
+written into their slot of the row buffer. The reorder stage takes, among
+the bags whose next lookup has a whole row (or is an error), the bag that
+opened first, and streams that row to the lanes one group of eight elements
+a cycle. The lanes convert BF16 to FP32 and add into the FP32 accumulator,
+which holds one partial-sum vector per bag. When a bag's last row has been
+added, its sums are rounded to BF16 and leave on the north edge (``po_``).
+
+The AHB-Lite slave on the west edge runs on ``fabric_clk`` and reaches the
+core-domain registers (descriptors, counters, errors) through a four-phase
+bridge.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Job
+     - Memory
+   * - ``egr_intake``
+     - Lookup skid buffer, field checks, descriptor read, range check, row
+       address and shard hash, request FIFO, ``rq_`` port. Holds the 32
+       descriptor valid bits in flops.
+     - descriptor 32x46
+   * - ``egr_dup_filter``
+     - 32 entries, one per row-buffer slot. Match and insert in one cycle,
+       shareable bits, reference counts, slot allocation and release.
+     -
+   * - ``egr_bag_tracker``
+     - 16 bag contexts (idle, open, closed), the open-order FIFO and the
+       first-lookup flag.
+     -
+   * - ``egr_order_queue``
+     - 64 lookups as one list per bag in lookup order. Payload (slot,
+       first, last, error) in the SRAM, next pointers, free list and the 16
+       head and tail pointers in flops, each bag's head payload cached in
+       flops.
+     - 64x64 two-port
+   * - ``egr_row_buffer``
+     - 32 slots of 4 beats, written from ``rr_``, read by the reorder stage.
+       Beat count per slot.
+     - 4 x 128x64 two-port
+   * - ``egr_reorder``
+     - Picks the oldest bag whose head lookup is ready, streams its row to
+       the lanes, releases the slot reference.
+     -
+   * - ``egr_lane`` (x ``LANES``)
+     - BF16 to FP32, FP32 add with round to nearest even.
+     -
+   * - ``egr_accum``
+     - Two banks, the parity schedule, direct path and drains.
+     - 2 x 64x256 single-port
+   * - ``egr_output``
+     - FP32 to BF16 rounding, beat assembly, output buffer of 8 beats,
+       ``po_`` port.
+     -
+   * - ``egr_ahb_regs``
+     - AHB-Lite slave, fabric-domain registers, DESC_LO staging.
+     -
+   * - ``egr_core_regs``
+     - Core-domain registers, counters and error bits.
+     -
+   * - ``egr_cdc_bridge``
+     - Four-phase request and acknowledge with held data, both directions.
+     -
+   * - ``egr_skid``
+     - Two-entry skid buffer with a registered ready.
+     -
+   * - Wrappers
+     - ``egr_sram_2p_128x64``, ``egr_sram_1p_64x256``,
+       ``egr_sram_1p_32x46``, ``egr_sram_2p_64x64``, ``egr_clock_gate``,
+       ``egr_sync``, ``egr_reset_sync``.
+     -
+
+Every unit runs on ``core_clk`` except ``egr_ahb_regs`` and the fabric half
+of ``egr_cdc_bridge``. Every input port is registered before any logic and
+every output port, ready signals included, is driven from a register,
+because the port budgets leave no time for a path from an input to an
+output in one cycle.
+
+Pipeline
+========
+
+Intake
+------
+
+The intake accepts one lookup a cycle. A lookup passes these stages in
+order, one cycle each, and stage 2 holds when it cannot finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Skid buffer
+     - Two entries. ``lk_ready`` is a flop, low when both entries are full.
+   * - Stage 1
+     - Reserved-bit check. The descriptor SRAM is read with the table
+       number, and its word is registered at the end of the stage.
+   * - Stage 2
+     - Valid-bit and range checks, row address and shard, duplicate filter
+       match and insert, bag open and close, order-queue append, request
+       FIFO push.
+   * - Request FIFO
+     - Requests wait for ``rq_ready``. The ``rq_`` outputs are flops.
+
+Stage 2 compares the lookup's table and index with every valid shareable
+slot. On a hit it increments that slot's count and issues nothing. On a
+miss it allocates the lowest free slot in the same cycle, with its count at
+one and its shareable bit set, so the next lookup already sees it. The tag
+of the request is the slot number. A lookup with an error takes no slot,
+matches nothing and issues no fetch, but joins its bag's list.
+
+Stage 2 holds when a miss finds no free slot, when the order queue or the
+request FIFO is full, and when the lookup's bag is closed. It then holds
+every later lookup too, the skid buffer fills, and ``lk_ready`` falls a
+cycle later.
+
+A slot's reference count counts every lookup in the lookup-order queue that
+names the slot, and the row that the lanes are reading from it. It can
+therefore reach 65 (64 queued lookups and one row being read) and must not
+wrap. A count that is incremented and decremented in the same cycle keeps
+the slot. The shareable bit clears when the slot's fourth beat is written
+and when the slot's table gets a descriptor write. The slot is released
+when its count reaches zero, which is only after its row has returned.
+
+A descriptor write from the bridge waits until the skid buffer and both
+stages are empty, holding ``lk_ready`` low. In one cycle it then writes the
+SRAM word and the valid bit and clears the shareable bit of every slot of
+that table. A descriptor read takes one SRAM cycle, during which stage 1
+waits.
+
+Row return
+----------
+
+Beats enter through a skid buffer on ``rr_`` and are written into the row
+buffer at address {slot, beat}, where the beat number comes from the slot's
+own beat count. Bank k of the row buffer holds elements 4k to 4k+3 of every
+beat. The fourth beat clears the slot's waiting and shareable bits and makes
+its row whole one cycle after that beat's acceptance. The row buffer has
+room for every row it has requested, so it never refuses a beat. A beat
+whose tag names a slot that is not waiting is dropped.
+
+Reorder and lanes
+-----------------
+
+The reorder stage considers every open or closed bag whose head lookup is
+ready, which means its row is whole in the slot or the lookup is an error.
+It takes the bag that opened first. While a finished bag waits for a drain
+(``drain_waiting``) it prefers a bag whose head is a first row. A row starts
+only in a cycle where the accumulator allows it (``start_ok``).
+
+A row is issued as 8 consecutive cycles with group numbers 0 to 7. In the
+cycle of each group the accumulator issues its bank read, and the row
+buffer reads the group's 8 elements from 2 of its 4 banks. The group's data
+reach the lanes exactly 2 cycles later, after the row-buffer read and a
+register. An error lookup is issued as a row of +0.0 and reads nothing. The
+slot reference is released once the row's last group has been read.
+
+Each lane takes one element a cycle. At ``LANES`` = 8 a row takes 8
+cycles. At 4 lanes each group takes 2 cycles and a row 16.
+
+Accumulator schedule
+--------------------
+
+The accumulator has two single-port banks of 64 words of 256 bits. A word
+holds 8 FP32 sums, one group. Group g of bag b lives in bank (g mod 2) at
+address 4b + g/2 (integer division), so the 16 bags fill both banks.
+
+A row's group goes through a read-modify-write loop of 5 cycles. The word
+is read in cycle t, the read data is registered in t+1, the two add stages
+run in t+2 and t+3, the write data is registered in t+4, and the bank is
+written in t+5. The first row of a bag is written without its read.
+
+A free-running parity bit names the bank that reads in each cycle, and the
+other bank writes. Rows and drains start only in a cycle of even parity.
+Group g of a row that starts in cycle s is read from bank (g mod 2) in
+cycle s+g, which is the reading bank of that cycle. It is written in cycle
+s+g+5, whose reading bank is the other one, because the loop length is odd.
+So no bank is ever asked for a read and a write in one cycle, whatever the
+gaps between rows, and an odd gap costs one cycle. The next row of the same
+bag reads group g no earlier than s+8+g, after the write at s+g+5, so the
+loop needs no forwarding at 8 lanes.
+
+.. list-table:: Two rows of one bag, the second after a one-cycle gap
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Cycle
+     - Bank 0
+     - Bank 1
+     - Note
+   * - 0
+     - read A0
+     -
+     - row A starts, even parity
+   * - 1
+     -
+     - read A1
+     -
+   * - 2
+     - read A2
+     -
+     -
+   * - 3
+     -
+     - read A3
+     -
+   * - 4
+     - read A4
+     -
+     -
+   * - 5
+     - write A0
+     - read A5
+     -
+   * - 6
+     - read A6
+     - write A1
+     -
+   * - 7
+     - write A2
+     - read A7
+     - last read of row A
+   * - 8
+     -
+     - write A3
+     - gap
+   * - 9
+     - write A4
+     -
+     - row B is ready, odd parity
+   * - 10
+     - read B0
+     - write A5
+     - row B starts
+   * - 11
+     - write A6
+     - read B1
+     -
+   * - 12
+     - read B2
+     - write A7
+     - last write of row A
+
+Without the parity rule, row B would have started in cycle 9 and read bank 0
+while row A wrote group 4 there.
+
+At ``LANES`` = 4 each word is read once and written once, and a group
+takes two cycles. That schedule has not been worked through here, and only
+8 lanes is planned. No other lane count is supported by the word layout.
+
+Direct path and drains
+----------------------
+
+When a bag's last row starts, its sums are rounded to BF16 on the
+write-back path and go straight to the output buffer if every older bag has
+already reached that buffer and the buffer has room for four beats. This is
+the direct path. Otherwise the sums are written back, and the bag is
+drained later, when it is the oldest bag not yet in the output buffer and
+the buffer has room.
+
+A drain reads the bag's 8 words in the read slots that no row uses, which
+are the idle cycles and the cycles of any bag's first row, since a first
+row writes without reading. A drain starts on even parity like a row. While
+a drain waits, the reorder stage prefers a ready first row. The lanes stall
+for a drain only after it has waited 512 cycles, which is the span of a
+full lookup-order queue (64 lookups of 8 cycles). At the sustained rate a
+bag that finishes out of open order therefore waits for a later first row
+instead of costing lane cycles.
+
+The output buffer holds 8 beats, two bags. Beats leave on ``po_`` in open
+order, four per bag.
+
+Latency path
+------------
+
+The requirement is measured from the rising edge that accepts a bag's last
+row beat on ``rr_`` (cycle 0), when that row is last in the bag's lookup
+order, the lanes are otherwise idle, the bag is the oldest and the output
+is ready. These conditions always select the direct path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Even start
+     - Odd start
+   * - Last beat accepted into the ``rr_`` skid buffer
+     - 0
+     - 0
+   * - Beat written into the row buffer, row whole
+     - 1
+     - 1
+   * - Group 0 issued, row-buffer read and accumulator bank read
+     - 2
+     - 3
+   * - Row data and read data registered
+     - 3
+     - 4
+   * - First add stage of group 0
+     - 4
+     - 5
+   * - Second add stage of group 0
+     - 5
+     - 6
+   * - Write data of group 0
+     - 6
+     - 7
+   * - Write data of group 1
+     - 7
+     - 8
+   * - BF16 rounding and assembly of beat 0 in the output buffer
+     - 8
+     - 9
+   * - ``po_valid`` with beat 0
+     - 9
+     - 10
+
+Group 0 is issued in cycle 2 when that cycle has even parity and in cycle 3
+otherwise. The planned count is therefore 10 cycles at most, against the requirement
+of 16. A drained bag would take 14 cycles when its drain reads follow the
+last write directly, and up to 19 when the drain waits for the whole bag,
+so the drain is never the path that the requirement measures.
+
+Throughput
+----------
+
+The lanes reduce one 64-element row every 64/``LANES`` cycles, which at 8
+lanes is one row every 8 cycles. A row is 128 bytes, so the rate is
+1.1 GHz / 8 x 128 B = 17.6 GB/s, a subchannel's sustained rate. The row
+return port carries a row in 4 cycles, twice the lanes' rate. Every lookup
+is reduced, shared or not, so sharing saves DRAM traffic but no lane
+cycles.
+
+With 32 slots in use and one row consumed every 8 cycles, the rate holds
+while the round trip from request to last beat stays under 32 x 8 = 256
+core cycles (233 ns). The lookup-order queue holds 64 lookups, 512 cycles
+of work.
+
+Memories
+========
+
+Every macro sits behind a wrapper that reads synchronously with one cycle
+of latency. No SRAM content is assumed after reset, so every state that
+reset must set is held in flops. A read of a two-port macro in the same
+cycle as a write to the same address returns undefined data, and the
+design never relies on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 33 19 15 33
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use and word layout
+   * - ``u_row_buffer.u_bank[k].u_sram.u_macro`` (k = 0 to 3)
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - Row buffer. Bank k holds elements 4k to 4k+3 of every beat, address
+       {slot, beat}.
+   * - ``u_accum.u_bank[k].u_sram.u_macro`` (k = 0, 1)
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - Partial sums. Group g of bag b in bank g mod 2 at address 4b + g/2.
+   * - ``u_intake.u_desc.u_macro``
+     - fakeram_32x46
+     - 6.08 x 11.20
+     - Descriptors. Row base [35:0], log2 of rows [40:36], hash shift
+       [45:41]. The valid bits are flops.
+   * - ``u_order_queue.u_ram.u_macro``
+     - fakeregfile_64x64
+     - 8.36 x 28.00
+     - Lookup-order queue payload (slot, first, last, error).
+
+Every signal pin lies on M4 along the macro's west edge in R0, so only R0
+(pins west) and MY (pins east) are used. The orientation of each macro is
+given under Floorplan. The kit ships no usable simulation model for these
+macros, and the project keeps its own in ``rtl/models``.
+
+The kit's timing views of the macros are typical only. Sign-off derates
+them by 10%, early and late, and every timing figure that rests on them is
+an estimate. The read access is 218 ps typical and 240 ps derated.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - 27 ps
+     - 8 ps
+     - west pin
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+     - west pin
+
+The two clocks are asynchronous in ``func``. Every path between them goes
+through ``egr_cdc_bridge``, ``egr_sync`` or ``egr_reset_sync``, and is
+bounded by a maximum delay of one core period with its hold check removed.
+Sign-off adds 5% on-chip variation, early and late, on cells and nets, and
+10% on the SRAM macros.
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clock ports run
+at 10 ns.
+
+Each reset is synchronized by two flops in its own domain and then used
+synchronously, since the ASAP7 scan flops have no asynchronous reset. In
+``test_mode`` the reset pin drives the synchronized reset directly. What
+each reset does, and its minimum length, are given in the interface
+specification, Resets.
+
+Core stage budget
+-----------------
+
+Of the 909 ps core period, 27 ps go to uncertainty. A scan flop
+(SDFHx1, LVT) at the slow corner takes about 65 ps from clock to output at
+a typical load and needs about 25 ps of setup. The 5% late derate takes
+about 40 ps of what remains. That leaves about 750 ps of logic and wire for
+a stage between registers. An SRAM read takes 240 ps of this derated, so
+every macro output is registered before any arithmetic. The FP32 add is
+split over two stages for the same reason.
+
+Test
+====
+
+The design has full scan with 8 chains. Flops are swapped for scan flops
+after the floorplan and stitched by location after a first global
+placement, and the RTL ties ``scan_out`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``core_clk``
+     - Core-domain flops, lengths equal within 1%
+   * - 7
+     - ``fabric_clk``
+     - Fabric-domain flops
+
+No chain crosses a clock domain or ends on the first stage of a
+synchronizer. ASAP7's scan flop has only an inverted output, so a chain may
+invert, and its polarity is read from the stitched netlist.
+
+Every register bank of 8 bits or more with a common enable is clocked
+through an ``egr_clock_gate``, an ICG cell whose test enable is
+``scan_en``. In ``shift`` every gate is therefore open.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as the standard cells of the scan netlist plus the
+macros, over the core area. The macro area follows from the sizes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - fakeregfile_128x64
+     - 4
+     - 280.9
+     - 1,123.6
+   * - fakeram7_64x256
+     - 2
+     - 1,556.1
+     - 3,112.2
+   * - fakeram_32x46
+     - 1
+     - 68.1
+     - 68.1
+   * - fakeregfile_64x64
+     - 1
+     - 234.1
+     - 234.1
+   * - All
+     - 8
+     -
+     - 4,538.0
+
+With the plan's estimate of 5,700 um2 of cells, the core needs
+(5,700 + 4,540) / 0.54 = 18,960 um2. A rectangle of 2:1 with its long edges
+north and south then measures sqrt(2 x 18,960) = 194.7 um by 97.4 um, and
+the estimate is a core of 195 x 97 um. The floorplan adds a core margin of
+whole rows on each side for the die. These are estimates. The trial
+synthesis sets the final cell area, and with it the outline, which is then
+given here with the run that made it.
+
+Regions
+-------
+
+Row data flow from south to north and lookups from north to south. The
+datapath therefore lies east of a control column, with the row buffer in
+the south and the accumulator in the north. The two macro rows do not share
+columns. If they did, the band between them would be 97 - 33.6 - 46.8 = 16.6
+um, or 12.6 um between the halos, which is under the 14 um rule below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents and place
+   * - Control column
+     - West part of the core. The AHB slave and bridge along the west
+       edge. The intake, duplicate filter and descriptor SRAM in the north,
+       below the ``lk_`` pins. The lookup-order queue and the request FIFO
+       in the south, above the ``rq_`` pins.
+   * - Row buffer
+     - South, east of the control column, flush with the south edge. Four
+       macros as two mirrored pairs, each pair facing a channel that holds
+       the write and read registers, with the ``rr_`` pins under those
+       channels.
+   * - Accumulator
+     - North-east corner, flush with the north and east edges. The two
+       banks mirrored to face one channel that holds the accumulator
+       registers. The ``po_`` pins lie above that channel and the banks.
+   * - Lanes and output buffer
+     - South-east, east of the row buffer and under the accumulator, so
+       that both 256-bit flows stay short and cross no macro. The output
+       buffer lies at the mouth of the accumulator channel.
+   * - Reorder and bag tracker
+     - Above the row buffer, between the control column and the
+       accumulator.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Macro
+     - Orientation
+     - Place
+   * - Row buffer bank 0, bank 2
+     - MY
+     - West macro of each pair, pins east into the pair's channel
+   * - Row buffer bank 1, bank 3
+     - R0
+     - East macro of each pair, pins west into the pair's channel
+   * - Accumulator bank 0
+     - MY
+     - West bank, pins east into the channel
+   * - Accumulator bank 1
+     - R0
+     - East bank, flush with the east edge, pins west into the channel
+   * - Descriptor
+     - MY
+     - Flush with the west edge in the north, pins east toward the intake
+   * - Lookup-order queue
+     - MY
+     - Flush with the west edge in the south, pins east
+
+Every macro keeps a 2 um halo. A vertical channel beside a macro that is
+narrower than 14 um is blocked, because the tap insertion leaves rows that
+short without a tap. The two row-buffer pairs therefore stand back to back
+at the halo distance, 4 um apart, and the channel between them is blocked.
+Macros are flush with the core edge for the same reason. Horizontal bands
+keep full-length rows.
+
+The channel widths follow from what they hold:
+
+* Each row-buffer pair channel holds the write registers of two banks and
+  their read registers, about 260 flops or 95 um2. It is set by the tap
+  rule at 14 um or more, which leaves 10 um between the halos and a
+  density under 30%.
+* The accumulator channel holds the read and write data registers of both
+  banks, about 1,000 flops (SDFHx1, 0.36 um2 each) or 360 um2. At about 50%
+  density that needs 16 um between the halos over the banks' height of
+  46.8 um, so the channel is 20 um or more.
+
+At the minimum widths the row buffer spans 2 x (8.36 + 14 + 8.36) + 4 =
+65.4 um and the accumulator 33.25 + 20 + 33.25 = 86.5 um. With the
+accumulator flush with the east edge and the row buffer ending west of it,
+the control column keeps about 40 um of the 195 um width. The lanes region
+east of the row buffer and under the accumulator is then about 86 by 48 um.
+
+Pins
+----
+
+North and south pins use the vertical layers M5 and M7 and west pins the
+horizontal layers M4 and M6, so that no pin sits on a layer that the
+macros block (M1 to M4 over a macro). Each pin is given two tracks, 0.096
+um on M5 and 0.128 um on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 14 24
+
+   * - Edge
+     - Ports and place
+     - Pins
+     - Layers
+     - Span on M5 alone
+   * - North
+     - ``lk_`` over the control column
+     - 66
+     - M5, M7
+     - 6.3 um
+   * - North
+     - ``po_`` over the accumulator channel and banks
+     - 263
+     - M5, M7
+     - 25.2 um
+   * - South
+     - ``rr_`` under the two row-buffer channels
+     - 264
+     - M5, M7
+     - 25.3 um
+   * - South
+     - ``rq_`` under the control column
+     - 55
+     - M5, M7
+     - 5.3 um
+   * - West
+     - AHB, clocks, resets, scan
+     - 128
+     - M4, M6
+     - 12.3 um (M4)
+
+The ``rr_`` pins fit on M5 alone within the 28 um of the two channels, and
+M7 and the space over the macros leave further room. The ``po_`` pins fit
+many times over in the 86.5 um span of the accumulator.
+
+Power
+=====
+
+Bumps
+-----
+
+The package's bumps form a checkerboard of 50 um squares starting at the
+block origin. Each square whose centre lies on the die holds one bump at its
+centre, VDD where the square's column and row indices add to an even number
+and VSS elsewhere. The project writes this bump view, and the grid is fed
+from it alone.
+
+.. list-table:: Bumps for the estimated outline
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - x (um)
+     - y (um)
+     - Column
+     - Row
+     - Net
+   * - 25
+     - 25
+     - 0
+     - 0
+     - VDD
+   * - 75
+     - 25
+     - 1
+     - 0
+     - VSS
+   * - 125
+     - 25
+     - 2
+     - 0
+     - VDD
+   * - 175
+     - 25
+     - 3
+     - 0
+     - VSS
+   * - 25
+     - 75
+     - 0
+     - 1
+     - VSS
+   * - 75
+     - 75
+     - 1
+     - 1
+     - VDD
+   * - 125
+     - 75
+     - 2
+     - 1
+     - VSS
+   * - 175
+     - 75
+     - 3
+     - 1
+     - VDD
+
+Four bumps of each net lie on the die. The same 8 bumps hold for any die
+wider than 175 um and up to 225 um, and taller than 75 um and up to 125 um,
+so the margin and the final outline are unlikely to change them.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - rails
+     - Standard-cell rails
+   * - M5, M7
+     - vertical
+     - Straps, also over the macros to reach their M4 supply pins
+   * - M6, M8
+     - horizontal
+     - Straps
+   * - M9
+     - vertical
+     - Mesh under the bumps
+
+M8 and M9 carry power only, and signals use M1 to M7. The M5 to M7 straps
+are kept narrow and regular where the 256-bit flows run, so that each flow
+keeps most of its vertical tracks.
+
+IR budget
+---------
+
+The limit is 3% static drop per rail at 1.25 times peak power. Static drop
+is proportional to current, and the current to power at a fixed supply, so
+the limit at peak power is 3% / 1.25 = 2.4%. At the slow corner's 0.63 V
+this is 15.1 mV at peak (18.9 mV at 1.25 times peak) on VDD and on VSS
+each. Sign-off holds the drop of the workload run to 2.4%.
+
+Peak power is the testbench's sustained run on random BF16 rows, with all
+lanes busy, the row buffer and both accumulator banks active every clock,
+and 16 bags open. The macro abstracts carry no power, so the analysis adds
+these figures per instance at full activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - fakeregfile_128x64
+     - 4
+     - 2.0
+     - 8.0
+   * - fakeram7_64x256
+     - 2
+     - 4.5
+     - 9.0
+   * - fakeregfile_64x64
+     - 1
+     - 1.2
+     - 1.2
+   * - fakeram_32x46
+     - 1
+     - 0.5
+     - 0.5
+   * - All
+     - 8
+     -
+     - 18.7
+
+The macros alone draw 18.7 mW / 0.63 V = 29.7 mA, 7.4 mA through each VDD
+bump. The power of the standard cells comes from the workload run on the
+routed netlist and has not been measured yet.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - Core period
+     - 909 ps, setup uncertainty 27 ps, hold 8 ps, 5% on-chip variation
+   * - Fabric period
+     - 2.5 ns, setup uncertainty 75 ps, hold 8 ps
+   * - Shift period
+     - 10 ns on both clock ports
+   * - Core stage
+     - About 750 ps of logic at the slow corner
+   * - SRAM read
+     - 218 ps typical, 240 ps derated (estimate, typical-only view)
+   * - Throughput
+     - One lookup reduced every 64/``LANES`` cycles, 8.0 at 8 lanes
+   * - Latency
+     - 16 cycles required, 10 planned
+   * - Cells
+     - About 47,000, an estimate until the trial synthesis
+   * - Vt mix
+     - SLVT at most 35% of cells
+   * - IR drop
+     - 2.4% at peak power, which is 3% at 1.25 times peak
+
+Port budgets
+------------
+
+A port's budget counts from the mean clock arrival at the port registers.
+The time left inside the block is the period less the outside delay and
+the setup uncertainty, and it must hold the input buffer, the wire and the
+register's setup, or the register's clock to output, the wire and the
+output buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 14 14 24
+
+   * - Edge
+     - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - North
+     - ``lk_`` and ``po_ready`` in
+     - core
+     - 450 ps
+     - 909 - 450 - 27 = 432 ps
+   * - North
+     - ``lk_ready`` and ``po_`` out
+     - core
+     - 480 ps
+     - 909 - 480 - 27 = 402 ps
+   * - South
+     - ``rr_`` and ``rq_ready`` in, ``rr_ready`` and ``rq_`` out
+     - core
+     - 330 ps
+     - 909 - 330 - 27 = 552 ps
+   * - West
+     - AHB, both directions
+     - fabric
+     - 1.1 ns
+     - 2,500 - 1,100 - 75 = 1,325 ps
+   * - Every edge
+     - Every port in ``shift``
+     - both
+     - 5 ns
+     - about 4.9 ns
+
+The north edge is the tightest. Its port registers are placed within a few
+microns of their pins, and no logic lies between a pin and its register.
