@@ -1,0 +1,166 @@
+TOP = cavally_egr
+BUILD ?= build
+THREADS ?= 4
+SYNTH_THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export FLOW_HOME PLATFORM_DIR
+
+# libraries, every Vt at one corner: $(call cell_libs,SS)
+VT_LIST = LVT RVT SLVT
+cell_libs = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS = $(call cell_libs,SS)
+TT_LIBS = $(call cell_libs,TT)
+FF_LIBS = $(call cell_libs,FF)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS = fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64
+MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS = $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_MODELS = $(MACROS:%=rtl/models/%.sv)
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+KIT_SEQ_MODEL = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+export TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS
+
+# flops without a scan twin, the scan flops themselves, latches, and the small cells that crowd pin access
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* SDF* ICGx*DC*
+export DONT_USE_CELLS
+
+# sources
+RTL_LIST = rtl/files.f
+RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null)
+SDC_FUNC = constraints/cavally_egr_func.sdc
+SDC_SHIFT = constraints/cavally_egr_shift.sdc
+SIGNOFF_CONFIG = signoff/cavally_egr.toml
+export SDC_FUNC SDC_SHIFT
+
+# results
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR ?= $(BUILD)/flow
+CHECK_DIR = $(BUILD)/checks
+VIEW_DIR = $(BUILD)/views
+export SYNTH_NETLIST FLOW_DIR
+
+# layout results that the flow's make include names
+PLACED_DEF ?= $(FLOW_DIR)/3_place.def
+PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
+FINAL_DEF ?= $(FLOW_DIR)/final.def
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+FINAL_GDS ?= $(FLOW_DIR)/final.gds
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+CELL_MODELS = $(BUILD)/cells/asap7_cells.v
+
+STAMP = scripts/content_stamp.sh
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff signoff-run ci views \
+	check-vt check-utilization check-clocks check-scan check-xprop check-placed check-floorplan clean FORCE
+FORCE:
+
+all: synth
+
+include tools/tools.mk
+include $(wildcard mk/*.mk)
+
+rtl-lint:
+	$(LINT) $(RTL_FILES)
+
+# synthesis, redone when the RTL, constraints or settings change in content
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl -- $(SS_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS)
+
+# equivalence
+equiv-synth: $(BUILD)/equiv/synth/pass
+
+$(BUILD)/equiv/synth/pass: $(SYNTH_NETLIST)
+	rm -f $@
+	$(call equivalence,$(BUILD)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,0)
+	touch $@
+
+equiv-place: $(BUILD)/equiv/place/pass
+
+$(BUILD)/equiv/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	rm -f $@
+	$(call equivalence,$(BUILD)/equiv/place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,1)
+	touch $@
+
+# constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -D build=$(BUILD)
+
+# own checks
+check-vt: $(FINAL_DEF)
+	tclsh scripts/check_vt_mix.tcl $(FINAL_DEF) 35
+
+check-utilization: $(PLACED_DEF)
+	$(OPENROAD) scripts/check_utilization.tcl -- $(PLACED_DEF) 54 1
+
+check-placed: $(PLACED_DEF)
+	$(OPENROAD) scripts/check_placed.tcl -- $(PLACED_DEF)
+
+check-clocks: $(FINAL_DEF)
+	$(OPENROAD) scripts/check_clock_tree.tcl -- $(FINAL_DEF) $(CHECK_DIR)/clocks
+
+check-scan: $(CHECK_DIR)/scan/pass
+
+XPROP_NETLIST_synth = $(SYNTH_NETLIST)
+XPROP_NETLIST_final = $(FINAL_NETLIST)
+$(CHECK_DIR)/xprop/synth.pass: $(SYNTH_NETLIST)
+$(CHECK_DIR)/xprop/final.pass: $(FINAL_NETLIST)
+check-xprop: $(CHECK_DIR)/xprop/synth.pass $(CHECK_DIR)/xprop/final.pass
+
+# gate models of every Vt for simulation, made at run time from the kit's
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# hand-off views
+views: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+	mkdir -p $(VIEW_DIR)
+	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	cp $(FINAL_NETLIST) $(VIEW_DIR)/$(TOP).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl || exit 1; \
+	done
+
+# sign-off: every result from a clean checkout to GDS, then the command and the own checks
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
+	for check in check-vt check-utilization check-placed check-clocks check-scan check-xprop check-floorplan; do \
+		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# what CI runs on every landing
+CI_STEPS = ci-front synth equiv-synth ci-place equiv-place early check-floorplan check-placed
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-front ci-place
+ci-front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -D build=$(BUILD)
+
+ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEW_DIR)

@@ -1,0 +1,59 @@
+include = "signoff/cavally_egr.limits.toml"
+design = "design.json"
+patience = 2
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/cavally_egr.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cavally_egr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cavally_egr_shift.sdc"]
+
+# the kit's macros, with the project's simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test mode passes each reset pin straight to its domain, and the tester drives it as data"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchroniser in its own domain and is used synchronously after it"
+
+[power]
+workload = "test=workload"
+mode = "func"
