@@ -1,0 +1,44 @@
+SYNTH_BIN ?= gatesyn
+PNR_BIN ?= laypnr
+SIM_BIN ?= poppy
+EQUIV_BIN ?= eqcheck
+
+export PNR = $(PNR_BIN) -threads $(THREADS) -exit -no_splash
+export OPENROAD_EXE = $(shell command -v $(PNR_BIN))
+
+# lint
+LINT = $(SYNTH_BIN) lint --rules chip --top $(TOP) $(foreach file,$(KIT_SEQ_MODEL) $(MACRO_MODELS),--ours $(file))
+
+# synthesis
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	$(SYNTH_BIN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|^cells|^registers|^area|^worst|^total" $(SYNTH_DIR)/synth.log
+
+# equivalence with the RTL: $(call equivalence,FOLDER,NETLIST,STAGES,SCAN)
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_LIST) $(TOP) $(THREADS) $(EQUIV_BIN) $(SYNTH_BIN)
+
+# simulator on gate netlists, four states, no delays
+SIM_NETLIST = $(SIM_BIN) sim -nospecify --threads $(THREADS)
+
+$(CHECK_DIR)/xprop/%.pass: $(CELL_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SIM_NETLIST) --top xprop_tb scripts/xprop_tb.sv $(XPROP_NETLIST_$*) $(CELL_MODELS) $(MACRO_MODELS) \
+		>$(CHECK_DIR)/xprop/$*.log 2>&1 || { grep -v warning $(CHECK_DIR)/xprop/$*.log | tail -20; exit 1; }
+	grep "XPROP PASS" $(CHECK_DIR)/xprop/$*.log
+	touch $@
+
+$(CHECK_DIR)/scan/pass: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	flops=$$(grep -cE "^\s*SDF[HL]x[0-9]+_ASAP7" $(SCAN_NETLIST)); \
+	$(SIM_NETLIST) --top scan_shift_tb scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
+		+scan_flops=$$flops >$(CHECK_DIR)/scan/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan/scan.log | tail -20; exit 1; }
+	grep "^SCAN" $(CHECK_DIR)/scan/scan.log
+	grep -q "SCAN PASS" $(CHECK_DIR)/scan/scan.log
+	touch $@
