@@ -481,6 +481,52 @@ synchronously, since the ASAP7 scan flops have no asynchronous reset. In
 each reset does, and its minimum length, are given in the interface
 specification, Resets.
 
+Clock crossing
+--------------
+
+``egr_cdc_bridge`` carries one register access at a time from the fabric
+domain to the core domain by a four-phase handshake:
+
+1. The fabric side loads the address, the write flag and the write data
+   (64 bits, for a descriptor) into holding flops and raises its request.
+2. The core side sees the request through a two-flop synchronizer and
+   performs the access. A descriptor write waits for the intake first.
+3. The core side loads the read data (32 bits) and an error flag into its
+   own holding flops and raises its acknowledge.
+4. The fabric side sees the acknowledge through a two-flop synchronizer,
+   ends the AHB data phase and drops its request.
+5. The core side sees the request low and drops its acknowledge.
+
+The fabric side raises a new request only while its synchronized
+acknowledge is low. The holding flops have no reset, so a fabric reset in
+mid-transfer cannot change what the core side is using, and a core reset
+cannot change what the fabric side is reading. The synchronizers of the
+request and the acknowledge have no reset either, so that each carries the
+other side's true level when its domain leaves reset.
+
+The core side commits a write only while the synchronized request is still
+high. If the request falls first, which only a fabric reset can cause, the
+core side abandons the access and drops its acknowledge. A descriptor write
+that waits for the intake is therefore never committed after its AHB
+transfer has ended, and the handshake returns to zero within a bounded time
+that the minimum reset covers.
+
+The fabric side knows that the core domain is in reset from the core's
+reset, synchronized into the fabric domain by two flops. It then ends a
+waiting core-domain access with ERROR and drops its request, and answers
+every new one with ERROR.
+
+A flop in the AHB slave with no reset tracks whether a data phase of this
+slave is pending. It is set by an address phase with ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` all 1, kept while ``ahb_hready`` is 0,
+and cleared when ``ahb_hready`` is 1 without a new selection. The port has
+separate ``ahb_hready`` and ``ahb_hreadyout``, so another slave can end its
+data phase and start one for this slave while this slave is in reset. If
+the flop is set when the fabric domain leaves reset, the slave ends that
+data phase with ERROR. Because the flop follows the bus signals, its value
+is known after the first cycle of reset in which ``ahb_hready`` is 1 with no
+selection, even after power-up.
+
 Core stage budget
 -----------------
 
