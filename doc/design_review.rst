@@ -1,0 +1,165 @@
+=========================
+Cavally-EGR design review
+=========================
+
+The plan was read against the requirements before design work, by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries, the clock and power plans, and
+the design's own hazards. Each finding below has a failing case, and the
+plan and the interface specification carry each fix. Rows DR-1 to DR-10
+come from the first reading. Rows R2-1 to R2-4 come from a second reading,
+which looked at descriptor updates, AHB transfers across a reset and row
+staleness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Row A starts in cycle 0, reading group g in cycle g and writing it
+       in g+5 to bank g mod 2. Row B starts in cycle 9 after a one-cycle
+       gap and reads bank 0 while A writes group 4 there. Gaps of 1 and 3
+       clash with a loop of 5, and drains in idle cycles clash the same
+       way.
+     - serious
+     - A free-running parity bit names the reading bank, and rows and
+       drains start only on even parity.
+     - Directed run with row starts at every gap from 1 to 8 cycles, an
+       assertion of at most one access per bank and cycle, bit-exact sums.
+   * - DR-2
+     - With 16 bags open and lookups to random bags, about 70% of bags
+       finish out of open order. A drain that waits only 16 cycles for a
+       free read slot stalls the lanes, giving 8.2 to 8.6 cycles a row
+       against 8.0.
+     - serious
+     - Per-bag order with oldest-ready selection, a direct path to an
+       output buffer of 8 beats, drains in idle and first-row slots, first
+       rows preferred while a drain waits, a lane stall only after 512
+       cycles.
+     - Workload run, figure row_cycles of at most 8.0 with random bags
+       among 16 open, and a stress run where bags finish out of order.
+   * - DR-3
+     - Lookups A0, B0, A1 arrive and B0's row is late. A1's last beat
+       enters with the lanes idle, bag A oldest and output ready, but A1
+       waits behind B0 in a single queue for hundreds of cycles against
+       the bound of 16.
+     - serious
+     - The lookup-order queue keeps one list per bag, and the reorder
+       stage takes the oldest bag whose head is ready.
+     - Latency run on exactly this case, figure latency_cycles of at most
+       16.
+   * - DR-4
+     - Lookup A (table 3, index 5) fetches base_old + 5. Descriptor 3 is
+       rewritten, and lookup B of the same row hits A's slot and is summed
+       with the old row. Also, an error lookup that took a slot without a
+       fetch left a later valid lookup of the same row waiting forever.
+     - serious
+     - Descriptor checks come before the filter, each slot has a
+       shareable bit that a write of its table's descriptor clears, and
+       error lookups take no slot and match nothing.
+     - Directed runs with a rewrite between two lookups of one row, and
+       with invalid then valid lookups of one row, both against the model.
+   * - DR-5
+     - ``lk_ready`` depended on this cycle's ``lk_data`` through the filter
+       match. 450 ps in, 480 ps out and 27 ps of uncertainty exceed the
+       909 ps period before any logic.
+     - serious
+     - Skid buffers on every valid/ready input, and every output port,
+       ready included, from a register.
+     - Sign-off timing of the port budgets in ``func`` at the slow corner,
+       and the port-register check in CI.
+   * - DR-6
+     - The table valid bits lay in the descriptor SRAM, which reset does
+       not clear. A gate simulation started from all ones reads an unwritten
+       table as valid and issues a request where the model expects an
+       error.
+     - serious
+     - Valid bits in flops cleared by the core reset. No SRAM content is
+       assumed after reset.
+     - Gate simulation from random and all-ones starts, and a lookup to an
+       unwritten table after reset.
+   * - DR-7
+     - A core reset alone with 32 reads outstanding. After it a lookup
+       takes slot 0, and the old row for tag 0 arrives and is summed into
+       the new bag.
+     - serious
+     - The partners on ``lk_``, ``po_``, ``rq_`` and ``rr_`` share
+       ``core_rst_n`` and drop transfers in flight. A beat for a slot that
+       is not waiting is dropped and counted.
+     - Core reset in mid-traffic with the DRAM model reset alongside, and
+       an unexpected-tag run.
+   * - DR-8
+     - The plan gave 12 cycles for a drained first beat. The banks are
+       busy until cycle 10, so it is 14, or 19 when the drain waits for the
+       whole bag.
+     - minor
+     - Figures corrected. The requirement's conditions always take the
+       direct path, 10 cycles at most with parity.
+     - The latency run of DR-3, and a second case with the output
+       stalled.
+   * - DR-9
+     - A fabric reset in mid-transfer cleared the bridge's held data while
+       the core side could still write it into a descriptor.
+     - minor
+     - Held address, data and write flag have no reset, and the minimum
+       fabric reset covers the acknowledge's return to zero.
+     - Fabric reset in each cycle of a bridge transfer, then a read-back.
+   * - DR-10
+     - The lanes' band between the macro rows was 12.6 um, under the 14 um
+       channel rule, and the macro rows overlapped in x. The 263 ``po_``
+       pins need about 25 um of M5 at two tracks a pin.
+     - minor
+     - Macro rows in separate columns, lanes in the south-east region, the
+       14 um rule only for vertical channels, ``po_`` pins on M5 and M7
+       over the channel and the banks.
+     - First placement with its congestion map, the tap check of the early
+       sign-off run, and the floorplan check in CI.
+   * - R2-1
+     - A descriptor write takes effect while lookups of that table are in
+       the skid buffer or the intake stages. They are filtered after the
+       shareable bits were cleared and share rows of the old table. If the
+       table was invalid and is now written, a lookup already in stage 2
+       with an unwritten descriptor word fetches a random address.
+     - serious
+     - The write holds ``lk_ready`` low until the skid buffer and both
+       intake stages are empty, then writes the SRAM word and the valid
+       bit and clears the shareable bits in one cycle.
+     - Directed run with descriptor writes under full lookup traffic,
+       lookups of the rewritten table on both sides of the write, checked
+       against the model.
+   * - R2-2
+     - A transfer to this slave is selected while it is in fabric reset,
+       because the port has separate ``ahb_hready`` and ``ahb_hreadyout``
+       and another slave ended its data phase. The transfer is lost but
+       answered OKAY after the reset.
+     - serious
+     - A flop with no reset records a pending data phase of this slave,
+       and the slave ends it with ERROR after the reset. A read waiting
+       for the bridge when the reset began ends with ERROR too.
+     - Fabric reset with an access selected in each cycle of the reset and
+       of a bridge transfer, and an access in the first cycle after the
+       reset ends.
+   * - R2-3
+     - A descriptor is 46 bits and takes two AHB writes. Lookups between
+       the two writes see a descriptor that is half old and half new.
+     - serious
+     - DESC_LO is staged in the fabric domain. The DESC_HI write sends all
+       46 bits and the valid bit through the bridge, and they are written
+       in one SRAM cycle. Software writes DESC_LO and then DESC_HI.
+     - Directed run with lookups of the table between the two writes,
+       checked against the model.
+   * - R2-4
+     - A popular row is shared by every lookup while its slot is held, and
+       the slot is held as long as new lookups keep sharing it. A row
+       updated in DRAM can then stay stale without limit.
+     - serious
+     - The slot's shareable bit clears when its row's last beat is written,
+       so a returned row is never shared. A lookup may return the row as
+       read by a fetch already outstanding when it was accepted.
+     - Directed run that repeats one row while updating it in the DRAM
+       model, checking each result against the fetch it could share.
