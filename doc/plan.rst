@@ -172,10 +172,11 @@ request FIFO is full, and when the lookup's bag is closed. It then holds
 every later lookup too, the skid buffer fills, and ``lk_ready`` falls a
 cycle later.
 
-A slot's reference count counts every lookup in the lookup-order queue that
-names the slot, and the row that the lanes are reading from it. It can
-therefore reach 65 (64 queued lookups and one row being read) and must not
-wrap. A count that is incremented and decremented in the same cycle keeps
+A slot's reference count counts every lookup that names the slot and has
+not yet been reduced. Lookups join a slot only while its row is
+outstanding, and none of them can be reduced before the row is whole, so the
+count peaks with every lookup in the lookup-order queue. It can therefore
+reach 64 and needs 7 bits. A count that is incremented and decremented in the same cycle keeps
 the slot. The shareable bit clears when the slot's fourth beat is written
 and when the slot's table gets a descriptor write. The slot is released
 when its count reaches zero, which is only after its row has returned.
@@ -912,6 +913,8 @@ Budgets
      - 16 cycles required, 10 planned
    * - Cells
      - About 47,000, an estimate until the trial synthesis
+   * - Clock skew
+     - At most 25 ps on each clock in ``func``
    * - Vt mix
      - SLVT at most 35% of cells
    * - IR drop

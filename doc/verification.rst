@@ -1,0 +1,208 @@
+===============================
+Cavally-EGR verification plan
+===============================
+
+Cavally-EGR is verified against its interface specification by a
+self-checking top-level testbench, which drives the ports as the
+transaction layer, the channel controller and the AHB fabric would. A
+reference model sets the expected results, protocol models check the tag
+and duplicate-filter protocol before and beside the RTL, and the sign-off
+command and the project's own scripts check the netlists and the layout.
+A check that cannot run fails, and is never counted as a pass.
+
+Reference model
+===============
+
+The reference model (``model/``, Python) implements the interface
+specification at the level of transfers: descriptors and their checks, the
+row address and shard, sharing, bag order, and the arithmetic of BF16 to
+FP32, FP32 addition in lookup order and rounding to BF16. It does not
+model cycles. Because every bag is summed in its own lookup order, its
+results do not depend on the DRAM timing, and it predicts every pooled beat
+bit for bit.
+
+The testbench's scoreboard implements the same rules in SystemVerilog,
+because sign-off runs the bench in Verilator without DPI or file output.
+The model writes vectors into ``tests/cases``, and the model and the
+scoreboard are checked against each other on them.
+
+Testbench
+=========
+
+The bench (``tb/``) is written from the interface specification by an
+author other than the RTL's. It contains a DRAM model on ``rq_`` and ``rr_`` with
+configurable latency, reordering, gaps and stalls, a host model on ``lk_``
+and ``po_``, an AHB-Lite master, and the scoreboard. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and all runs together stay
+under 40 seconds. The runs are chosen by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained traffic to random bags among 16 open with rows returned
+       fast enough. Prints FIGURE row_cycles over a window of 2,000
+       lookups (goal at most 8.0), and gives the activity for power.
+   * - ``latency``
+     - The latency case of the requirement, for a three-row bag and a
+       one-row bag, the case where another bag's row is late, and the
+       output stalled. Prints FIGURE latency_cycles (goal at most 16).
+   * - ``gaps``
+     - Row starts at every gap from 0 to 8 cycles, for one bag, two
+       alternating bags and distinct bags, then drains in idle cycles at
+       random gaps.
+   * - ``order``
+     - Bags that finish out of open order with rows returned far out of
+       order, a finished bag waiting behind the oldest while the lanes stay
+       busy, a bag number used again in the cycle after its last beat, and
+       a lookup for a closed bag.
+   * - ``sharing``
+     - Sharing while a fetch is outstanding, a descriptor rewrite between
+       two lookups of one row, an error lookup followed by a valid one of
+       the same row, a row updated in DRAM after it returned, a rewrite
+       with the intake full, and two-word descriptor updates under traffic.
+   * - ``errors``
+     - Lookups to unwritten tables after reset, every check and its
+       precedence, error lookups in every position of a bag, every ERROR
+       response of the register map, back-to-back transfers, write one to
+       clear, beats for free and complete slots, and a wrong ``rr_last``.
+   * - ``core_reset``
+     - A core reset alone in mid-traffic, with a bridge access in flight,
+       accesses during the reset, and a lookup and a register read in the
+       first cycle after it, once at the minimum length. A stale tag after
+       the reset, and a reset with the output and rows stalled.
+   * - ``fabric_reset``
+     - A fabric reset alone in mid-traffic, a fabric reset in each cycle of
+       a descriptor write through the bridge with a read-back, a transfer
+       selected during the reset and one pending when it begins, on a bus
+       where another slave drives ``ahb_hready``.
+   * - ``both_resets``
+     - Both resets together at their minimum length at random points of
+       traffic, and overlapping, then an access and a lookup in the first
+       cycle after.
+   * - ``backpressure``
+     - Random stalls on every port, every slot taken, the order queue full
+       of lookups that share one held row, the request FIFO full, and the
+       output stalled while bags finish.
+   * - ``random``
+     - Everything at once with random settings and descriptor rewrites.
+
+The scoreboard checks every pooled beat against the expected sum, the
+order of bags, ``po_bag`` and ``po_last``, that every request names a valid
+row of its table with a tag not in use, that a row is fetched again only
+when the rules allow it, and the counters and error bits against its own
+counts.
+
+Gate-level simulation
+=====================
+
+Sign-off runs every bench run on the synthesized netlist and on the final
+netlist, from three random start states and from all ones, with the kit's
+cell models and no delays. Memories and uninitialized variables start
+random too, so these runs show that no state is assumed after reset that
+reset does not set.
+
+Mutants and coverage
+====================
+
+Sign-off inserts mutants into the RTL: 30 drawn over all modules, of which
+the runs must catch 26, and 20 in control logic, of which they must catch
+14. This check runs from the first landing whose testbench passes, and a
+surviving mutant is answered with a better test. Line and branch coverage
+of all runs together must reach 90%. Coverage joins the checks at RTL
+freeze.
+
+Equivalence
+===========
+
+The equivalence tool proves the synthesized netlist and the placed netlist
+equal to the RTL, in CI and in ``make signoff``. Scan is held off
+(``scan_en`` at 0) and the scan outputs are left out of the comparison.
+Sign-off also compares the final netlist with the synthesized netlist and
+with the RTL, register by register.
+
+Protocol models
+===============
+
+The tag protocol (slot allocation, sharing, out-of-order return, per-bag
+drain and release) and the duplicate filter's same-cycle match, insert and
+release are model-checked in Murphi (``model/murphi``). ``make model`` runs
+them outside CI.
+
+* A message model of the protocol, in which a message that a state does
+  not expect is an error.
+* A pipeline model of the intake, the filter, the order queue and the
+  reorder stage, cycle by cycle, with all their tables and only the stalls
+  and bypasses that the plan states.
+
+Both run at the smallest size at which requests collide: 2 slots, 2 bags,
+2 tables, 2 rows, 3 order-queue entries and rows of 2 beats. They check
+ownership of slots, that each bag receives its own rows with the right
+data, bag and row order, and freedom from deadlock. Switches in each model
+put in one known fault at a time, to show that each property can fail.
+What the models find and what their writer had to decide goes into the
+plan and the interface specification, and each counterexample becomes a
+directed case in a bench run.
+
+Timing, layout and power
+========================
+
+The sign-off command checks setup and hold in ``func`` and ``shift`` at the
+slow and fast corners with extracted parasitics and 5% on-chip variation,
+the port budgets, clock crossings, slew, capacitance and fanout,
+placement, routing, the power grid, static IR drop at the workload's power,
+DRC and LVS. ``signoff run --early`` checks the constraints and taps on the
+placed layout in CI.
+
+Own checks
+==========
+
+These scripts cover what the sign-off command does not measure, and run in
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Pass condition
+     - Script
+   * - Scan shift
+     - A pattern shifted through every chain in ``shift`` arrives at its
+       ``scan_out`` after the chain's length, with its polarity
+     - ``scripts/scan_shift_tb.sv``
+   * - Four-state reset
+     - After both resets at their minimum length, no control output is
+       unknown, on the synthesized and the final netlist
+     - ``scripts/xprop_tb.sv``
+   * - Vt mix
+     - SLVT at most 35% of cells in the final layout
+     - ``scripts/check_vt_mix.tcl``
+   * - Utilization
+     - Placed utilization within 1 point of 54%
+     - ``scripts/check_utilization.tcl``
+   * - Clock tree
+     - Skew of each clock within the plan's budget, insertion delay
+       reported for integration
+     - ``scripts/check_clock_tree.tcl``
+   * - Floorplan
+     - Outline near 2:1 with long edges north and south, halos and
+       blocked channels, pin sides and layers, macro orientation R0 or MY,
+       8 chains with 0 to 6 balanced within 1%, no signal above M7
+     - ``scripts/check_floorplan``
+
+The latency and throughput targets are bench figures that sign-off reads as
+goals, and the IR drop target is judged by sign-off at the workload's power
+with the limit of 2.4%.
+
+Not covered
+===========
+
+The schedule at 4 lanes is not verified, and only ``LANES`` = 8 is run. A
+stray beat for a slot that is waiting cannot be detected by the design, so
+no run checks it. The glitch-freedom and reconvergence of the clock
+crossings are not proved. The bridge's handshake is instead exercised by
+resets in each cycle of a transfer.
