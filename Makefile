@@ -1,3 +1,6 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 TOP = cavally_egr
 BUILD ?= build
 THREADS ?= 4
@@ -55,14 +58,22 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
+FINAL_SPEF ?= $(FLOW_DIR)/final.spef
+FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 CELL_MODELS = $(BUILD)/cells/asap7_cells.v
+
+# targets that the sign-off command does not measure
+SLVT_LIMIT_PCT = 35
+START_UTILIZATION_PCT = 54
+CLOCK_SKEW_LIMIT_PCT = 5
+CLOCK_LATENCY_LIMIT_PCT = 50
 
 STAMP = scripts/content_stamp.sh
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff signoff-run ci views \
-	check-vt check-utilization check-clocks check-scan check-xprop check-placed check-floorplan clean FORCE
+	check-vt check-vt-synth check-utilization check-clocks check-scan check-xprop check-placed check-floorplan clean FORCE
 FORCE:
 
 all: synth
@@ -100,16 +111,26 @@ early: $(PLACED_DEF)
 
 # own checks
 check-vt: $(FINAL_DEF)
-	tclsh scripts/check_vt_mix.tcl $(FINAL_DEF) 35
+	tclsh scripts/check_vt_mix.tcl $(FINAL_DEF) $(SLVT_LIMIT_PCT)
 
-check-utilization: $(PLACED_DEF)
-	$(OPENROAD) scripts/check_utilization.tcl -- $(PLACED_DEF) 54 1
+check-vt-synth: $(SYNTH_NETLIST)
+	tclsh scripts/check_vt_mix.tcl $(SYNTH_NETLIST) $(SLVT_LIMIT_PCT)
+
+check-utilization: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 $(OPENROAD) scripts/check_utilization.tcl
 
 check-placed: $(PLACED_DEF)
-	$(OPENROAD) scripts/check_placed.tcl -- $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
+# skew and insertion delay of every clock, at every corner and mode, on the routed layout
 check-clocks: $(FINAL_DEF)
-	$(OPENROAD) scripts/check_clock_tree.tcl -- $(FINAL_DEF) $(CHECK_DIR)/clocks
+	for corner in SS TT FF; do \
+		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
+			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
+		done; \
+	done
 
 check-scan: $(CHECK_DIR)/scan/pass
 
@@ -144,7 +165,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	exit $$status
 
 # what CI runs on every landing
-CI_STEPS = ci-front synth equiv-synth ci-place equiv-place early check-floorplan check-placed
+CI_STEPS = ci-front synth check-vt-synth equiv-synth ci-place equiv-place early check-floorplan check-placed check-utilization
 
 ci:
 	@passed=0; failed=0; \
