@@ -29,8 +29,8 @@ staleness.
      - serious
      - A free-running parity bit names the reading bank, and rows and
        drains start only on even parity.
-     - Directed run with row starts at every gap from 1 to 8 cycles, an
-       assertion of at most one access per bank and cycle, bit-exact sums.
+     - ``+test=gaps``, row starts at every gap from 0 to 8 cycles and
+       drains at random gaps, with bit-exact sums.
    * - DR-2
      - With 16 bags open and lookups to random bags, about 70% of bags
        finish out of open order. A drain that waits only 16 cycles for a
@@ -41,8 +41,8 @@ staleness.
        output buffer of 8 beats, drains in idle and first-row slots, first
        rows preferred while a drain waits, a lane stall only after 512
        cycles.
-     - Workload run, figure row_cycles of at most 8.0 with random bags
-       among 16 open, and a stress run where bags finish out of order.
+     - ``+test=workload``, FIGURE row_cycles of at most 8.0 with random
+       bags among 16 open. ``+test=order``, bags finishing out of order.
    * - DR-3
      - Lookups A0, B0, A1 arrive and B0's row is late. A1's last beat
        enters with the lanes idle, bag A oldest and output ready, but A1
@@ -51,8 +51,8 @@ staleness.
      - serious
      - The lookup-order queue keeps one list per bag, and the reorder
        stage takes the oldest bag whose head is ready.
-     - Latency run on exactly this case, figure latency_cycles of at most
-       16.
+     - ``+test=latency`` on exactly this case, FIGURE latency_cycles of at
+       most 16.
    * - DR-4
      - Lookup A (table 3, index 5) fetches base_old + 5. Descriptor 3 is
        rewritten, and lookup B of the same row hits A's slot and is summed
@@ -62,8 +62,8 @@ staleness.
      - Descriptor checks come before the filter, each slot has a
        shareable bit that a write of its table's descriptor clears, and
        error lookups take no slot and match nothing.
-     - Directed runs with a rewrite between two lookups of one row, and
-       with invalid then valid lookups of one row, both against the model.
+     - ``+test=sharing``, a rewrite between two lookups of one row, and
+       invalid then valid lookups of one row.
    * - DR-5
      - ``lk_ready`` depended on this cycle's ``lk_data`` through the filter
        match. 450 ps in, 480 ps out and 27 ps of uncertainty exceed the
@@ -71,8 +71,8 @@ staleness.
      - serious
      - Skid buffers on every valid/ready input, and every output port,
        ready included, from a register.
-     - Sign-off timing of the port budgets in ``func`` at the slow corner,
-       and the port-register check in CI.
+     - Sign-off timing of the port budgets in ``func`` at the slow
+       corner, and the early sign-off run in CI.
    * - DR-6
      - The table valid bits lay in the descriptor SRAM, which reset does
        not clear. A gate simulation started from all ones reads an unwritten
@@ -81,8 +81,8 @@ staleness.
      - serious
      - Valid bits in flops cleared by the core reset. No SRAM content is
        assumed after reset.
-     - Gate simulation from random and all-ones starts, and a lookup to an
-       unwritten table after reset.
+     - Gate-level runs from random and all-ones starts. ``+test=errors``,
+       lookups to unwritten tables after reset.
    * - DR-7
      - A core reset alone with 32 reads outstanding. After it a lookup
        takes slot 0, and the old row for tag 0 arrives and is summed into
@@ -91,8 +91,9 @@ staleness.
      - The partners on ``lk_``, ``po_``, ``rq_`` and ``rr_`` share
        ``core_rst_n`` and drop transfers in flight. A beat for a slot that
        is not waiting is dropped and counted.
-     - Core reset in mid-traffic with the DRAM model reset alongside, and
-       an unexpected-tag run.
+     - ``+test=core_reset`` in mid-traffic with the DRAM model reset
+       alongside and a stale tag after it. ``+test=errors``, beats for
+       free and complete slots.
    * - DR-8
      - The plan gave 12 cycles for a drained first beat. The banks are
        busy until cycle 10, so it is 14, or 19 when the drain waits for the
@@ -100,7 +101,7 @@ staleness.
      - minor
      - Figures corrected. The requirement's conditions always take the
        direct path, 10 cycles at most with parity.
-     - The latency run of DR-3, and a second case with the output
+     - ``+test=latency``, the case of DR-3 and a case with the output
        stalled.
    * - DR-9
      - A fabric reset in mid-transfer cleared the bridge's held data while
@@ -108,7 +109,8 @@ staleness.
      - minor
      - Held address, data and write flag have no reset, and the minimum
        fabric reset covers the acknowledge's return to zero.
-     - Fabric reset in each cycle of a bridge transfer, then a read-back.
+     - ``+test=fabric_reset``, a fabric reset in each cycle of a
+       descriptor write, then a read-back.
    * - DR-10
      - The lanes' band between the macro rows was 12.6 um, under the 14 um
        channel rule, and the macro rows overlapped in x. The 263 ``po_``
@@ -117,8 +119,8 @@ staleness.
      - Macro rows in separate columns, lanes in the south-east region, the
        14 um rule only for vertical channels, ``po_`` pins on M5 and M7
        over the channel and the banks.
-     - First placement with its congestion map, the tap check of the early
-       sign-off run, and the floorplan check in CI.
+     - The first placement, the tap check of the early sign-off run, and
+       the floorplan check in CI.
    * - R2-1
      - A descriptor write takes effect while lookups of that table are in
        the skid buffer or the intake stages. They are filtered after the
@@ -129,9 +131,8 @@ staleness.
      - The write holds ``lk_ready`` low until the skid buffer and both
        intake stages are empty, then writes the SRAM word and the valid
        bit and clears the shareable bits in one cycle.
-     - Directed run with descriptor writes under full lookup traffic,
-       lookups of the rewritten table on both sides of the write, checked
-       against the model.
+     - ``+test=sharing``, a rewrite with the intake full and every slot
+       taken. ``+test=random``, rewrites under traffic.
    * - R2-2
      - A transfer to this slave is selected while it is in fabric reset,
        because the port has separate ``ahb_hready`` and ``ahb_hreadyout``
@@ -141,9 +142,9 @@ staleness.
      - A flop with no reset records a pending data phase of this slave,
        and the slave ends it with ERROR after the reset. A read waiting
        for the bridge when the reset began ends with ERROR too.
-     - Fabric reset with an access selected in each cycle of the reset and
-       of a bridge transfer, and an access in the first cycle after the
-       reset ends.
+     - ``+test=fabric_reset``, a transfer selected during the reset and
+       one pending when it begins, on a bus where another slave drives
+       ``ahb_hready``.
    * - R2-3
      - A descriptor is 46 bits and takes two AHB writes. Lookups between
        the two writes see a descriptor that is half old and half new.
@@ -151,8 +152,8 @@ staleness.
      - DESC_LO is staged in the fabric domain. The DESC_HI write sends all
        46 bits and the valid bit through the bridge, and they are written
        in one SRAM cycle. Software writes DESC_LO and then DESC_HI.
-     - Directed run with lookups of the table between the two writes,
-       checked against the model.
+     - ``+test=sharing``, two-word updates under traffic.
+       ``+test=errors``, a DESC_HI write with no word staged.
    * - R2-4
      - A popular row is shared by every lookup while its slot is held, and
        the slot is held as long as new lookups keep sharing it. A row
@@ -161,5 +162,5 @@ staleness.
      - The slot's shareable bit clears when its row's last beat is written,
        so a returned row is never shared. A lookup may return the row as
        read by a fetch already outstanding when it was accepted.
-     - Directed run that repeats one row while updating it in the DRAM
-       model, checking each result against the fetch it could share.
+     - ``+test=sharing``, a shared row updated in DRAM after it returned,
+       then looked up again.

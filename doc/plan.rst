@@ -913,8 +913,9 @@ Budgets
      - 16 cycles required, 10 planned
    * - Cells
      - About 47,000, an estimate until the trial synthesis
-   * - Clock skew
-     - At most 25 ps on each clock in ``func``
+   * - Clock tree
+     - Skew at most 5% of the period (45 ps on ``core_clk``) and insertion
+       delay at most half the period (455 ps), at every corner
    * - Vt mix
      - SLVT at most 35% of cells
    * - IR drop

@@ -185,8 +185,8 @@ These scripts cover what the sign-off command does not measure, and run in
      - Placed utilization within 1 point of 54%
      - ``scripts/check_utilization.tcl``
    * - Clock tree
-     - Skew of each clock within the plan's budget, insertion delay
-       reported for integration
+     - Skew at most 5% of the period and insertion delay at most half
+       of it, for each clock at every corner
      - ``scripts/check_clock_tree.tcl``
    * - Floorplan
      - Outline near 2:1 with long edges north and south, halos and
