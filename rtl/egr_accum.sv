@@ -79,7 +79,7 @@ module egr_accum #(
   logic direct_row;
   logic direct_start;
   logic row_direct;
-  assign direct_start = grp_valid && grp_index == 3'd0 && grp_last && oldest_valid && oldest_bag == grp_bag && room && !drain_busy;
+  assign direct_start = grp_valid && grp_index == 3'd0 && grp_last && oldest_valid && oldest_bag == grp_bag && room;
   assign row_direct = grp_index == 3'd0 ? direct_start : direct_row;
 
   assign reserve = direct_start || drain_start;
