@@ -123,13 +123,15 @@ staleness.
        the floorplan check in CI.
    * - R2-1
      - A descriptor write takes effect while lookups of that table are in
-       the skid buffer or the intake stages. They are filtered after the
-       shareable bits were cleared and share rows of the old table. If the
-       table was invalid and is now written, a lookup already in stage 2
-       with an unwritten descriptor word fetches a random address.
+       the skid buffer or the intake stages. They reach the filter after the
+       shareable bits were cleared and insert slots fetched with the old
+       descriptor, which later lookups then share. If the
+       table was invalid and is now written, a lookup already past the
+       descriptor read with an unwritten descriptor word fetches a random
+       address.
      - serious
-     - The write holds ``lk_ready`` low until the skid buffer and both
-       intake stages are empty, then writes the SRAM word and the valid
+     - The write holds ``lk_ready`` low until the skid buffers and every
+       intake stage are empty, then writes the SRAM word and the valid
        bit and clears the shareable bits in one cycle.
      - ``+test=sharing``, a rewrite with the intake full and every slot
        taken. ``+test=random``, rewrites under traffic.

@@ -707,7 +707,7 @@ Descriptor write against lookups
 --------------------------------
 
 When a descriptor write reaches the core domain, ``lk_ready`` falls and the
-write waits until the skid buffer and both intake stages are empty. In one
+write waits until every lookup accepted before has left the intake. In one
 cycle it then writes the descriptor word and the valid bit and clears the
 shareable bit of every slot of that table. ``lk_ready`` then rises again.
 Lookups accepted before ``lk_ready`` fell use the old descriptor and valid
@@ -732,12 +732,14 @@ Tables full
    * - Resource
      - Outcome when full
    * - Slots (32)
-     - A lookup that misses waits in stage 2 until a slot is released.
+     - A lookup that misses waits in the filter stage until a slot is
+       released.
        Lookups that would share or have an error wait behind it.
    * - Lookup-order queue (64)
-     - Stage 2 waits for a free entry.
+     - The filter stage waits for a free entry.
    * - Request FIFO
-     - Stage 2 waits while ``rq_ready`` is 0 and the FIFO is full.
+     - The filter stage waits while ``rq_ready`` is 0 and the FIFO is
+       full.
    * - Output buffer (8 beats)
      - Finished bags are written back and drained later. The lanes go on
        until a drain has waited 512 cycles, and then wait for it.
@@ -745,8 +747,8 @@ Tables full
      - Never full, since there are 16 bag numbers. A lookup for a closed
        bag waits.
 
-Whenever stage 2 waits, every later lookup waits too, the skid buffer
-fills, and ``lk_ready`` falls one cycle later. Nothing is dropped.
+Whenever the filter stage waits, every later lookup waits too, the skid
+buffers fill, and ``lk_ready`` falls one cycle later. Nothing is dropped.
 
 Counters and error bits
 -----------------------
@@ -806,7 +808,7 @@ a reset must clear is a fabric reset that meets a bridge transfer:
    * - The core side's two-flop synchronizer sees it low
      - 3 core cycles
      - 12.7 ns
-   * - The core side abandons or finishes and drops its acknowledge
+   * - The core side drops its acknowledge, or never raises it
      - 1 core cycle
      - 13.6 ns
    * - The fabric side's two-flop synchronizer sees the acknowledge low
@@ -845,10 +847,11 @@ Fabric reset alone
 ------------------
 
 The AHB slave holds ``ahb_hreadyout`` at 0 and clears STATUS bit 1. The
-content of the DESC_LO staging register becomes unspecified. The core domain keeps running
-with its descriptors, counters and error bits. A bridge transfer that the
-core side had already received is finished or abandoned there as a whole,
-and the bridge returns to idle before the fabric domain leaves reset.
+content of the DESC_LO staging register becomes unspecified. The core
+domain keeps running with its descriptors, counters and error bits. A
+bridge transfer that the core side had already received is finished there
+as a whole, and the core side takes no later request before it has
+finished.
 
 A flop with no reset records whether a data phase of this slave is pending.
 It is set by an address phase with ``ahb_hsel`` = 1, ``ahb_htrans[1]`` = 1

@@ -140,7 +140,7 @@ Intake
 ------
 
 The intake accepts one lookup a cycle. A lookup passes these stages in
-order, one cycle each, and stage 2 holds when it cannot finish.
+order, one cycle each when nothing holds it.
 
 .. list-table::
    :header-rows: 1
@@ -148,28 +148,37 @@ order, one cycle each, and stage 2 holds when it cannot finish.
 
    * - Stage
      - Work
-   * - Skid buffer
+   * - Lookup skid buffer
      - Two entries. ``lk_ready`` is a flop, low when both entries are full.
-   * - Stage 1
-     - Reserved-bit check. The descriptor SRAM is read with the table
-       number, and its word is registered at the end of the stage.
-   * - Stage 2
-     - Valid-bit and range checks, row address and shard, duplicate filter
-       match and insert, bag open and close, order-queue append, request
-       FIFO push.
+   * - b
+     - Reserved-bit check and the table's valid bit from its flop. The
+       descriptor SRAM is read with the table number.
+   * - c
+     - The descriptor word is registered. Range check, row address and
+       shard.
+   * - Filter skid buffer
+     - Two entries, so that the filter's stall does not reach back into the
+       descriptor read path.
+   * - d
+     - Duplicate filter match and insert, bag open and close, order-queue
+       append, request FIFO push.
    * - Request FIFO
-     - Requests wait for ``rq_ready``. The ``rq_`` outputs are flops.
+     - Four entries. Requests wait for ``rq_ready``, and the ``rq_``
+       outputs are flops.
 
-Stage 2 compares the lookup's table and index with every valid shareable
+A lookup held in stage b reads its descriptor again in every cycle, because
+the SRAM's read data lasts one cycle.
+
+Stage d compares the lookup's table and index with every valid shareable
 slot. On a hit it increments that slot's count and issues nothing. On a
 miss it allocates the lowest free slot in the same cycle, with its count at
 one and its shareable bit set, so the next lookup already sees it. The tag
 of the request is the slot number. A lookup with an error takes no slot,
 matches nothing and issues no fetch, but joins its bag's list.
 
-Stage 2 holds when a miss finds no free slot, when the order queue or the
+Stage d holds when a miss finds no free slot, when the order queue or the
 request FIFO is full, and when the lookup's bag is closed. It then holds
-every later lookup too, the skid buffer fills, and ``lk_ready`` falls a
+every later lookup too, the skid buffers fill, and ``lk_ready`` falls a
 cycle later.
 
 A slot's reference count counts every lookup that names the slot and has
@@ -181,11 +190,11 @@ the slot. The shareable bit clears when the slot's fourth beat is written
 and when the slot's table gets a descriptor write. The slot is released
 when its count reaches zero, which is only after its row has returned.
 
-A descriptor write from the bridge waits until the skid buffer and both
-stages are empty, holding ``lk_ready`` low. In one cycle it then writes the
+A descriptor write from the bridge holds ``lk_ready`` low and waits until
+both skid buffers and every stage are empty. In one cycle it then writes the
 SRAM word and the valid bit and clears the shareable bit of every slot of
-that table. A descriptor read takes one SRAM cycle, during which stage 1
-waits.
+that table. A descriptor read takes one SRAM cycle, during which no lookup
+enters stage b.
 
 Row return
 ----------
@@ -505,12 +514,12 @@ cannot change what the fabric side is reading. The synchronizers of the
 request and the acknowledge have no reset either, so that each carries the
 other side's true level when its domain leaves reset.
 
-The core side commits a write only while the synchronized request is still
-high. If the request falls first, which only a fabric reset can cause, the
-core side abandons the access and drops its acknowledge. A descriptor write
-that waits for the intake is therefore never committed after its AHB
-transfer has ended, and the handshake returns to zero within a bounded time
-that the minimum reset covers.
+If the request falls before the core side has answered, which only a
+fabric reset can cause, the core side still finishes the access but does
+not raise its acknowledge, and it takes the next request only after that.
+A descriptor write that waits for the intake can therefore commit after its
+AHB transfer has ended with ERROR, but never half, and its answer is never
+taken for a later request.
 
 The fabric side knows that the core domain is in reset from the core's
 reset, synchronized into the fabric domain by two flops. It then ends a
