@@ -41,6 +41,10 @@ module egr_core_regs (
     C_ERR_TAG
   } counter_t;
 
+  logic                      lookup_event;
+  logic                      fetch_event;
+  logic                      share_event;
+  logic                      bag_event;
   logic [COUNTERS-1:0]       count_event;
   logic [31:0]               count [COUNTERS];
   logic [COUNTERS-1:0]       gclk_count;
@@ -55,18 +59,26 @@ module egr_core_regs (
   // event registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_event <= '0;
+      lookup_event <= 1'b0;
+      fetch_event <= 1'b0;
+      share_event <= 1'b0;
+      bag_event <= 1'b0;
       error_event <= '0;
     end else begin
-      count_event[C_LOOKUP] <= ev_lookup;
-      count_event[C_FETCH] <= ev_fetch;
-      count_event[C_SHARE] <= ev_share;
-      count_event[C_BAG] <= ev_bag_done;
-      count_event[C_ERR_LOOKUP] <= ev_err_reserved | ev_err_table | ev_err_range;
-      count_event[C_ERR_TAG] <= ev_err_tag;
+      lookup_event <= ev_lookup;
+      fetch_event <= ev_fetch;
+      share_event <= ev_share;
+      bag_event <= ev_bag_done;
       error_event <= {ev_err_framing, ev_err_tag, ev_err_range, ev_err_table, ev_err_reserved};
     end
   end
+
+  assign count_event[C_LOOKUP] = lookup_event;
+  assign count_event[C_FETCH] = fetch_event;
+  assign count_event[C_SHARE] = share_event;
+  assign count_event[C_BAG] = bag_event;
+  assign count_event[C_ERR_LOOKUP] = |error_event[2:0];
+  assign count_event[C_ERR_TAG] = error_event[3];
 
   // counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
