@@ -100,7 +100,7 @@ staleness.
        whole bag.
      - minor
      - Figures corrected. The requirement's conditions always take the
-       direct path, 10 cycles at most with parity.
+       direct path, which counts 12 cycles at most with parity.
      - ``+test=latency``, the case of DR-3 and a case with the output
        stalled.
    * - DR-9

@@ -214,7 +214,8 @@ The reorder stage considers every open or closed bag whose head lookup is
 ready, which means its row is whole in the slot or the lookup is an error.
 It takes the bag that opened first. While a finished bag waits for a drain
 (``drain_waiting``) it prefers a bag whose head is a first row. A row starts
-only in a cycle where the accumulator allows it (``start_ok``).
+only in a cycle where the accumulator allows it (``start_ok``). The chosen
+row is registered as pending one cycle before its group 0 can be issued.
 
 A row is issued as 8 consecutive cycles with group numbers 0 to 7. In the
 cycle of each group the accumulator issues its bank read, and the row
@@ -234,9 +235,11 @@ holds 8 FP32 sums, one group. Group g of bag b lives in bank (g mod 2) at
 address 4b + g/2 (integer division), so the 16 bags fill both banks.
 
 A row's group goes through a read-modify-write loop of 5 cycles. The word
-is read in cycle t, the read data is registered in t+1, the two add stages
-run in t+2 and t+3, the write data is registered in t+4, and the bank is
-written in t+5. The first row of a bag is written without its read.
+is read at edge t and its read data registered at t+1. The lane's three
+stages register at t+2, t+3 and t+4, the last of them holding the write
+data, and the bank is written at t+5. The row data reach the lane's first
+stage with the read data. The first row of a bag is written without its
+read.
 
 A free-running parity bit names the bank that reads in each cycle, and the
 other bank writes. Rows and drains start only in a cycle of even parity.
@@ -342,9 +345,11 @@ Latency path
 ------------
 
 The requirement is measured from the rising edge that accepts a bag's last
-row beat on ``rr_`` (cycle 0), when that row is last in the bag's lookup
-order, the lanes are otherwise idle, the bag is the oldest and the output
-is ready. These conditions always select the direct path.
+row beat on ``rr_`` (edge 0) to the first edge at which ``po_valid`` is 1,
+when that row is last in the bag's lookup order, the lanes are otherwise
+idle, the bag is the oldest and the output is ready. These conditions
+always select the direct path. Group 0 is read at edge 3 when that edge
+starts an even-parity cycle and at edge 4 otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -359,36 +364,41 @@ is ready. These conditions always select the direct path.
    * - Beat written into the row buffer, row whole
      - 1
      - 1
-   * - Group 0 issued, row-buffer read and accumulator bank read
+   * - Bag picked by the reorder stage, row held as pending
      - 2
-     - 3
-   * - Row data and read data registered
+     - 2
+   * - Group 0 read from the row buffer and the accumulator bank
      - 3
      - 4
-   * - First add stage of group 0
+   * - Accumulator read data registered
      - 4
      - 5
-   * - Second add stage of group 0
+   * - Lane stage 1, with the row data
      - 5
      - 6
-   * - Write data of group 0
+   * - Lane stage 2
      - 6
      - 7
-   * - Write data of group 1
+   * - Lane stage 3, write data of group 0
      - 7
      - 8
-   * - BF16 rounding and assembly of beat 0 in the output buffer
+   * - Group 0 written back, rounded to BF16 into the beat buffer
      - 8
      - 9
-   * - ``po_valid`` with beat 0
+   * - Group 1 into the beat buffer, beat 0 whole
      - 9
      - 10
+   * - ``po_`` register loaded with beat 0
+     - 10
+     - 11
+   * - ``po_valid`` seen at the edge
+     - 11
+     - 12
 
-Group 0 is issued in cycle 2 when that cycle has even parity and in cycle 3
-otherwise. The planned count is therefore 10 cycles at most, against the requirement
-of 16. A drained bag would take 14 cycles when its drain reads follow the
-last write directly, and up to 19 when the drain waits for the whole bag,
-so the drain is never the path that the requirement measures.
+The count is therefore 12 cycles at most, against the requirement of 16. A
+drained bag takes longer, because its drain reads begin only after the
+write of its group 7, so the drain is never the path that the requirement
+measures.
 
 Throughput
 ----------
@@ -919,7 +929,7 @@ Budgets
    * - Throughput
      - One lookup reduced every 64/``LANES`` cycles, 8.0 at 8 lanes
    * - Latency
-     - 16 cycles required, 10 planned
+     - 16 cycles required, 12 by the pipeline count
    * - Cells
      - About 47,000, an estimate until the trial synthesis
    * - Clock tree
