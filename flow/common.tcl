@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set results_dir $::env(FLOW_OUT)
+file mkdir $results_dir $results_dir/reports
+set_thread_count $thread_count
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+
+  # The functional constraints hold scan_en and test_mode at 0. The flow frees them, so that
+  # scan_en gets a buffer tree and the shift paths get hold repair.
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+
+  source $::platform_dir/setRC.tcl
+  foreach {layer resistance} $::power_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 0
+  }
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::results_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+}
+
+proc fail {message} {
+  puts stderr "FLOW-FAIL: $message"
+  exit 1
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {int(round($microns * [[ord::get_db_block] getDbUnitsPerMicron]))}
+}
+
+proc snap_down {value step {origin 0.0}} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+proc snap_up {value step {origin 0.0}} {
+  expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc require_stage_input {name} {
+  if {![file exists $::results_dir/$name.odb]} {
+    fail "missing $::results_dir/$name.odb, run the stage before"
+  }
+}
+
+proc scan_twin {master_name} {
+  foreach {plain scan} $::scan_flop_map {
+    if {[string match "${plain}_ASAP7_*" $master_name]} {
+      return [string map [list $plain $scan] $master_name]
+    }
+  }
+  return ""
+}
+
+# Hooks hold tool-specific commands outside the flow; a stage runs one only if it exists.
+proc run_hook {point} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $point.tcl]
+    if {[file exists $hook]} {
+      puts "hook $hook"
+      uplevel #0 [list source $hook]
+    }
+  }
+}

@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] common.tcl]
+
+require_stage_input 5_place
+load_stage 5_place
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook cts_pre
+
+# macro clock pins off the tree
+# The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the
+# registers around them. They are taken off before the tree and hung on its leaves after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter {*}$extra_cts_args
+
+# macro clock pins onto the nearest leaf of their own tree
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst $net [tree_root $net]]
+      break
+    }
+  }
+}
+foreach pair $macro_clocks {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf buffer net leaf_root
+    if {$leaf_root ne $root} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  $iterm connect $best
+  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [microns $best_distance]] um away"
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# timing repair behind the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+run_hook cts_post
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 6_cts

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+require_stage_input 3_grid
+load_stage 3_grid
+set block [ord::get_db_block]
+
+# placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_pad_left -pad_right $place_pad_right
+
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# supplies of every cell
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# constraints reach every endpoint
+# The check reads the functional constraints as written, with scan held off.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_setup -verbose -unconstrained_endpoints -no_clock > $results_dir/reports/4_check_setup.rpt
+set check_file [open $results_dir/reports/4_check_setup.rpt]
+set check_text [string trim [read $check_file]]
+close $check_file
+if {$check_text ne ""} {
+  puts $check_text
+  write_def $results_dir/4_global_place.failed.def
+  fail "unconstrained endpoints or unclocked registers after global placement"
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+report_worst_slack -max
+report_tns
+save_stage 4_global_place
+write_verilog $results_dir/4_global_place.v

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] common.tcl]
+
+require_stage_input 6_cts
+load_stage 6_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+run_hook route_pre
+
+# global route and repair on its wires
+global_route -congestion_report_file $results_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $results_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# detailed route
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results_dir/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+run_hook route_post
+save_stage 7_route

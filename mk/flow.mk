@@ -1,0 +1,90 @@
+PNR ?= $(error PNR, the place-and-route command, comes from tools/tools.mk)
+OPENROAD ?= openroad -no_init -no_splash -exit
+KLAYOUT ?= klayout
+TOP ?= cavally_egr
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+SDC_FUNC ?= constraints/cavally_egr_func.sdc
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# the placed layout is the one after legalization and timing repair
+PLACED_DEF = $(FLOW_DIR)/5_place.def
+PLACED_NETLIST = $(FLOW_DIR)/5_place.v
+FINAL_DEF = $(FLOW_DIR)/final.def
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+FINAL_GDS = $(FLOW_DIR)/final.gds
+
+BUMP_VIEW = flow/bumps/cavally_egr.bumps
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_OUT=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(CURDIR)/tools/hooks FLOW_HOME=$(FLOW_HOME)
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: floorplan place cts route final gds picture bumps check-floorplan
+
+# $(call run_stage,SCRIPT,LOG)
+run_stage = mkdir -p $(FLOW_DIR)/logs && $(FLOW_ENV) $(PNR) flow/$(1).tcl >$(FLOW_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+
+floorplan: $(FLOW_DIR)/3_grid.odb
+place: $(PLACED_DEF)
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,scan_swap,2_scan)
+
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_scan.odb flow/grid.tcl $(BUMP_VIEW)
+	$(call run_stage,grid,3_grid)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call run_stage,global_place,4_global_place)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl
+	$(call run_stage,detail_place,5_place)
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/5_place.odb
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
+	$(call run_stage,cts,6_cts)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
+	$(call run_stage,route,7_route)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/7_route.odb flow/finish.tcl
+	$(call run_stage,finish,8_final)
+
+# GDS merge in KLayout, with a run-time technology file whose LEF paths count from the DEF's folder
+$(FINAL_GDS): $(FINAL_DEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(FLOW_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# pictures for the README
+picture: $(FLOW_DIR)/reports/layout.png
+
+$(FLOW_DIR)/reports/layout.png: $(FINAL_DEF) flow/picture.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl
+
+# bump view from the die of the last floorplan
+bumps: $(FLOW_DIR)/1_floorplan.odb
+	tclsh flow/bumps/make_bumps.tcl $$(awk '/^die/ {print $$2, $$4; exit}' $(FLOW_DIR)/reports/floorplan.rpt) >$(BUMP_VIEW)
+
+check-floorplan: $(PLACED_DEF)
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 \
+		$(OPENROAD) scripts/check_floorplan.tcl
