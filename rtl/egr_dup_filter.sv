@@ -73,10 +73,8 @@ module egr_dup_filter (
     );
 
     always_ff @(posedge gclk_key) begin
-      if (key_load) begin
-        key_table <= lookup_table;
-        key_index <= lookup_index;
-      end
+      key_table <= lookup_table;
+      key_index <= lookup_index;
     end
 
     assign increment = lookup_valid & match[j];

@@ -111,6 +111,9 @@ module egr_intake (
   logic        d_valid;
   lookup_t     d_lookup;
   logic        d_error;
+  logic        push_same_bag;
+  logic        d_bag_idle;
+  logic        d_bag_closed;
   logic        go;
   logic        commit;
   logic        fetch;
@@ -127,6 +130,7 @@ module egr_intake (
   logic        gclk_c;
   logic        gclk_rdata;
   logic        gclk_rq;
+  logic        gclk_push;
 
   // descriptor access
   assign pipe_empty = ~a_valid & ~b_valid & ~c_valid & ~d_valid;
@@ -180,10 +184,8 @@ module egr_intake (
   );
 
   always_ff @(posedge gclk_rdata) begin
-    if (desc_state == DESC_CAPTURE) begin
-      desc_rdata <= sram_read_data;
-      desc_rvalid <= table_valid[desc_table];
-    end
+    desc_rdata <= sram_read_data;
+    desc_rvalid <= table_valid[desc_table];
   end
 
   // lookup skid buffer
@@ -238,14 +240,12 @@ module egr_intake (
   );
 
   always_ff @(posedge gclk_b) begin
-    if (a_advance) begin
-      b_index <= a_data[31:0];
-      b_table <= a_data[36:32];
-      b_bag <= a_data[40:37];
-      b_last <= a_data[41];
-      b_err_reserved <= |a_data[63:42];
-      b_err_table <= ~table_valid[a_data[36:32]];
-    end
+    b_index <= a_data[31:0];
+    b_table <= a_data[36:32];
+    b_bag <= a_data[40:37];
+    b_last <= a_data[41];
+    b_err_reserved <= |a_data[63:42];
+    b_err_table <= ~table_valid[a_data[36:32]];
   end
 
   always_ff @(posedge clk) begin
@@ -273,17 +273,15 @@ module egr_intake (
   );
 
   always_ff @(posedge gclk_c) begin
-    if (b_advance) begin
-      c_index <= b_index;
-      c_table <= b_table;
-      c_bag <= b_bag;
-      c_last <= b_last;
-      c_err_reserved <= b_err_reserved;
-      c_err_table <= b_err_table;
-      c_base <= sram_read_data[35:0];
-      c_log2_rows <= sram_read_data[40:36];
-      c_hash_shift <= sram_read_data[45:41];
-    end
+    c_index <= b_index;
+    c_table <= b_table;
+    c_bag <= b_bag;
+    c_last <= b_last;
+    c_err_reserved <= b_err_reserved;
+    c_err_table <= b_err_table;
+    c_base <= sram_read_data[35:0];
+    c_log2_rows <= sram_read_data[40:36];
+    c_hash_shift <= sram_read_data[45:41];
   end
 
   always_comb begin
@@ -323,20 +321,41 @@ module egr_intake (
   );
 
   // stage d: duplicate filter and order queue
+  // the registered push has not reached the bag tracker yet, so its bag is looked up with it
+  assign push_same_bag = push_valid & (push_bag == d_lookup.bag);
+  assign d_bag_idle = bag_idle[d_lookup.bag] & ~push_same_bag;
+  assign d_bag_closed = bag_closed[d_lookup.bag] | (push_same_bag & push_last);
   assign d_error = d_lookup.err_reserved | d_lookup.err_table | d_lookup.err_range;
-  assign go = d_valid & ~bag_closed[d_lookup.bag] & ~queue_full & ~fifo_full;
+  assign go = d_valid & ~d_bag_closed & ~queue_full & ~fifo_full;
   assign lookup_valid = go & ~d_error;
   assign lookup_table = d_lookup.table_id;
   assign lookup_index = d_lookup.index;
   assign commit = go & (d_error | ~lookup_stall);
   assign fetch = lookup_valid & ~lookup_hit & ~lookup_stall;
 
-  assign push_valid = commit;
-  assign push_bag = d_lookup.bag;
-  assign push_slot = lookup_slot;
-  assign push_first = bag_idle[d_lookup.bag];
-  assign push_last = d_lookup.last;
-  assign push_error = d_error;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= commit;
+    end
+  end
+
+  // loads with every offered lookup, and push_valid says whether it went
+  egr_clock_gate u_cg_push (
+    .clk         (clk),
+    .enable      (d_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_push)
+  );
+
+  always_ff @(posedge gclk_push) begin
+    push_bag <= d_lookup.bag;
+    push_slot <= lookup_slot;
+    push_first <= d_bag_idle;
+    push_last <= d_lookup.last;
+    push_error <= d_error;
+  end
 
   // request fifo
   assign fifo_full = fifo_count[2];
@@ -359,9 +378,7 @@ module egr_intake (
     );
 
     always_ff @(posedge gclk_entry) begin
-      if (entry_load) begin
-        entry <= {d_lookup.addr, lookup_slot};
-      end
+      entry <= {d_lookup.addr, lookup_slot};
     end
 
     assign fifo_entry[k] = entry;
@@ -395,9 +412,7 @@ module egr_intake (
   );
 
   always_ff @(posedge gclk_rq) begin
-    if (fifo_pop) begin
-      {rq_addr, rq_tag} <= fifo_entry[fifo_read_ptr];
-    end
+    {rq_addr, rq_tag} <= fifo_entry[fifo_read_ptr];
   end
 
   // event pulses

@@ -38,7 +38,8 @@ module egr_order_queue (
   logic [55:0]             unused_read_data;
 
   // entry allocation
-  assign queue_full = ~|free_map;
+  // the push in progress takes an entry, so the intake's next push needs a second one
+  assign queue_full = push_valid ? ~|(free_map & (free_map - 64'd1)) : ~|free_map;
   assign lowest_free = free_map & (~free_map + 64'd1);
 
   always_comb begin
@@ -146,9 +147,7 @@ module egr_order_queue (
     );
 
     always_ff @(posedge gclk_cache) begin
-      if (cache_load) begin
-        cache <= push_to_empty ? push_payload : read_data[7:0];
-      end
+      cache <= push_to_empty ? push_payload : read_data[7:0];
     end
 
     assign head_slot[b] = cache[7:3];

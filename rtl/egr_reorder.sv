@@ -74,8 +74,16 @@ module egr_reorder (
     end
   end
 
-  assign pop_valid = picked;
-  assign pop_bag = picked_row.bag;
+  // the head leaves its list a cycle after the pick, which keeps the list update off the pick path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+    end else begin
+      pop_valid <= picked;
+    end
+  end
+
+  assign pop_bag = pending_row.bag;
 
   // next row, held until start_ok
   egr_clock_gate u_cg_pending (
@@ -86,9 +94,7 @@ module egr_reorder (
   );
 
   always_ff @(posedge gclk_pending) begin
-    if (picked) begin
-      pending_row <= picked_row;
-    end
+    pending_row <= picked_row;
   end
 
   assign start = pending_valid & ~active & start_ok;
@@ -102,9 +108,7 @@ module egr_reorder (
   );
 
   always_ff @(posedge gclk_current) begin
-    if (start) begin
-      current_row <= pending_row;
-    end
+    current_row <= pending_row;
   end
 
   always_ff @(posedge clk) begin

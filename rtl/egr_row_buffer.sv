@@ -29,6 +29,8 @@ module egr_row_buffer (
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0][1:0] beat_count;
   logic [1:0]       beat_index;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] complete_slot;
   logic             beat_write;
   logic             beat_drop;
   logic             framing_error;
@@ -56,16 +58,16 @@ module egr_row_buffer (
 
   // beat accounting
   assign beat_index = beat_count[beat_tag];
-  assign beat_write = beat_valid & waiting[beat_tag];
-  assign beat_drop = beat_valid & ~waiting[beat_tag];
+  assign beat_write = |write_slot;
+  assign beat_drop = beat_valid & ~beat_write;
   assign framing_error = beat_write & (beat_last != (beat_index == 2'd3));
-  assign row_done_valid = beat_write & (beat_index == 2'd3);
+  assign row_done_valid = |complete_slot;
   assign row_done_slot = beat_tag;
 
+  // each slot decodes the tag itself, so the flags need no tag-indexed read
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-    logic write_here;
-
-    assign write_here = beat_write & (beat_tag == 5'(j));
+    assign write_slot[j] = beat_valid & (beat_tag == 5'(j)) & waiting[j];
+    assign complete_slot[j] = write_slot[j] & (beat_count[j] == 2'd3);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -74,7 +76,7 @@ module egr_row_buffer (
       end else if (slot_alloc[j]) begin
         waiting[j] <= 1'b1;
         row_complete[j] <= 1'b0;
-      end else if (write_here && beat_index == 2'd3) begin
+      end else if (complete_slot[j]) begin
         waiting[j] <= 1'b0;
         row_complete[j] <= 1'b1;
       end
@@ -83,8 +85,8 @@ module egr_row_buffer (
     always_ff @(posedge clk) begin
       if (slot_alloc[j]) begin
         beat_count[j] <= 2'd0;
-      end else if (write_here) begin
-        beat_count[j] <= beat_index + 2'd1;
+      end else if (write_slot[j]) begin
+        beat_count[j] <= beat_count[j] + 2'd1;
       end
     end
   end
@@ -124,14 +126,12 @@ module egr_row_buffer (
   );
 
   always_ff @(posedge gclk_group) begin
-    if (read_pending) begin
-      if (read_zero_pending) begin
-        grp_data <= '0;
-      end else if (read_half) begin
-        grp_data <= {bank_data[3], bank_data[2]};
-      end else begin
-        grp_data <= {bank_data[1], bank_data[0]};
-      end
+    if (read_zero_pending) begin
+      grp_data <= '0;
+    end else if (read_half) begin
+      grp_data <= {bank_data[3], bank_data[2]};
+    end else begin
+      grp_data <= {bank_data[1], bank_data[0]};
     end
   end
 

@@ -60,15 +60,11 @@ module egr_skid #(
   );
 
   always_ff @(posedge gclk_out) begin
-    if (out_load) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
   always_ff @(posedge gclk_spare) begin
-    if (spare_load) begin
-      spare_data <= in_data;
-    end
+    spare_data <= in_data;
   end
 
 endmodule
