@@ -119,11 +119,76 @@ module egr_lane (
   assign small_extended = {1'b0, align_small};
   assign total = align_subtract ? big_extended - small_extended : big_extended + small_extended;
 
-  // leading zeros by nibble, then by the first nonzero nibble
+  // stage 2 registers
+  logic gated_clk_add;
+  egr_clock_gate u_cg_add (
+    .clk         (clk),
+    .enable      (stage_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk_add)
+  );
+
+  logic        add_nan;
+  logic        add_inf;
+  logic        add_sign;
+  logic        add_subtract;
+  logic [7:0]  add_exponent;
+  logic [27:0] add_total;
+
+  always_ff @(posedge gated_clk_add) begin
+    add_nan <= align_nan;
+    add_inf <= align_inf;
+    add_sign <= align_sign;
+    add_subtract <= align_subtract;
+    add_exponent <= align_exponent;
+    add_total <= total;
+  end
+
+  // A total whose leading one is at bit 25 or below comes from a cancellation with an exponent
+  // distance of at most 1, so it is exact. Only a total led from bits 27 to 25 needs rounding,
+  // and that path normalizes by a fixed 0, 1 or 2 bits to keep the barrel shifter off the rounding.
+  logic total_zero;
+  logic long_shift;
+  logic result_sign;
+  assign total_zero = add_total == 28'h0;
+  assign long_shift = add_total[27:25] == 3'b000;
+  assign result_sign = add_sign && !(total_zero && add_subtract);
+
+  // short path: normalize by 0 to 2 bits, round to nearest even
+  logic [25:0]       short_normalized;
+  logic [22:0]       short_fraction;
+  logic              guard;
+  logic              sticky;
+  logic              round_up;
+  logic [23:0]       rounded;
+  logic signed [9:0] short_exponent;
+  logic signed [9:0] short_exponent_next;
+
+  always_comb begin
+    if (add_total[27]) begin
+      short_normalized = {add_total[26:2], add_total[1] | add_total[0]};
+      short_exponent = $signed({2'b00, add_exponent}) + 10'sd1;
+    end else if (add_total[26]) begin
+      short_normalized = add_total[25:0];
+      short_exponent = $signed({2'b00, add_exponent});
+    end else begin
+      short_normalized = {add_total[24:0], 1'b0};
+      short_exponent = $signed({2'b00, add_exponent}) - 10'sd1;
+    end
+  end
+
+  assign short_fraction = short_normalized[25:3];
+  assign guard = short_normalized[2];
+  assign sticky = short_normalized[1:0] != 2'b00;
+  assign round_up = guard && (sticky || short_fraction[0]);
+  assign rounded = {1'b0, short_fraction} + {23'h0, round_up};
+  assign short_exponent_next = short_exponent + 10'sd1;
+
+  // long path: leading zeros by nibble, then by the first nonzero nibble
   logic [31:0] total_padded;
   logic [7:0]  nibble_zero;
   logic [1:0]  nibble_count [8];
-  assign total_padded = {total, 4'hF};
+  assign total_padded = {add_total, 4'hF};
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -142,76 +207,33 @@ module egr_lane (
     end
   end
 
-  logic [4:0] leading_zeros;
-  logic       total_zero;
+  logic [4:0]        leading_zeros;
+  logic [22:0]       long_fraction;
+  logic signed [9:0] long_exponent;
   assign leading_zeros = {first_nibble, nibble_count[first_nibble]};
-  assign total_zero = total == 28'h0;
-
-  // stage 2 registers
-  logic gated_clk_add;
-  egr_clock_gate u_cg_add (
-    .clk         (clk),
-    .enable      (stage_enable[1]),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk_add)
-  );
-
-  logic        add_nan;
-  logic        add_inf;
-  logic        add_zero;
-  logic        add_sign;
-  logic [7:0]  add_exponent;
-  logic [27:0] add_total;
-  logic [4:0]  add_leading_zeros;
-
-  // an exact zero from opposite signs is +0
-  always_ff @(posedge gated_clk_add) begin
-    add_nan <= align_nan;
-    add_inf <= align_inf;
-    add_zero <= total_zero;
-    add_sign <= align_sign && !(total_zero && align_subtract);
-    add_exponent <= align_exponent;
-    add_total <= total;
-    add_leading_zeros <= leading_zeros;
-  end
-
-  // normalize
-  logic [26:0] normalized;
-  logic [22:0] fraction;
-  logic        guard;
-  logic        sticky;
-  assign normalized = 27'(add_total << add_leading_zeros);
-  assign fraction = normalized[26:4];
-  assign guard = normalized[3];
-  assign sticky = normalized[2:0] != 3'b000;
-
-  // round to nearest even
-  logic        round_up;
-  logic [23:0] rounded;
-  assign round_up = guard && (sticky || fraction[0]);
-  assign rounded = {1'b0, fraction} + {23'h0, round_up};
-
-  logic signed [9:0] exponent_normal;
-  logic signed [9:0] exponent_rounded;
-  assign exponent_normal = $signed({2'b00, add_exponent}) + 10'sd1 - $signed({5'b00000, add_leading_zeros});
-  assign exponent_rounded = exponent_normal + $signed({9'h0, rounded[23]});
+  assign long_fraction = 23'((add_total << leading_zeros) >> 4);
+  assign long_exponent = $signed({2'b00, add_exponent}) + 10'sd1 - $signed({5'b00000, leading_zeros});
 
   // results below 2**-126 are exact here, so the flush ignores rounding
-  logic flush;
-  logic overflow;
-  assign flush = add_zero || exponent_normal <= 10'sd0;
-  assign overflow = exponent_rounded >= 10'sd255;
+  logic              flush;
+  logic              overflow;
+  logic [7:0]        exponent;
+  logic [22:0]       fraction;
+  assign flush = total_zero || (long_shift ? long_exponent <= 10'sd0 : short_exponent <= 10'sd0);
+  assign overflow = !long_shift && (rounded[23] ? short_exponent_next >= 10'sd255 : short_exponent >= 10'sd255);
+  assign exponent = long_shift ? long_exponent[7:0] : rounded[23] ? short_exponent_next[7:0] : short_exponent[7:0];
+  assign fraction = long_shift ? long_fraction : rounded[22:0];
 
   logic [31:0] result;
   always_comb begin
     if (add_nan) begin
       result = 32'h7FC0_0000;
     end else if (add_inf || (overflow && !flush)) begin
-      result = {add_sign, 8'hFF, 23'h0};
+      result = {result_sign, 8'hFF, 23'h0};
     end else if (flush) begin
-      result = {add_sign, 31'h0};
+      result = {result_sign, 31'h0};
     end else begin
-      result = {add_sign, exponent_rounded[7:0], rounded[22:0]};
+      result = {result_sign, exponent, fraction};
     end
   end
 
