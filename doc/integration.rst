@@ -121,7 +121,7 @@ Pins
      - M5, M7
      - transaction layer
    * - South
-     - ``rr_`` in the middle of the edge
+     - ``rr_`` under the row buffer, west of the middle
      - 264
      - M5, M7
      - channel controller
@@ -155,7 +155,8 @@ and VSS elsewhere. The block's bump view lists these bumps, and its grid is
 fed from them alone, through an M9 mesh under the bumps. For the estimated
 outline there are 8 bumps, 4 of each net, at x = 25, 75, 125 and 175 um and
 y = 25 and 75 um, with VDD at (25, 25), (125, 25), (75, 75) and (175, 75).
-The bump view is kept in ``flow/bumps`` and follows the final outline.
+The bump view is generated from the final die size by
+``flow/bumps/make_bumps.tcl``.
 
 Figures
 -------

@@ -20,8 +20,7 @@ standard cells. The trial synthesis sets the cell count and with it the
 number of reduction lanes (``LANES``), which is planned at 8 and may be 4.
 
 Everything seen at the ports and registers is specified in the interface
-specification. This document gives the units, the pipeline, the memories,
-the clocks, test, the floorplan, the power grid and the budgets.
+specification.
 
 .. list-table:: Fixed names
    :header-rows: 1
@@ -185,8 +184,8 @@ A slot's reference count counts every lookup that names the slot and has
 not yet been reduced. Lookups join a slot only while its row is
 outstanding, and none of them can be reduced before the row is whole, so the
 count peaks with every lookup in the lookup-order queue. It can therefore
-reach 64 and needs 7 bits. A count that is incremented and decremented in the same cycle keeps
-the slot. The shareable bit clears when the slot's fourth beat is written
+reach 64 and needs 7 bits. A count that is incremented and decremented in
+the same cycle keeps the slot. The shareable bit clears when the slot's fourth beat is written
 and when the slot's table gets a descriptor write. The slot is released
 when its count reaches zero, which is only after its row has returned.
 
@@ -487,7 +486,7 @@ Clocks and modes
      - west pin
 
 The two clocks are asynchronous in ``func``. Every path between them goes
-through ``egr_cdc_bridge``, ``egr_sync`` or ``egr_reset_sync``, and is
+through ``egr_cdc_bridge`` or ``egr_sync``, and is
 bounded by a maximum delay of one core period with its hold check removed.
 Sign-off adds 5% on-chip variation, early and late, on cells and nets, and
 10% on the SRAM macros.
@@ -507,12 +506,13 @@ Clock crossing
 ``egr_cdc_bridge`` carries one register access at a time from the fabric
 domain to the core domain by a four-phase handshake:
 
-1. The fabric side loads the address, the write flag and the write data
-   (64 bits, for a descriptor) into holding flops and raises its request.
+1. The fabric side loads the address, the write flag and 48 bits of write
+   data (a descriptor with its valid bit, or the error bits to clear) into
+   holding flops and raises its request.
 2. The core side sees the request through a two-flop synchronizer and
    performs the access. A descriptor write waits for the intake first.
-3. The core side loads the read data (32 bits) and an error flag into its
-   own holding flops and raises its acknowledge.
+3. The core side loads the read data (32 bits) into its own holding flops
+   and raises its acknowledge.
 4. The fabric side sees the acknowledge through a two-flop synchronizer,
    ends the AHB data phase and drops its request.
 5. The core side sees the request low and drops its acknowledge.
@@ -556,7 +556,7 @@ a typical load and needs about 25 ps of setup. The 5% late derate takes
 about 40 ps of what remains. That leaves about 750 ps of logic and wire for
 a stage between registers. An SRAM read takes 240 ps of this derated, so
 every macro output is registered before any arithmetic. The FP32 add is
-split over two stages for the same reason.
+split over the lane's three stages for the same reason.
 
 Test
 ====
@@ -626,21 +626,25 @@ macros, over the core area. The macro area follows from the sizes above.
      - 4,538.0
 
 With the plan's estimate of 5,700 um2 of cells, the core needs
-(5,700 + 4,540) / 0.54 = 18,960 um2. A rectangle of 2:1 with its long edges
-north and south then measures sqrt(2 x 18,960) = 194.7 um by 97.4 um, and
-the estimate is a core of 195 x 97 um. The floorplan adds a core margin of
-whole rows on each side for the die. These are estimates. The trial
-synthesis sets the final cell area, and with it the outline, which is then
-given here with the run that made it.
+(5,700 + 4,540) / 0.54 = 18,960 um2. The die, not the core, is held to 2:1
+with its long edges north and south. With a core margin m of 8 rows
+(2.16 um) on every side, the core height h solves
+h (2 (h + 2m) - 2m) = 18,960 um2, which gives a core of 196.9 x 96.3 um
+and a die of 201.2 x 100.6 um. These are estimates. The trial synthesis
+sets the final cell area, and with it the outline, which is then given here
+with the run that made it. The floorplan script computes the outline from
+the synthesized netlist in the same way, counting each flop at the area of
+its scan twin.
 
 Regions
 -------
 
 Row data flow from south to north and lookups from north to south. The
-datapath therefore lies east of a control column, with the row buffer in
-the south and the accumulator in the north. The two macro rows do not share
-columns. If they did, the band between them would be 97 - 33.6 - 46.8 = 16.6
-um, or 12.6 um between the halos, which is under the 14 um rule below.
+datapath therefore takes the east part of the core, with the row buffer in
+the south and the accumulator in the north, and the control logic takes the
+west part. The two macro rows do not share columns. If they did, the band
+between them would be 96.3 - 33.6 - 46.8 = 15.9 um, or 11.9 um between the
+halos, which is under the 14 um rule below.
 
 .. list-table::
    :header-rows: 1
@@ -648,27 +652,31 @@ um, or 12.6 um between the halos, which is under the 14 um rule below.
 
    * - Region
      - Contents and place
-   * - Control column
-     - West part of the core. The AHB slave and bridge along the west
-       edge. The intake, duplicate filter and descriptor SRAM in the north,
-       below the ``lk_`` pins. The lookup-order queue and the request FIFO
-       in the south, above the ``rq_`` pins.
-   * - Row buffer
-     - South, east of the control column, flush with the south edge. Four
-       macros as two mirrored pairs, each pair facing a channel that holds
-       the write and read registers, with the ``rr_`` pins under those
-       channels.
    * - Accumulator
-     - North-east corner, flush with the north and east edges. The two
-       banks mirrored to face one channel that holds the accumulator
-       registers. The ``po_`` pins lie above that channel and the banks.
+     - North-east corner, flush with the north and east core edges. The
+       two banks are mirrored to face one channel that holds the
+       accumulator registers. The ``po_`` pins lie above the channel and
+       the banks.
+   * - Row buffer
+     - South, flush with the south edge, its east end 2 um west of the
+       accumulator's west edge. Four macros as two mirrored pairs, each
+       pair facing a channel that holds the write and read registers. The
+       ``rr_`` pins of data bits 127:0 lie under the first channel and the
+       rest under the second.
    * - Lanes and output buffer
      - South-east, east of the row buffer and under the accumulator, so
        that both 256-bit flows stay short and cross no macro. The output
        buffer lies at the mouth of the accumulator channel.
+   * - Intake and filter
+     - North-west, under the ``lk_`` pins in the west third of the north
+       edge, around the descriptor SRAM.
+   * - Order queue and request FIFO
+     - South-west corner, with the ``rq_`` pins between the order-queue
+       macro and the row buffer.
    * - Reorder and bag tracker
-     - Above the row buffer, between the control column and the
-       accumulator.
+     - Above the row buffer, between the intake and the accumulator.
+   * - AHB slave and bridge
+     - Along the west edge, beside the west pins.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -677,56 +685,57 @@ um, or 12.6 um between the halos, which is under the 14 um rule below.
    * - Macro
      - Orientation
      - Place
-   * - Row buffer bank 0, bank 2
-     - MY
-     - West macro of each pair, pins east into the pair's channel
-   * - Row buffer bank 1, bank 3
-     - R0
-     - East macro of each pair, pins west into the pair's channel
    * - Accumulator bank 0
      - MY
      - West bank, pins east into the channel
    * - Accumulator bank 1
      - R0
      - East bank, flush with the east edge, pins west into the channel
-   * - Descriptor
+   * - Row buffer bank 0, bank 2
      - MY
-     - Flush with the west edge in the north, pins east toward the intake
+     - West macro of each pair, pins east into the pair's channel
+   * - Row buffer bank 1, bank 3
+     - R0
+     - East macro of each pair, pins west into the pair's channel
    * - Lookup-order queue
      - MY
-     - Flush with the west edge in the south, pins east
+     - South-west corner, pins east toward the request logic
+   * - Descriptor
+     - MY
+     - Flush with the north edge, centred in the west third, pins east
 
-Every macro keeps a 2 um halo. A vertical channel beside a macro that is
-narrower than 14 um is blocked, because the tap insertion leaves rows that
-short without a tap. The two row-buffer pairs therefore stand back to back
-at the halo distance, 4 um apart, and the channel between them is blocked.
-Macros are flush with the core edge for the same reason. Horizontal bands
-keep full-length rows.
+Every macro keeps a 2 um halo. A vertical gap narrower than 14 um between
+a macro and its neighbour or the core edge is blocked, because the tap
+insertion leaves rows that short without a tap. The two row-buffer pairs
+therefore stand back to back at the halo distance, 4 um apart, and the
+channel between them is blocked. Macros stand flush with the core edges for
+the same reason. Horizontal bands keep full-length rows.
 
 The channel widths follow from what they hold:
 
 * Each row-buffer pair channel holds the write registers of two banks and
-  their read registers, about 260 flops or 95 um2. It is set by the tap
-  rule at 14 um or more, which leaves 10 um between the halos and a
-  density under 30%.
+  their read registers, about 260 flops or 95 um2. The tap rule sets it at
+  14 um or more, which leaves 10 um between the halos and a density under
+  30%.
 * The accumulator channel holds the read and write data registers of both
   banks, about 1,000 flops (SDFHx1, 0.36 um2 each) or 360 um2. At about 50%
   density that needs 16 um between the halos over the banks' height of
   46.8 um, so the channel is 20 um or more.
 
-At the minimum widths the row buffer spans 2 x (8.36 + 14 + 8.36) + 4 =
-65.4 um and the accumulator 33.25 + 20 + 33.25 = 86.5 um. With the
-accumulator flush with the east edge and the row buffer ending west of it,
-the control column keeps about 40 um of the 195 um width. The lanes region
-east of the row buffer and under the accumulator is then about 86 by 48 um.
+The floorplan sets the row-buffer channels at 18 um and the accumulator
+channel at 24 um, above these minimums. The row buffer then spans
+2 x (8.36 + 18 + 8.36) + 4 = 73.4 um and the accumulator
+33.25 + 24 + 33.25 = 90.5 um. On the estimated core of 196.9 um, the row
+buffer starts 33 um from the west core edge, and the lanes region east of
+it and under the accumulator is about 90 by 47 um.
 
 Pins
 ----
 
-North and south pins use the vertical layers M5 and M7 and west pins the
-horizontal layers M4 and M6, so that no pin sits on a layer that the
-macros block (M1 to M4 over a macro). Each pin is given two tracks, 0.096
-um on M5 and 0.128 um on M7.
+North and south pins use the vertical layers M5 and M7, which pass over
+the macros, since a macro blocks M1 to M4. West pins use the horizontal
+layers M4 and M6. Each pin is given two tracks, 0.096 um on M5 and
+0.128 um on M7.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +747,7 @@ um on M5 and 0.128 um on M7.
      - Layers
      - Span on M5 alone
    * - North
-     - ``lk_`` over the control column
+     - ``lk_`` over the west third
      - 66
      - M5, M7
      - 6.3 um
@@ -753,7 +762,7 @@ um on M5 and 0.128 um on M7.
      - M5, M7
      - 25.3 um
    * - South
-     - ``rq_`` under the control column
+     - ``rq_`` between the order queue and the row buffer
      - 55
      - M5, M7
      - 5.3 um
@@ -763,9 +772,9 @@ um on M5 and 0.128 um on M7.
      - M4, M6
      - 12.3 um (M4)
 
-The ``rr_`` pins fit on M5 alone within the 28 um of the two channels, and
-M7 and the space over the macros leave further room. The ``po_`` pins fit
-many times over in the 86.5 um span of the accumulator.
+The ``rr_`` pins fit on M5 alone within the 36 um of the two channels, and
+M7 leaves further room. The ``po_`` pins fit
+more than three times over in the 90.5 um span of the accumulator.
 
 Power
 =====
@@ -830,8 +839,9 @@ from it alone.
      - VDD
 
 Four bumps of each net lie on the die. The same 8 bumps hold for any die
-wider than 175 um and up to 225 um, and taller than 75 um and up to 125 um,
-so the margin and the final outline are unlikely to change them.
+at least 175 um and under 225 um wide, and at least 75 um and under 125 um
+tall, so the final outline is unlikely to change them. The bump view is
+generated from the die size by ``flow/bumps/make_bumps.tcl``.
 
 Grid
 ----
