@@ -31,6 +31,7 @@ module egr_row_buffer (
   logic [1:0]       beat_index;
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] complete_slot;
+  logic [SLOTS-1:0] framing_slot;
   logic             beat_write;
   logic             beat_drop;
   logic             framing_error;
@@ -60,7 +61,7 @@ module egr_row_buffer (
   assign beat_index = beat_count[beat_tag];
   assign beat_write = |write_slot;
   assign beat_drop = beat_valid & ~beat_write;
-  assign framing_error = beat_write & (beat_last != (beat_index == 2'd3));
+  assign framing_error = |framing_slot;
   assign row_done_valid = |complete_slot;
   assign row_done_slot = beat_tag;
 
@@ -68,6 +69,7 @@ module egr_row_buffer (
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     assign write_slot[j] = beat_valid & (beat_tag == 5'(j)) & waiting[j];
     assign complete_slot[j] = write_slot[j] & (beat_count[j] == 2'd3);
+    assign framing_slot[j] = write_slot[j] & (beat_last != (beat_count[j] == 2'd3));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
