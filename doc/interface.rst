@@ -239,13 +239,13 @@ Ports are listed in the order of the module header.
 Handshake
 =========
 
-A transfer happens at a rising edge of ``core_clk`` at which valid and
-ready are both 1. The engine drives every valid, ready and data output from
-a register. Once it raises ``po_valid`` or ``rq_valid`` it keeps valid and
-the data unchanged until the transfer, unless the core domain is reset. Its ready outputs can fall without a
-transfer. The engine acts only on transfers, so a partner that withdraws
-valid before a transfer loses nothing. Data outputs are undefined while
-their valid is 0.
+A transfer happens at a rising edge of ``core_clk`` at which valid and ready
+are both 1. The engine drives every valid, ready and data output from a
+register. Once it raises ``po_valid`` or ``rq_valid`` it keeps valid and the
+data unchanged until the transfer, unless the core domain is reset. Its
+ready outputs can fall without a transfer. The engine acts only on
+transfers, so a partner that withdraws valid before a transfer loses
+nothing. Data outputs are undefined while their valid is 0.
 
 ``rr_ready`` is 1 whenever the core domain is out of reset, because the row
 buffer has room for every row that the engine has requested. ``lk_ready``
@@ -649,16 +649,16 @@ domain is reset.
 Descriptor update
 -----------------
 
-A descriptor is 46 bits and takes two writes, DESC_LO and then DESC_HI.
-A DESC_LO write stores its data in one staging register in the fabric
-domain and sets STATUS bit 1. Its table number is not used. A DESC_HI
-write to table t sends the staged word, its own fields and its valid bit
-through the bridge, and the core domain writes all 46 bits and the valid
-bit of table t in one cycle. The DESC_HI write clears STATUS bit 1, also
-when it ends with ERROR. A DESC_HI write without a staged word uses the
-value last staged, which is unspecified after a fabric reset, so software
-always writes DESC_LO and then DESC_HI of the same table, with no other
-descriptor write between them.
+A descriptor is 46 bits and takes two writes, DESC_LO and then DESC_HI. A
+DESC_LO write stores its data in one staging register in the fabric domain
+and sets STATUS bit 1. Its table number is not used. A DESC_HI write to
+table t sends the staged word, its own fields and its valid bit through the
+bridge, and the core domain writes all 46 bits and the valid bit of table t
+in one cycle. Every 32-bit DESC_HI write clears STATUS bit 1, also one that
+ends with ERROR because the core domain is in reset. A DESC_HI write without
+a staged word uses the value last staged, which is unspecified after a
+fabric reset, so software always writes DESC_LO and then DESC_HI of the same
+table, with no other descriptor write between them.
 
 Reads of DESC_LO[t] and DESC_HI[t] return the descriptor and valid bit as
 committed in the core domain, never the staged word. A DESC_HI write with
@@ -685,7 +685,7 @@ equal.
      - It shares the slot. No request is issued, SHARE_COUNT counts it, and
        both bags receive the same row.
    * - The second lookup reaches the filter after the row's fourth beat
-     - A returned row is never shared. It fetches afresh into another slot.
+     - A returned row is never shared. It fetches afresh.
    * - The second lookup reaches the filter in the cycle of the fourth
        beat's write
      - The order is free. It may share or fetch afresh, and either result
@@ -856,12 +856,13 @@ finished.
 A flop with no reset records whether a data phase of this slave is pending.
 It is set by an address phase with ``ahb_hsel`` = 1, ``ahb_htrans[1]`` = 1
 and ``ahb_hready`` = 1, kept while ``ahb_hready`` is 0, and cleared when a
-data phase ends. If it is set when the fabric domain leaves reset, the
-slave ends that data phase with ERROR. A transfer that was pending when
-the reset began therefore ends with ERROR after the reset, and so does a
-transfer whose address phase fell while the slave was in reset. A read
-waiting for the bridge when the reset began is one of these. A write so ended may or may not have taken effect, and a
-descriptor is never half written. Software reads the register back.
+data phase ends. If it is set when the fabric domain leaves reset, the slave
+ends that data phase with ERROR. A transfer that was pending when the reset
+began therefore ends with ERROR after the reset, and so does a transfer
+whose address phase fell while the slave was in reset. A read waiting for
+the bridge when the reset began is one of these. A write so ended may or may
+not have taken effect, and a descriptor is never half written. Software
+reads the register back.
 
 Both resets
 -----------

@@ -180,14 +180,14 @@ request FIFO is full, and when the lookup's bag is closed. It then holds
 every later lookup too, the skid buffers fill, and ``lk_ready`` falls a
 cycle later.
 
-A slot's reference count counts every lookup that names the slot and has
-not yet been reduced. Lookups join a slot only while its row is
-outstanding, and none of them can be reduced before the row is whole, so the
-count peaks with every lookup in the lookup-order queue. It can therefore
-reach 64 and needs 7 bits. A count that is incremented and decremented in
-the same cycle keeps the slot. The shareable bit clears when the slot's fourth beat is written
-and when the slot's table gets a descriptor write. The slot is released
-when its count reaches zero, which is only after its row has returned.
+A slot's reference count counts every lookup that names the slot and has not
+yet been reduced. Lookups join a slot only while its row is outstanding, and
+none of them can be reduced before the row is whole, so the count peaks with
+every lookup in the lookup-order queue. It can therefore reach 64 and needs
+7 bits. A count that is incremented and decremented in the same cycle keeps
+the slot. The shareable bit clears when the slot's fourth beat is written
+and when the slot's table gets a descriptor write. The slot is released when
+its count reaches zero, which is only after its row has returned.
 
 A descriptor write from the bridge holds ``lk_ready`` low and waits until
 both skid buffers and every stage are empty. In one cycle it then writes the

@@ -29,8 +29,8 @@ scoreboard are checked against each other on them.
 Testbench
 =========
 
-The bench (``tb/``) is written from the interface specification by an
-author other than the RTL's. It contains a DRAM model on ``rq_`` and ``rr_`` with
+The bench (``tb/``) is written from the interface specification by an author
+other than the RTL's. It contains a DRAM model on ``rq_`` and ``rr_`` with
 configurable latency, reordering, gaps and stalls, a host model on ``lk_``
 and ``po_``, an AHB-Lite master, and the scoreboard. Every run ends with
 ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and all runs together stay
