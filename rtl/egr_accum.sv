@@ -276,17 +276,30 @@ module egr_accum #(
   assign sum_group = drain_pipe_valid[2] ? drain_pipe_group[2] : stage_group[5];
   assign sum_bag = drain_pipe_valid[2] ? drain_bag : stage_bag[5];
 
+  // checks start once a reset has been seen, since the flops power up at random
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // schedule checks
   for (genvar k = 0; k < 2; k++) begin : u_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         assert (!(bank_read[k] && bank_write[k])) else $error("accumulator bank %0d read and written in one cycle", k);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!write_valid || write_bank != parity) else $error("accumulator write on the read bank");
       assert (!row_read || grp_index[0] == parity) else $error("row read off its parity");
       assert (!(grp_valid && grp_index == 3'd0) || start_ok) else $error("row started without start_ok");

@@ -146,8 +146,21 @@ module egr_output (
     bag_done_bag <= po_bag;
   end
 
+  // checks start once a reset has been seen, since the flops power up at random
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(reserve && !room)) else $error("output reservation without room");
       assert (!(sum_valid && sum_group[0] && tail - head == 4'd8)) else $error("output buffer overflow");
     end
