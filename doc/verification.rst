@@ -2,13 +2,13 @@
 Cavally-EGR verification plan
 ===============================
 
-Cavally-EGR is verified against its interface specification by a
-self-checking top-level testbench, which drives the ports as the
-transaction layer, the channel controller and the AHB fabric would. A
-reference model sets the expected results, protocol models check the tag
-and duplicate-filter protocol before and beside the RTL, and the sign-off
-command and the project's own scripts check the netlists and the layout.
-A check that cannot run fails, and is never counted as a pass.
+The verification of Cavally-EGR rests on a self-checking top-level
+testbench, written against the interface specification, which drives the
+ports as the transaction layer, the channel controller and the AHB fabric
+would. A reference model sets the expected results, protocol models check
+the tag and duplicate-filter protocol before and beside the RTL, and the
+sign-off command and the project's own scripts check the netlists and the
+layout. A check that cannot run fails, and is never counted as a pass.
 
 Reference model
 ===============
@@ -165,34 +165,38 @@ These scripts cover what the sign-off command does not measure, and run in
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 22 53 25
 
    * - Check
      - Pass condition
-     - Script
+     - Make target
    * - Scan shift
      - A pattern shifted through every chain in ``shift`` arrives at its
        ``scan_out`` after the chain's length, with its polarity
-     - ``scripts/scan_shift_tb.sv``
+     - ``check-scan``
    * - Four-state reset
      - After both resets at their minimum length, no control output is
        unknown, on the synthesized and the final netlist
-     - ``scripts/xprop_tb.sv``
+     - ``check-xprop``
    * - Vt mix
      - SLVT at most 35% of cells in the final layout
-     - ``scripts/check_vt_mix.tcl``
+     - ``check-vt``
    * - Utilization
      - Placed utilization within 1 point of 54%
-     - ``scripts/check_utilization.tcl``
+     - ``check-utilization``
+   * - Macros and supplies
+     - Every macro placed inside the core, on the grid, facing west or
+       east, apart from the others, and every supply pin on its net
+     - ``check-placed``
    * - Clock tree
      - Skew at most 5% of the period and insertion delay at most half
        of it, for each clock at every corner
-     - ``scripts/check_clock_tree.tcl``
+     - ``check-clocks``
    * - Floorplan
      - Outline near 2:1 with long edges north and south, halos and
        blocked channels, pin sides and layers, macro orientation R0 or MY,
        8 chains with 0 to 6 balanced within 1%, no signal above M7
-     - ``scripts/check_floorplan``
+     - ``check-floorplan``
 
 The latency and throughput targets are bench figures that sign-off reads as
 goals, and the IR drop target is judged by sign-off at the workload's power
