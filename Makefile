@@ -58,8 +58,7 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
-FINAL_SPEF ?= $(FLOW_DIR)/final.spef
-FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
+SIGNOFF_OUT = build/signoff/$(TOP)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 CELL_MODELS = $(BUILD)/cells/asap7_cells.v
 
@@ -116,8 +115,8 @@ check-vt: $(FINAL_DEF)
 check-vt-synth: $(SYNTH_NETLIST)
 	tclsh scripts/check_vt_mix.tcl $(SYNTH_NETLIST) $(SLVT_LIMIT_PCT)
 
-check-utilization: $(FLOORPLAN_DEF)
-	CHECK_DEF=$(FLOORPLAN_DEF) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 $(OPENROAD) scripts/check_utilization.tcl
+check-utilization: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 $(OPENROAD) scripts/check_utilization.tcl
 
 check-placed: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
@@ -126,7 +125,7 @@ check-placed: $(PLACED_DEF)
 check-clocks: $(FINAL_DEF)
 	for corner in SS TT FF; do \
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
 		done; \

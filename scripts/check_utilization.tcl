@@ -14,7 +14,8 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 
-# standard cells of the netlist and macros over the core, as the plan counts it
+# Standard cells of the scan netlist and macros over the core, as the plan counts it. Synthesis leaves
+# buffering to layout, so buffers in a placed layout are the flow's own and stay out of the count.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    } elseif {![$master isFiller] && ![regexp {^(TAPCELL|FILLER|DECAP|BUF|HB)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
