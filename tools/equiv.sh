@@ -58,6 +58,14 @@ fi
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" >"$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
+# an x that the RTL leaves open may take any value in the netlist
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so an x of the reference takes any value:"
+    grep -E "^(x|undriven|full_case|parallel_case|warning) " "$work/in/ref.findings" | head -10
+fi
+
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -73,7 +81,7 @@ fi
     done
     echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: ['core_clk', 'fabric_clk']"
     # two clocks: glitches and crossings are left to the crossing check
