@@ -247,8 +247,9 @@ ready outputs can fall without a transfer. The engine acts only on
 transfers, so a partner that withdraws valid before a transfer loses
 nothing. Data outputs are undefined while their valid is 0.
 
-``rr_ready`` is 1 whenever the core domain is out of reset, because the row
-buffer has room for every row that the engine has requested. ``lk_ready``
+``rr_ready`` is 1 from the first edge after the core domain leaves reset
+until it enters reset again, because the row buffer has room for every row
+that the engine has requested. ``lk_ready``
 falls one cycle after the intake stops taking lookups, and ``rq_ready`` and
 ``po_ready`` only hold the engine's output register.
 
