@@ -86,8 +86,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/cavally_egr_func.sdc",
-      "constraints/cavally_egr_shift.sdc"
+      "constraints/cavally_egr_func.sdc"
     ]
   },
   "goal": {

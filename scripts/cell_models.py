@@ -8,6 +8,9 @@ files = sorted(source_dir.glob("asap7sc7p5t_*_RVT_TT_*.v"))
 if len(files) != 5:
     sys.exit(f"cell_models: expected the five RVT model files in {source_dir}, found {len(files)}")
 
+# tap, fill and decap cells have no logic, and the kit gives them empty modules
+files.append(source_dir / "empty.v")
+
 modules, primitives = [], {}
 for path in files:
     text = path.read_text()
