@@ -68,7 +68,7 @@ module egr_accum #(
   // direct output stream holds the feed for 11 cycles
   logic [3:0] direct_hold;
 
-  // a drain owns the read slots for 8 cycles; it starts beside a first row or in an idle slot
+  // a drain owns the read slots for 8 cycles, starting beside a first row or in an idle slot
   logic drain_start;
   assign drain_start = !parity && need_drain && room && !drain_busy && direct_hold == 4'd0 && !row_read;
 

@@ -111,7 +111,7 @@ module egr_lane (
     align_small <= small_aligned;
   end
 
-  // add or subtract; the larger magnitude comes first, so the result is never negative
+  // the larger magnitude comes first, so a difference is never negative
   logic [27:0] big_extended;
   logic [27:0] small_extended;
   logic [27:0] total;
@@ -144,9 +144,9 @@ module egr_lane (
     add_total <= total;
   end
 
-  // A total whose leading one is at bit 25 or below comes from a cancellation with an exponent
-  // distance of at most 1, so it is exact. Only a total led from bits 27 to 25 needs rounding,
-  // and that path normalizes by a fixed 0, 1 or 2 bits to keep the barrel shifter off the rounding.
+  // a total led from bit 24 or below comes from a cancellation at an exponent distance of at most 1,
+  // so it is exact. Only totals led from bits 27 to 25 are rounded, after a fixed shift of 0 to 2 bits,
+  // which keeps the barrel shifter off the rounding path.
   logic total_zero;
   logic long_shift;
   logic result_sign;

@@ -121,7 +121,7 @@ module egr_output (
     po_last <= buffer_last[head[2:0]];
   end
 
-  // beats reserved or waiting in the buffer; a reservation is a whole bag
+  // beats reserved or waiting in the buffer, four for each reservation
   logic [3:0] held;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
