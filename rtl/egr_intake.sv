@@ -84,6 +84,7 @@ module egr_intake (
   logic        b_free;
   logic        b_advance;
   logic        b_hold;
+  logic        b_desc_ready;
 
   logic        sram_enable;
   logic [4:0]  sram_address;
@@ -136,7 +137,7 @@ module egr_intake (
   assign pipe_empty = ~a_valid & ~b_valid & ~c_valid & ~d_valid;
   assign desc_hold = (desc_state == DESC_DRAIN) | ((desc_state == DESC_IDLE) & desc_req & desc_write);
   assign desc_write_now = (desc_state == DESC_DRAIN) & pipe_empty;
-  assign desc_read_now = (desc_state == DESC_READ) & ~b_hold;
+  assign desc_read_now = desc_state == DESC_READ;
   assign desc_clear_valid = desc_write_now;
   assign desc_clear_table = desc_table;
 
@@ -208,11 +209,12 @@ module egr_intake (
 
   // stage b: descriptor read
   assign b_free = ~b_valid | b_advance;
-  assign b_advance = b_valid & c_free;
-  assign b_hold = b_valid & ~c_free;
+  assign b_advance = b_valid & b_desc_ready & c_free;
 
-  // a held lookup reads its descriptor again, because read data lasts one cycle
+  // read data lasts one cycle, so a held lookup reads its descriptor again, after a register read if one took the cycle
+  assign b_hold = b_valid & ~b_advance & ~desc_read_now;
   assign sram_enable = a_advance | b_hold | desc_read_now | desc_write_now;
+
   always_comb begin
     if (desc_read_now || desc_write_now) begin
       sram_address = desc_table;
@@ -251,8 +253,10 @@ module egr_intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
+      b_desc_ready <= 1'b0;
       c_valid <= 1'b0;
     end else begin
+      b_desc_ready <= a_advance | b_hold;
       if (b_free) begin
         b_valid <= a_advance;
       end
