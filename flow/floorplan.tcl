@@ -45,6 +45,29 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# macro x so that the vertical tracks above run through the middle of the edge pins
+# Pins on M4 that no M5 track crosses are reached by an M4 stub, which meets the macro's own
+# M4 supply bars (end-of-line and spacing faults).
+set pin_track [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $pin_access_layer]]
+lassign [$pin_track getGridPatternX 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step [microns $track_step]
+proc on_pin_track {master orientation x direction} {
+  global track_origin track_step
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      set pin_x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+      break
+    }
+  }
+  if {$orientation eq "MY"} {
+    set pin_x [expr {[microns [$master getWidth]] - $pin_x}]
+  }
+  set track [expr {$direction eq "down" ? [snap_down [expr {$x + $pin_x}] $track_step $track_origin] : [snap_up [expr {$x + $pin_x}] $track_step $track_origin]}]
+  expr {$track - $pin_x}
+}
+
 # accumulator banks, north-east
 set accumulator [macros_of fakeram7_64x256]
 if {[llength $accumulator] != 2} {
@@ -54,8 +77,8 @@ set acc_master [[lindex $accumulator 0] getMaster]
 set acc_width [microns [$acc_master getWidth]]
 set acc_height [microns [$acc_master getHeight]]
 set acc_y [snap_down [expr {$core_y1 - $acc_height}] $macro_y_step]
-set acc_east_x [snap_down [expr {$core_x1 - $acc_width}] $site_width]
-set acc_west_x [snap_down [expr {$acc_east_x - $accumulator_channel - $acc_width}] $site_width]
+set acc_east_x [on_pin_track $acc_master R0 [expr {$core_x1 - $acc_width}] down]
+set acc_west_x [on_pin_track $acc_master MY [expr {$acc_east_x - $accumulator_channel - $acc_width}] down]
 place_macro -macro_name [[lindex $accumulator 0] getName] -location [list $acc_west_x $acc_y] -orientation MY -exact
 place_macro -macro_name [[lindex $accumulator 1] getName] -location [list $acc_east_x $acc_y] -orientation R0 -exact
 
@@ -68,13 +91,13 @@ set rb_master [[lindex $row_buffer 0] getMaster]
 set rb_width [microns [$rb_master getWidth]]
 set back_gap [expr {2 * $macro_halo}]
 set rb_span [expr {4 * $rb_width + 2 * $row_buffer_channel + $back_gap}]
-set rb_x0 [snap_down [expr {$acc_west_x - $macro_row_gap - $rb_span}] $site_width]
+set rb_x0 [expr {$acc_west_x - $macro_row_gap - $rb_span}]
 set rb_x [list $rb_x0 \
   [expr {$rb_x0 + $rb_width + $row_buffer_channel}] \
   [expr {$rb_x0 + 2 * $rb_width + $row_buffer_channel + $back_gap}] \
   [expr {$rb_x0 + 3 * $rb_width + 2 * $row_buffer_channel + $back_gap}]]
 foreach inst $row_buffer x $rb_x orientation {MY R0 MY R0} {
-  place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $core_y0] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list [on_pin_track $rb_master $orientation $x down] $core_y0] -orientation $orientation -exact
 }
 set rb_channels [list \
   [list [expr {$rb_x0 + $rb_width}] [expr {$rb_x0 + $rb_width + $row_buffer_channel}]] \
@@ -85,8 +108,9 @@ set order_queue [macros_of fakeregfile_64x64]
 if {[llength $order_queue] != 1} {
   fail "expected 1 fakeregfile_64x64, found [llength $order_queue]"
 }
-set oq_width [microns [[[lindex $order_queue 0] getMaster] getWidth]]
-set oq_x $core_x0
+set oq_master [[lindex $order_queue 0] getMaster]
+set oq_width [microns [$oq_master getWidth]]
+set oq_x [on_pin_track $oq_master MY $core_x0 up]
 place_macro -macro_name [[lindex $order_queue 0] getName] -location [list $oq_x $core_y0] -orientation MY -exact
 set request_x0 [expr {$oq_x + $oq_width}]
 if {$rb_x0 - $request_x0 < $min_vertical_channel} {
@@ -102,7 +126,7 @@ set desc_master [[lindex $descriptor 0] getMaster]
 set desc_width [microns [$desc_master getWidth]]
 set desc_height [microns [$desc_master getHeight]]
 set west_third [expr {$die_width / 3.0}]
-set desc_x [snap_down [expr {($core_x0 + $west_third - $desc_width) / 2.0}] $site_width]
+set desc_x [on_pin_track $desc_master MY [expr {($core_x0 + $west_third - $desc_width) / 2.0}] down]
 set desc_y [snap_down [expr {$core_y1 - $desc_height}] $macro_y_step]
 place_macro -macro_name [[lindex $descriptor 0] getName] -location [list $desc_x $desc_y] -orientation MY -exact
 

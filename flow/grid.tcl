@@ -13,10 +13,10 @@ while {[gets $bump_file line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
-    die {
-      lassign $words - bump_die_width bump_die_height
+    die {}
+    pitch {
+      set pitch [lindex $words 1]
     }
-    pitch {}
     VDD -
     VSS {
       lappend bumps $words
@@ -27,14 +27,23 @@ while {[gets $bump_file line] >= 0} {
   }
 }
 close $bump_file
-set die [$block getDieArea]
-if {![info exists bump_die_width]
-    || abs($bump_die_width - [microns [$die dx]]) > 0.001
-    || abs($bump_die_height - [microns [$die dy]]) > 0.001} {
-  fail "bump view is not for this die ([microns [$die dx]] x [microns [$die dy]] um)"
+if {![info exists pitch] || [llength $bumps] == 0} {
+  fail "bump view $bump_view holds no pitch or no bumps"
 }
-if {[llength $bumps] == 0} {
-  fail "bump view holds no bumps"
+
+# the view must hold exactly one bump in each 50 um square whose centre lies on this die
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set expected {}
+for {set row 0} {($row + 0.5) * $pitch <= $die_height} {incr row} {
+  for {set column 0} {($column + 0.5) * $pitch <= $die_width} {incr column} {
+    lappend expected [list [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $column $row]
+  }
+}
+set found [lsort [lmap bump $bumps { lrange $bump 0 2 }]]
+if {$found ne [lsort $expected]} {
+  fail "bump view does not match the die of $die_width x $die_height um: remake it from the floorplan"
 }
 
 # supplies

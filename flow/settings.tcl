@@ -26,6 +26,7 @@ set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 set macro_y_step 0.048
+set pin_access_layer M5
 set macro_halo 2.0
 set min_vertical_channel 14.0
 set row_buffer_channel 18.0
@@ -95,4 +96,9 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set power_only_layers {M8 M9}
 set global_route_adjustment 0.3
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
