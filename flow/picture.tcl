@@ -6,10 +6,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# layer view
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
-gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}] $::env(PICTURE_PNG)
+# supply straps hidden unless asked for, so the cells and macros show
+set power [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
+set options {}
+foreach control {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control $power]
+}
+lappend options -display_option {Instances/Physical/Fill\ cell false}
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
