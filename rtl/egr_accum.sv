@@ -61,19 +61,28 @@ module egr_accum #(
   logic       drain_busy;
   logic [15:0] finished;
 
-  logic need_drain;
-  assign need_drain = oldest_valid && finished[oldest_bag];
+  logic write_valid;
+  logic bag_finishing;
+  assign write_valid = stage_valid[5] && !stage_direct[5];
+  assign bag_finishing = write_valid && stage_last[5] && stage_group[5] == 3'd7;
+
   assign drain_busy = drain_reading || drain_pipe_valid[1] || drain_pipe_valid[2];
 
   // direct output stream holds the feed for 11 cycles
   logic [3:0] direct_hold;
 
-  // a drain owns the read slots for 8 cycles, starting beside a first row or in an idle slot
+  // A drain owns the read slots for 8 cycles, starting beside a first row or in an idle slot.
+  // It starts from the registered drain_waiting to keep the bag lookup off the bank address. The
+  // register misses only a change of the oldest bag, which follows a handoff while drains are held off.
   logic drain_start;
-  assign drain_start = !parity && need_drain && room && !drain_busy && direct_hold == 4'd0 && !row_read;
+  assign drain_start = !parity && drain_waiting && room && !drain_busy && direct_hold == 4'd0 && !row_read;
 
   logic drain_read;
   assign drain_read = drain_start || drain_reading;
+
+  // the flag for the next cycle takes this cycle's finish and drain start into account
+  logic need_drain;
+  assign need_drain = oldest_valid && ((finished[oldest_bag] && !drain_start) || (bag_finishing && stage_bag[5] == oldest_bag));
 
   // direct path decision at group 0 of a bag's last row
   logic direct_row;
@@ -146,10 +155,6 @@ module egr_accum #(
   end
 
   // a finished bag waits for its drain after the write of group 7
-  logic write_valid;
-  logic bag_finishing;
-  assign write_valid = stage_valid[5] && !stage_direct[5];
-  assign bag_finishing = write_valid && stage_last[5] && stage_group[5] == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,17 +177,17 @@ module egr_accum #(
       drain_forced <= 1'b0;
       drain_waiting <= 1'b0;
     end else begin
-      if (need_drain && !drain_start) begin
+      if (drain_waiting && !drain_busy) begin
         drain_wait <= drain_wait + 9'd1;
       end else begin
         drain_wait <= 9'd0;
       end
       if (drain_start) begin
         drain_forced <= 1'b0;
-      end else if (need_drain && drain_wait == 9'd511) begin
+      end else if (drain_waiting && !drain_busy && drain_wait == 9'd511) begin
         drain_forced <= 1'b1;
       end
-      drain_waiting <= need_drain && !drain_start;
+      drain_waiting <= need_drain;
     end
   end
 
@@ -220,7 +225,7 @@ module egr_accum #(
   logic [WIDTH-1:0] bank_data [2];
   logic [WIDTH-1:0] write_data;
 
-  assign read_address = row_read ? {grp_bag, grp_index[2:1]} : {drain_start ? oldest_bag : drain_bag, drain_group[2:1]};
+  assign read_address = row_read ? {grp_bag, grp_index[2:1]} : {drain_reading ? drain_bag : oldest_bag, drain_group[2:1]};
   assign write_address = {stage_bag[5], stage_group[5][2:1]};
   assign write_bank = stage_group[5][0];
 
