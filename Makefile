@@ -178,7 +178,7 @@ ci:
 
 .PHONY: ci-front ci-place
 ci-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -D build=$(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -D build=$(BUILD)
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
