@@ -220,22 +220,31 @@ them in ``build/views``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 35 45
 
    * - View
+     - File
      - Content
    * - GDS
-     - ``cavally_egr.gds``, the layout with the cells merged in
+     - ``cavally_egr.gds``
+     - The layout with the cells merged in
    * - Netlist
-     - ``cavally_egr.v``, the final netlist with scan stitched
-   * - SDC
-     - The functional and shift constraints
+     - ``cavally_egr.v``
+     - The final netlist with scan stitched
    * - LEF
+     - ``cavally_egr.lef``
      - The abstract, with pins, obstructions and supply pins
    * - Liberty
-     - A timing view at each of the slow, typical and fast corners
+     - ``cavally_egr_SS.lib``, ``cavally_egr_TT.lib``, ``cavally_egr_FF.lib``
+     - Timing views at the slow, typical and fast corners, written without
+       the port drivers
    * - SPEF
-     - The extracted parasitics of each corner
+     - ``cavally_egr.spef``
+     - The extracted parasitics, one set, since the kit has one extraction
+       corner
+   * - SDC
+     - ``cavally_egr_func.sdc``, ``cavally_egr_shift.sdc``
+     - The functional and shift constraints
 
 The SRAM timing views that the block's timing rests on are typical only,
 so every timing figure of the block is an estimate until the macros have
