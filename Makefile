@@ -145,10 +145,9 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 
 # hand-off views
-views: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+views: $(FINAL_GDS) $(FINAL_DEF)
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
-	cp $(FINAL_NETLIST) $(VIEW_DIR)/$(TOP).v
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
 	for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl || exit 1; \
