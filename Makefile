@@ -71,7 +71,7 @@ CLOCK_LATENCY_LIMIT_PCT = 50
 STAMP = scripts/content_stamp.sh
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff signoff-run ci views \
+.PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff ci views \
 	check-vt check-vt-synth check-utilization check-clocks check-scan check-xprop check-placed check-floorplan clean FORCE
 FORCE:
 
@@ -163,7 +163,8 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	exit $$status
 
 # what CI runs on every landing
-CI_STEPS = ci-front synth check-vt-synth equiv-synth ci-place equiv-place early check-floorplan check-placed check-utilization
+CI_STEPS = ci-front synth check-vt-synth equiv-synth ci-place equiv-place early check-floorplan check-placed \
+	check-utilization ci-scan ci-xprop
 
 ci:
 	@passed=0; failed=0; \
@@ -175,11 +176,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-front ci-place
+.PHONY: ci-front ci-place ci-scan ci-xprop
 ci-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -D build=$(BUILD)
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# the stitched chains and the reset of the placed netlist
+ci-scan: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory $(CHECK_DIR)/placed/scan/pass SCAN_NETLIST=$(PLACED_NETLIST) CHECK_DIR=$(CHECK_DIR)/placed
+
+XPROP_NETLIST_placed = $(PLACED_NETLIST)
+$(CHECK_DIR)/xprop/placed.pass: $(PLACED_NETLIST)
+ci-xprop: $(CHECK_DIR)/xprop/placed.pass
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEW_DIR)

@@ -54,6 +54,17 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-flop synchroniser in its own domain and is used synchronously after it"
 
+# configuration bridge and the core reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request", "u_cdc_bridge.acknowledge", "u_core_reset_sync.stage2"]
+reason = "the bridge's four-phase request and acknowledge, and the core domain's reset state for the fabric side, each enter a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_address", "u_cdc_bridge.held_write", "u_cdc_bridge.held_wdata", "u_cdc_bridge.held_rdata"]
+reason = "held request and response words stay stable from before the request until the acknowledge falls, and are loaded only behind the synchronised request or acknowledge"
+
 [power]
 workload = "test=workload"
 mode = "func"
