@@ -26,7 +26,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter {*}$extra_cts_args
 
-# macro clock pins onto the nearest leaf of their own tree
+# macro clock pins onto the register tree
+# Each macro gets a leaf buffer of its own, a sibling of the nearest ungated leaf of its clock, so that
+# its clock arrives with the registers' and not ahead of them. A gated leaf would gate the macro.
 proc tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
@@ -44,34 +46,49 @@ set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $inst $net [tree_root $net]]
+      lappend leaves [list $inst [tree_root $net]]
       break
     }
   }
 }
+set macro_pins {}
 foreach pair $macro_clocks {
   lassign $pair iterm root
+  dict lappend macro_pins [[$iterm getInst] getName] $pair
+}
+dict for {macro pairs} $macro_pins {
+  lassign [lindex $pairs 0] iterm root
   lassign [$iterm getAvgXY] ok x y
-  set best ""
+  set nearest ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf buffer net leaf_root
+    lassign $leaf buffer leaf_root
     if {$leaf_root ne $root} continue
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set nearest $buffer
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    set best $root
+  if {$nearest eq ""} {
+    fail "no ungated leaf of [$root getName] for $macro"
   }
-  $iterm connect $best
-  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [microns $best_distance]] um away"
+  set name "sram_clock_[string map {. _ \\ "" \[ _ \] _} $macro]"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pair $pairs {
+    [lindex $pair 0] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "macro clock $macro: leaf buffer beside [$nearest getName], [format %.1f [microns $best_distance]] um away"
 }
 
 # port budgets follow the tree

@@ -45,9 +45,10 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# macro x so that the vertical tracks above run through the middle of the edge pins
-# Pins on M4 that no M5 track crosses are reached by an M4 stub, which meets the macro's own
-# M4 supply bars (end-of-line and spacing faults).
+# macro x so that a vertical track runs just outside each edge pin
+# The router then reaches a pin by a short M4 stub from outside the macro. A via on the pin puts its
+# M4 landing into the macro's obstruction: with the track through the pin middle, routing left
+# about 950 spacing faults at the row buffer, and none with the track 18 nm outside the pin centre line.
 set pin_track [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $pin_access_layer]]
 lassign [$pin_track getGridPatternX 0] track_origin track_count track_step
 set track_origin [microns $track_origin]
@@ -62,7 +63,9 @@ proc on_pin_track {master orientation x direction} {
     }
   }
   if {$orientation eq "MY"} {
-    set pin_x [expr {[microns [$master getWidth]] - $pin_x}]
+    set pin_x [expr {[microns [$master getWidth]] - $pin_x + $::pin_track_offset}]
+  } else {
+    set pin_x [expr {$pin_x - $::pin_track_offset}]
   }
   set track [expr {$direction eq "down" ? [snap_down [expr {$x + $pin_x}] $track_step $track_origin] : [snap_up [expr {$x + $pin_x}] $track_step $track_origin]}]
   expr {$track - $pin_x}

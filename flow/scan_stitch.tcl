@@ -188,6 +188,7 @@ foreach chain $band_chains band [lsearch -all $band_chains *] {
 
 # stitch
 set buffer_master [$db findMaster $scan_out_buffer]
+set chain_heads {}
 set report [open $results_dir/reports/scan_chains.rpt w]
 dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -201,6 +202,7 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     $scan_in connect $in_net
   }
   set previous $in_net
+  lappend chain_heads [lindex $order 0]
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]

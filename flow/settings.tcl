@@ -27,6 +27,7 @@ set row_height 0.27
 set site_width 0.054
 set macro_y_step 0.048
 set pin_access_layer M5
+set pin_track_offset 0.018
 set macro_halo 2.0
 set min_vertical_channel 14.0
 set row_buffer_channel 18.0
