@@ -52,7 +52,7 @@ module egr_core_regs (
   logic [4:0]                error_status;
   logic [4:0]                error_clear;
   logic                      is_desc;
-  logic [2:0]                counter_index;
+  logic [31:0]               register_choice [8];
   logic [31:0]               register_rdata;
   logic [31:0]               desc_word;
 
@@ -135,8 +135,14 @@ module egr_core_regs (
   end
 
   // read data, taken by the bridge with response_valid
-  assign counter_index = request_address[2:0] - 3'd1;
-  assign register_rdata = (request_address[2:0] == 3'd0) ? {27'b0, error_status} : count[counter_index];
+  assign register_choice[0] = {27'b0, error_status};
+  assign register_choice[7] = '0;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_choice
+    assign register_choice[i+1] = count[i];
+  end
+
+  assign register_rdata = register_choice[request_address[2:0]];
   assign desc_word = request_address[0] ? {desc_rvalid, 10'b0, desc_rdata[45:41], 3'b0, desc_rdata[40:36], 4'b0, desc_rdata[35:32]} : desc_rdata[31:0];
   assign response_rdata = is_desc ? desc_word : register_rdata;
 
