@@ -281,12 +281,9 @@ module egr_accum #(
   assign sum_group = drain_pipe_valid[2] ? drain_pipe_group[2] : stage_group[5];
   assign sum_bag = drain_pipe_valid[2] ? drain_bag : stage_bag[5];
 
-  // checks start once a reset has been seen, since the flops power up at random
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
+  // Checks start once a reset has been seen, since the flops power up at random. The flag is a
+  // two-state bit, so it starts at 0 in simulation and never reaches the netlist.
+  bit checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,7 +11,7 @@ module egr_lane (
   // operands
   logic [31:0] acc;
   logic [31:0] row;
-  assign acc = first_row ? 32'h8000_0000 : accum_value;
+  assign acc = accum_value;
   assign row = {row_element, 16'h0000};
 
   logic acc_sign;
@@ -44,7 +44,7 @@ module egr_lane (
   logic result_nan;
   logic result_inf;
   assign result_nan = acc_nan || row_nan || (acc_inf && row_inf && acc_sign != row_sign);
-  assign result_inf = (acc_inf || row_inf) && !result_nan;
+  assign result_inf = acc_inf || row_inf;
 
   // order by magnitude
   logic [30:0] acc_magnitude;
@@ -101,14 +101,26 @@ module egr_lane (
   logic [23:0] align_big;
   logic [26:0] align_small;
 
+  // A first row passes as itself, which is the sum with -0 that defines it. It is chosen at the
+  // register, so the wide fan-out of first_row stays off the compare and the alignment shift.
   always_ff @(posedge gated_clk_align) begin
-    align_nan <= result_nan;
-    align_inf <= result_inf;
-    align_sign <= big_sign;
-    align_subtract <= acc_sign != row_sign;
-    align_exponent <= big_exponent;
-    align_big <= big_significand;
-    align_small <= small_aligned;
+    if (first_row) begin
+      align_nan <= row_nan;
+      align_inf <= row_inf;
+      align_sign <= row_sign;
+      align_subtract <= 1'b0;
+      align_exponent <= row_exponent;
+      align_big <= row_significand;
+      align_small <= 27'h0;
+    end else begin
+      align_nan <= result_nan;
+      align_inf <= result_inf;
+      align_sign <= big_sign;
+      align_subtract <= acc_sign != row_sign;
+      align_exponent <= big_exponent;
+      align_big <= big_significand;
+      align_small <= small_aligned;
+    end
   end
 
   // the larger magnitude comes first, so a difference is never negative

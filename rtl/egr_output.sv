@@ -146,12 +146,9 @@ module egr_output (
     bag_done_bag <= po_bag;
   end
 
-  // checks start once a reset has been seen, since the flops power up at random
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
+  // Checks start once a reset has been seen, since the flops power up at random. The flag is a
+  // two-state bit, so it starts at 0 in simulation and never reaches the netlist.
+  bit checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
