@@ -162,15 +162,24 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	done; \
 	exit $$status
 
-# what CI runs on every landing
-CI_STEPS = ci-front synth check-vt-synth equiv-synth ci-place equiv-place early check-floorplan check-placed \
-	check-utilization ci-scan ci-xprop
+# what CI runs on every landing; steps on the placed layout are counted failed, not retried, once placement fails
+CI_STEPS = ci-front synth check-vt-synth equiv-synth
+CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "=== ci-place"; \
+	if $(MAKE) --no-print-directory ci-place; then passed=$$((passed + 1)); placed=1; \
+	else failed=$$((failed + 1)); placed=0; echo "FAILED: ci-place"; fi; \
+	for step in $(CI_PLACED_STEPS); do \
+		echo "=== $$step"; \
+		if [ $$placed = 0 ]; then failed=$$((failed + 1)); echo "FAILED: $$step (no placed layout)"; \
+		elif $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
