@@ -6,8 +6,13 @@ EQUIV_BIN ?= eqcheck
 export PNR = $(PNR_BIN) -threads $(THREADS) -exit -no_splash
 export OPENROAD_EXE = $(shell command -v $(PNR_BIN))
 
-# lint
-LINT = $(SYNTH_BIN) lint --rules chip --top $(TOP) $(foreach file,$(KIT_SEQ_MODEL) $(MACRO_MODELS),--ours $(file))
+# lint, with the kit's clock gate declared by its ports alone
+LINT_CELLS = $(BUILD)/lint/cells.sv
+LINT = $(SYNTH_BIN) lint --rules chip --top $(TOP) --empty-blackboxes $(foreach file,$(LINT_CELLS) $(MACRO_MODELS),--ours $(file))
+
+$(LINT_CELLS):
+	mkdir -p $(@D)
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' >$@
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
