@@ -80,7 +80,7 @@ all: synth
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
-rtl-lint:
+rtl-lint: $(LINT_CELLS)
 	$(LINT) $(RTL_FILES)
 
 # synthesis, redone when the RTL, constraints or settings change in content
