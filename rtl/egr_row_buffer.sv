@@ -41,9 +41,10 @@ module egr_row_buffer (
   logic             read_zero_pending;
   logic             gclk_group;
 
-  // row return skid buffer
+  // beats are never refused, so the input register needs no second entry
   egr_skid #(
-    .WIDTH (262)
+    .WIDTH (262),
+    .SPARE (1'b0)
   ) u_rr_skid (
     .clk       (clk),
     .rst_n     (rst_n),

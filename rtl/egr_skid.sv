@@ -1,5 +1,6 @@
 module egr_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit SPARE = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,28 +19,22 @@ module egr_skid #(
   logic             accept;
   logic             out_free;
   logic             out_load;
-  logic             spare_load;
   logic             spare_valid_next;
   logic             gclk_out;
-  logic             gclk_spare;
 
   assign accept = in_valid & in_ready;
   assign out_free = ~out_valid | out_ready;
   assign out_load = out_free & (spare_valid | accept);
-  assign spare_load = accept & ~out_free;
-  assign spare_valid_next = spare_valid ? ~out_free : spare_load;
 
   // handshake state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= spare_valid | accept;
       end
-      spare_valid <= spare_valid_next;
       in_ready <= ~spare_valid_next & ~hold;
     end
   end
@@ -52,19 +47,40 @@ module egr_skid #(
     .gated_clk   (gclk_out)
   );
 
-  egr_clock_gate u_cg_spare (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (gclk_spare)
-  );
-
   always_ff @(posedge gclk_out) begin
     out_data <= spare_valid ? spare_data : in_data;
   end
 
-  always_ff @(posedge gclk_spare) begin
-    spare_data <= in_data;
+  // second entry, left out where the consumer is always ready
+  if (SPARE) begin : g_spare
+    logic spare_load;
+    logic gclk_spare;
+
+    assign spare_load = accept & ~out_free;
+    assign spare_valid_next = spare_valid ? ~out_free : spare_load;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= spare_valid_next;
+      end
+    end
+
+    egr_clock_gate u_cg_spare (
+      .clk         (clk),
+      .enable      (spare_load),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_spare)
+    );
+
+    always_ff @(posedge gclk_spare) begin
+      spare_data <= in_data;
+    end
+  end else begin : g_no_spare
+    assign spare_valid_next = 1'b0;
+    assign spare_valid = 1'b0;
+    assign spare_data = '0;
   end
 
 endmodule
