@@ -401,7 +401,11 @@ module egr_intake (
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 2'd1;
       end
-      fifo_count <= fifo_count + {2'b0, fetch} - {2'b0, fifo_pop};
+      if (fetch && !fifo_pop) begin
+        fifo_count <= fifo_count + 3'd1;
+      end else if (fifo_pop && !fetch) begin
+        fifo_count <= fifo_count - 3'd1;
+      end
       if (rq_load) begin
         rq_valid <= fifo_pop;
       end
