@@ -54,6 +54,7 @@ module egr_ahb_regs (
   logic        is_core;
   logic        is_stage_write;
   logic        read_local;
+  logic        stage_write;
   logic        read_done;
   logic [31:0] local_rdata;
   logic        gclk_address;
@@ -88,6 +89,7 @@ module egr_ahb_regs (
 
   assign local_rdata = is_id ? ID_VALUE : {30'b0, staged, core_in_reset};
   assign read_local = (state == S_DECODE) & ~bad_format & is_local & ~write;
+  assign stage_write = (state == S_DECODE) & ~bad_format & is_stage_write;
   assign read_done = bridge_done & ~bridge_error & ~write;
 
   // data phase tracking has no reset, so that a transfer pending when a fabric
@@ -137,7 +139,7 @@ module egr_ahb_regs (
           if (core_in_reset) begin
             state <= S_ERROR;
             hresp <= 1'b1;
-          end else if (~bridge_busy) begin
+          end else if (bridge_start) begin
             state <= S_WAIT;
           end
         end
@@ -170,7 +172,7 @@ module egr_ahb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged <= 1'b0;
-    end else if ((state == S_DECODE) & ~bad_format & is_stage_write) begin
+    end else if (stage_write) begin
       staged <= 1'b1;
     end else if ((state == S_DECODE) & ~bad_format & is_desc_high & write) begin
       staged <= 1'b0;
@@ -179,7 +181,7 @@ module egr_ahb_regs (
 
   egr_clock_gate u_cg_stage (
     .clk         (clk),
-    .enable      ((state == S_DECODE) & ~bad_format & is_stage_write),
+    .enable      (stage_write),
     .test_enable (scan_en),
     .gated_clk   (gclk_stage)
   );
