@@ -579,6 +579,7 @@ module egr_tb;
     longint start_cycle;
     longint end_cycle;
     real row_cycles;
+    int idle_cycles;
 
     setup_tables(8, 12, 18);
     u_dram.latency_min = 40;
@@ -590,13 +591,17 @@ module egr_tb;
 
     window_start = u_sb.accepted_total + 200;
     window_end = u_sb.accepted_total + 2200;
-    while (u_sb.accepted_total < window_end) core_cycles(1);
+    idle_cycles = 0;
+    while (u_sb.accepted_total < window_end) begin
+      core_cycles(1);
+      if (u_sb.accepted_total > window_start && !lk_valid) idle_cycles++;
+    end
     start_cycle = u_sb.accept_cycle[window_start];
     end_cycle = u_sb.accept_cycle[window_end - 1];
     row_cycles = real'(end_cycle - start_cycle) / real'(window_end - 1 - window_start);
     $display("FIGURE row_cycles %0.3f", row_cycles);
-    $display("sustained window: %0d lookups in %0d cycles, %0d bags done", window_end - 1 - window_start,
-             end_cycle - start_cycle, u_sb.bag_count);
+    $display("sustained window: %0d lookups in %0d cycles, %0d bags done, no lookup offered in %0d cycles",
+             window_end - 1 - window_start, end_cycle - start_cycle, u_sb.bag_count, idle_cycles);
   endtask
 
   // first pooled beat after the last beat of the bag's last row
@@ -726,6 +731,13 @@ module egr_tb;
       for (int pattern = 0; pattern < 3; pattern++) run_gap_pattern(gap, pattern, (gap + pattern) % 2);
     drain();
 
+    // bags of edge values: infinities of both signs, NaN, overflow, flushed results
+    u_dram.hold = 1'b0;
+    u_dram.latency_min = 1;
+    u_dram.latency_max = 40;
+    for (int k = 0; k < 240; k++) push_lookup(1, 32'(5000 + k), k % 16, k >= 224);
+    drain();
+
     // drains in idle cycles while rows start at random gaps
     u_dram.hold = 1'b0;
     u_dram.latency_min = 5;
@@ -791,6 +803,25 @@ module egr_tb;
       core_cycles(5);
       if (k % 2 == 0) push_lookup(3, 32'(70 + k), 9, 1'b1);
       wait_bag_done(9, done + 2);
+    end
+
+    // a lookup joins a bag in or near the cycle in which that bag's only queued lookup starts its row
+    u_dram.latency_min = 1;
+    u_dram.latency_max = 3;
+    for (int bag = 0; bag < 16; bag++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0] index;
+        index = 32'(2000 + 16 * bag + offset);
+        done = u_sb.done_per_bag[bag];
+        u_dram.hold_row(address_of(1, index));
+        push_lookup(1, index, bag, 1'b0);
+        wait_offered();
+        core_cycles(6);
+        u_dram.release_row(address_of(1, index));
+        core_cycles(offset);
+        push_lookup(2, index, bag, 1'b1);
+        wait_bag_done(bag, done + 1);
+      end
     end
 
     // a lookup for a closed bag waits, and later bags open after it
@@ -971,6 +1002,23 @@ module egr_tb;
     expect_error(1'b0, 32'h046);
     expect_error(1'b1, desc_hi_addr(5) + 32'h2);
 
+    // writes to read-only registers end OKAY and change nothing
+    expect_write(REG_ID, 32'h0);
+    expect_read(REG_ID, ID_VALUE);
+    expect_write(REG_LOOKUP_COUNT, 32'h0);
+    expect_write(REG_BAG_COUNT, 32'hFFFF_FFFF);
+    check_registers();
+
+    // a write of the wrong size leaves the staged low word as it was
+    value = make_descriptor(5, 9, 1);
+    expect_write(desc_lo_addr(5), value.base[31:0]);
+    expect_error(1'b1, desc_lo_addr(5), 3'd0);
+    expect_error(1'b1, desc_lo_addr(5) + 32'h1);
+    u_sb.desc_begin(5, value);
+    expect_write(desc_hi_addr(5), desc_hi_word(value));
+    u_sb.desc_end(5, 1'b1);
+    check_descriptor(5);
+
     // back-to-back transfers
     u_ahb.read_pair(REG_ID, REG_STATUS, first, second, okay_first, okay_second);
     if (!okay_first || first != ID_VALUE || !okay_second || second[0]) fail("back-to-back ID and STATUS reads");
@@ -996,6 +1044,11 @@ module egr_tb;
     wait_offered();
     drain();
     check_registers();
+
+    // a read of ERR_STATUS clears nothing, whatever data the last write left on the bus
+    expect_write(REG_LOOKUP_COUNT, 32'h1F);
+    expect_read(REG_ERR_STATUS, {27'd0, u_sb.err_status});
+    expect_read(REG_ERR_STATUS, {27'd0, u_sb.err_status});
 
     // write one to clear
     expect_write(REG_ERR_STATUS, 32'h1);
@@ -1144,6 +1197,7 @@ module egr_tb;
 
   // a fabric reset alone: core traffic runs on, descriptors stay, bridge transfers end cleanly
   task automatic test_fabric_reset();
+    int count_before;
     descriptor_t old_value;
     descriptor_t new_value;
     descriptor_t seen;
@@ -1230,6 +1284,38 @@ module egr_tb;
     expect_read(REG_ID, ID_VALUE);
     check_descriptor(0);
     core_cycles(200);
+
+    // a fabric reset while a descriptor write waits in the core domain for the intake to empty;
+    // the first access after the reset waits until the core side has finished that write
+    drain();
+    u_dram.hold = 1'b1;
+    for (int k = 0; k < 40; k++) push_lookup(0, 32'(100 + k), k % 8, 1'b0);
+    wait_requests(32);
+    core_cycles(50);
+    new_value = make_descriptor(3, 10, 2);
+    expect_write(desc_lo_addr(3), new_value.base[31:0]);
+    u_sb.desc_begin(3, new_value);
+    fork
+      begin
+        ahb_write(desc_hi_addr(3), desc_hi_word(new_value), okay);
+        if (okay) fail("descriptor write pending at a fabric reset ended OKAY");
+        count_before = u_sb.lookup_count;
+        ahb_read(REG_LOOKUP_COUNT, data, okay_low);
+        if (!okay_low || int'(data) < count_before || int'(data) > u_sb.lookup_count)
+          fail($sformatf("LOOKUP_COUNT read after a fabric reset gave %0d (%s), expected %0d to %0d", data,
+                         okay_low ? "OKAY" : "ERROR", count_before, u_sb.lookup_count));
+      end
+      begin
+        fabric_cycles(8);
+        pulse_fabric_reset();
+      end
+      begin
+        core_cycles(400);
+        u_dram.hold = 1'b0;
+      end
+    join
+    u_sb.desc_end(3, 1'b1);
+    check_descriptor(3);
   endtask
 
   // both resets together, at their minimum length, at random points of traffic
@@ -1269,6 +1355,23 @@ module egr_tb;
     gen_tables = '{0, 1, 2, 3};
     generator_on = 1'b1;
     core_cycles(400);
+
+    // in test mode the pins drive both resets without the synchronizers
+    drain();
+    check_registers();
+    test_mode = 1'b1;
+    pulse_both_resets();
+    setup_tables(2, 8, 8);
+    gen_tables = '{0, 1};
+    generator_on = 1'b1;
+    core_cycles(300);
+    drain();
+    check_registers();
+    test_mode = 1'b0;
+    pulse_both_resets();
+    setup_tables(2, 8, 8);
+    generator_on = 1'b1;
+    core_cycles(200);
   endtask
 
   // back-pressure on every port and every table full
@@ -1299,14 +1402,16 @@ module egr_tb;
     lookup_gap_percent = 0;
     gen_error_percent = 0;
 
-    // every slot taken
-    u_dram.hold = 1'b1;
-    for (int k = 0; k < 40; k++) push_lookup(k % 4, 32'(300 + k), k % 16, 1'b0);
-    wait_requests(32);
-    core_cycles(100);
-    if (u_dram.pending_count() != 32) fail($sformatf("%0d requests outstanding with 32 slots", u_dram.pending_count()));
-    u_dram.hold = 1'b0;
-    drain();
+    // every slot taken, twice, so that a slot lost in the first round shows in the second
+    for (int round = 0; round < 2; round++) begin
+      u_dram.hold = 1'b1;
+      for (int k = 0; k < 40; k++) push_lookup(k % 4, 32'(300 + 50 * round + k), k % 16, 1'b0);
+      wait_requests(32);
+      core_cycles(100);
+      if (u_dram.pending_count() != 32) fail($sformatf("%0d requests outstanding with 32 slots", u_dram.pending_count()));
+      u_dram.hold = 1'b0;
+      drain();
+    end
 
     // the order queue full of lookups that share one held row
     u_dram.hold = 1'b1;
