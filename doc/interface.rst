@@ -673,7 +673,11 @@ Same row twice
 
 Two lookups name the same row when they have the same table and index.
 Lookups of different tables never share, even when their addresses are
-equal.
+equal. The filter decides when a lookup reaches it, which can be any number
+of cycles after the lookup was accepted if the intake waits. A lookup
+accepted while a fetch of its row is outstanding therefore either shares
+that fetch or fetches afresh, and only the first is possible when the row
+is still outstanding at the filter.
 
 .. list-table::
    :header-rows: 1
