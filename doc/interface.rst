@@ -676,8 +676,9 @@ Lookups of different tables never share, even when their addresses are
 equal. The filter decides when a lookup reaches it, which can be any number
 of cycles after the lookup was accepted if the intake waits. A lookup
 accepted while a fetch of its row is outstanding therefore either shares
-that fetch or fetches afresh, and only the first is possible when the row
-is still outstanding at the filter.
+that fetch or fetches afresh. It shares whenever the row is still
+outstanding at the filter and no descriptor write of its table has come
+between the fetch and the lookup.
 
 .. list-table::
    :header-rows: 1
