@@ -12,16 +12,27 @@ proc read_libraries {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib [concat $::slow_libs $::macro_libs] {
+  foreach lib [concat $::slow_libs $::macro_libs $::fast_libs] {
     read_liberty $lib
   }
 }
 
+# Both modes are timed at the slow and the fast corner. The SRAMs have a typical view alone,
+# which serves both corners under the constraints' own derate.
 proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
+  read_sdc -mode func $::env(FLOW_SDC)
+  if {![info exists ::scenes_defined]} {
+    foreach mode {func shift} {
+      define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+      define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+    }
+    set ::scenes_defined 1
+  }
+  set_mode func
 
-  # The functional constraints hold scan_en and test_mode at 0. The flow frees them, so that
-  # scan_en gets a buffer tree and the shift paths get hold repair.
+  # The functional constraints hold scan_en and test_mode at 0. The flow frees them in that
+  # mode, so that scan_en gets a buffer tree.
   foreach port {scan_en test_mode} {
     if {[llength [get_ports -quiet $port]]} {
       unset_case_analysis [get_ports $port]
@@ -113,6 +124,21 @@ proc run_hook {point} {
     if {[file exists $hook]} {
       puts "hook $hook"
       uplevel #0 [list source $hook]
+    }
+  }
+}
+
+proc report_scene_slacks {} {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts [format "slack %-10s %-3s %s" $scene $delay $worst]
     }
   }
 }

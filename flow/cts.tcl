@@ -109,7 +109,5 @@ run_hook cts_post
 
 estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scene_slacks
 save_stage 6_cts

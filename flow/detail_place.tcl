@@ -5,7 +5,8 @@ load_stage 4_global_place
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# electrical repair, scan_en tree included
+# port buffers, then electrical repair with the scan_en tree
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
@@ -25,8 +26,7 @@ if {$loads > $scan_enable_fanout} {
 }
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
+report_scene_slacks
 report_design_area
 save_stage 5_place
 write_verilog $results_dir/5_place.v

@@ -18,9 +18,7 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scene_slacks
 
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -9,11 +9,14 @@ set cell_lefs [lmap vt $vt_flavours { set _ $platform_dir/lef/asap7sc7p5t_28_${v
 set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64}
 set macro_lefs [lmap m $macro_masters { set _ $platform_dir/lef/$m.lef }]
 set slow_libs {}
+set fast_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     lappend slow_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+    lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 set macro_libs [lmap m $macro_masters { set _ $platform_dir/lib/NLDM/$m.lib }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}

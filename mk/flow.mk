@@ -6,6 +6,7 @@ BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 SDC_FUNC ?= constraints/cavally_egr_func.sdc
+SDC_SHIFT ?= constraints/cavally_egr_shift.sdc
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -20,7 +21,7 @@ FINAL_GDS = $(FLOW_DIR)/final.gds
 BUMP_VIEW = flow/bumps/cavally_egr.bumps
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_OUT=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(CURDIR)/tools/hooks FLOW_HOME=$(FLOW_HOME)
+	FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(CURDIR)/tools/hooks FLOW_HOME=$(FLOW_HOME)
 GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -39,7 +40,7 @@ route: $(FLOW_DIR)/7_route.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) flow/floorplan.tcl $(FLOW_COMMON)
 	$(call run_stage,floorplan,1_floorplan)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
