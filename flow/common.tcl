@@ -128,7 +128,7 @@ proc run_hook {point} {
   }
 }
 
-proc report_scene_slacks {} {
+proc report_scene_slacks {{channel stdout}} {
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     foreach delay {max min} {
       set worst ""
@@ -138,7 +138,7 @@ proc report_scene_slacks {} {
           set worst $slack
         }
       }
-      puts [format "slack %-10s %-3s %s" $scene $delay $worst]
+      puts $channel [format "slack %-10s %-3s %s" $scene $delay $worst]
     }
   }
 }

@@ -6,7 +6,6 @@ load_stage $stage
 if {[string match 6_* $stage] || [string match 7_* $stage]} {
   set ::clock_tree_built 1
   read_constraints
-  set_propagated_clock [all_clocks]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
@@ -17,12 +16,13 @@ file mkdir $report_dir
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold_paths.rpt
-report_worst_slack -max > $report_dir/summary.rpt
-report_worst_slack -min >> $report_dir/summary.rpt
+set summary [open $report_dir/summary.rpt w]
+report_scene_slacks $summary
+close $summary
 report_tns >> $report_dir/summary.rpt
 report_design_area >> $report_dir/summary.rpt
 
-# failing endpoints by unit
+# endpoints under the slack limit by unit, at the first scene (functional, slow)
 set slack_limit [expr {[info exists ::env(REPORT_SLACK_MAX)] ? $::env(REPORT_SLACK_MAX) : 0.0}]
 set units {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_limit] {
@@ -39,7 +39,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     set worst_start $start
     set worst_end $end
   }
-  dict set units $unit [list [incr count] [expr {$total + $slack}] $worst $worst_start $worst_end]
+  dict set units $unit [list [incr count] [expr {$total + min($slack, 0.0)}] $worst $worst_start $worst_end]
 }
 set by_unit [open $report_dir/failing_by_unit.rpt w]
 puts $by_unit [format "%-24s %8s %10s %9s  %s" unit endpoints tns worst "worst path"]
