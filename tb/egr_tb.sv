@@ -196,6 +196,8 @@ module egr_tb;
   int gen_closed[16];
   logic [63:0] gen_recent[16];
   int gen_offered = 0;
+  int gen_open[$];
+  int gen_oldest_percent = 0;
 
   initial begin
     for (int b = 0; b < 16; b++) begin
@@ -229,7 +231,13 @@ module egr_tb;
       if (gen_remaining[b] > 0 || u_sb.done_per_bag[b] == gen_closed[b]) choices.push_back(b);
     if (choices.size() == 0 || gen_tables.size() == 0) return 1'b0;
     bag = choices[random_below(choices.size())];
-    if (gen_remaining[bag] == 0) gen_remaining[bag] = 1 + random_below(gen_bag_length);
+
+    // half the lookups go to the oldest open bag, so that bags finish near open order and their numbers come back
+    if (gen_oldest_percent > 0 && gen_open.size() > 0 && random_below(100) < gen_oldest_percent) bag = gen_open[0];
+    if (gen_remaining[bag] == 0) begin
+      gen_remaining[bag] = 1 + random_below(gen_bag_length);
+      gen_open.push_back(bag);
+    end
     last = (gen_remaining[bag] == 1);
 
     table_id = gen_tables[random_below(gen_tables.size())];
@@ -258,7 +266,15 @@ module egr_tb;
       endcase
     end
     gen_remaining[bag]--;
-    if (last) gen_closed[bag]++;
+    if (last) begin
+      gen_closed[bag]++;
+      foreach (gen_open[k]) begin
+        if (gen_open[k] == bag) begin
+          gen_open.delete(k);
+          break;
+        end
+      end
+    end
     gen_offered++;
     return 1'b1;
   endfunction
@@ -268,6 +284,7 @@ module egr_tb;
       lk_valid <= 1'b0;
       lookup_queue.delete();
       reuse_armed = 1'b0;
+      gen_open.delete();
       for (int b = 0; b < 16; b++) begin
         gen_remaining[b] = 0;
         gen_closed[b] = u_sb.done_per_bag[b];
@@ -484,6 +501,7 @@ module egr_tb;
     int waited;
     generator_on = 1'b0;
     wait_offered();
+    gen_open.delete();
     for (int b = 0; b < 16; b++) begin
       gen_remaining[b] = 0;
       if (u_sb.bag_is_open(b)) push_lookup(0, 32'h0, b, 1'b1, 22'h2);
@@ -582,10 +600,11 @@ module egr_tb;
     int idle_cycles;
 
     setup_tables(8, 12, 18);
-    u_dram.latency_min = 40;
-    u_dram.latency_max = 140;
+    u_dram.latency_min = 20;
+    u_dram.latency_max = 60;
     gen_tables = '{0, 1, 2, 3, 4, 5, 6, 7};
-    gen_bag_length = 16;
+    gen_bag_length = 8;
+    gen_oldest_percent = 50;
     gen_reuse_percent = 3;
     generator_on = 1'b1;
 
@@ -1238,6 +1257,7 @@ module egr_tb;
         end
       join
       fabric_cycles(1);
+      check_descriptor(0);
       ahb_read(desc_lo_addr(3), low, okay_low);
       ahb_read(desc_hi_addr(3), high, okay_high);
       if (!okay_low || !okay_high) fail("descriptor read-back after a fabric reset ended with ERROR");
@@ -1412,6 +1432,29 @@ module egr_tb;
       u_dram.hold = 1'b0;
       drain();
     end
+
+    // rows shared four times in every slot, then every slot taken again: a slot whose count went wrong stays lost
+    for (int round = 0; round < 3; round++) begin
+      int singles;
+      int hot_keys;
+      singles = (round == 0) ? 0 : (round == 1) ? 16 : 28;
+      hot_keys = 32 - singles;
+      if (hot_keys * 4 + singles > 64) hot_keys = (64 - singles) / 4;
+      u_dram.hold = 1'b1;
+      for (int k = 0; k < singles; k++) push_lookup(1, 32'(600 + 100 * round + k), k % 16, 1'b0);
+      for (int k = 0; k < 4 * hot_keys; k++) push_lookup(2, 32'(600 + 100 * round + k / 4), k % 16, 1'b0);
+      wait_offered();
+      core_cycles(50);
+      u_dram.hold = 1'b0;
+      drain();
+    end
+    u_dram.hold = 1'b1;
+    for (int k = 0; k < 36; k++) push_lookup(3, 32'(500 + k), k % 16, 1'b0);
+    wait_requests(32);
+    core_cycles(50);
+    if (u_dram.pending_count() != 32) fail($sformatf("%0d requests outstanding with 32 slots", u_dram.pending_count()));
+    u_dram.hold = 1'b0;
+    drain();
 
     // the order queue full of lookups that share one held row
     u_dram.hold = 1'b1;

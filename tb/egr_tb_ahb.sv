@@ -69,7 +69,8 @@ module egr_tb_ahb (
     hsel = 1'b0;
     htrans = IDLE;
     hwrite = 1'b0;
-    hwdata = write ? wdata : 32'h0;
+    // a read's data phase carries ones, which no slave may take as data
+    hwdata = write ? wdata : 32'hFFFF_FFFF;
     do begin
       @(posedge clk);
       waited++;
