@@ -58,14 +58,6 @@ fi
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" >"$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
-# an x that the RTL leaves open may take any value in the netlist
-golden_x=free
-if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
-    golden_x=dont_care
-    echo "equiv: the RTL leaves values open, so an x of the reference takes any value:"
-    grep -E "^(x|undriven|full_case|parallel_case|warning) " "$work/in/ref.findings" | head -10
-fi
-
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -81,7 +73,7 @@ fi
     done
     echo "]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: GOLDEN_X"
     echo "coarse_cells: true"
     echo "clock: ['core_clk', 'fabric_clk']"
     # two clocks: glitches and crossings are left to the crossing check
@@ -92,10 +84,20 @@ fi
     echo "budget_wall_s: 1800"
     echo "report_json: 'equiv.json'"
     echo "log_file: 'equiv.log'"
-} >"$work/job.yaml"
+} >"$work/job.template"
 
+# The proof first holds every x of the reference to one value. Only where that stays open and the reference
+# names values that the RTL leaves free (an x, a read past an end) may such an x take any value.
 cd "$work"
 status=0
+sed 's/GOLDEN_X/free/' job.template >job.yaml
 "$equiv_bin" --config job.yaml >"$work/equiv.out" 2>&1 || status=$?
+if [[ $status == 2 ]] && grep -qE "^(x|undriven|full_case|parallel_case) " in/ref.findings; then
+    echo "equiv: open with the reference's x held; again with x free, from these places:"
+    grep -E "^(x|undriven|full_case|parallel_case|warning) " in/ref.findings | head -10
+    status=0
+    sed 's/GOLDEN_X/dont_care/' job.template >job.yaml
+    "$equiv_bin" --config job.yaml >"$work/equiv.out" 2>&1 || status=$?
+fi
 grep -E "Verdict|differ" "$work/equiv.out" | tail -5
 exit $status
