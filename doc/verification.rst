@@ -43,9 +43,10 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained traffic to random bags among 16 open with rows returned
-       fast enough. Prints FIGURE row_cycles over a window of 2,000
-       lookups (goal at most 8.0), and gives the activity for power.
+     - Sustained traffic over 8 tables with 16 bags open, half of the
+       lookups to the oldest open bag and the rest to random bags, rows
+       returned within 60 cycles. Prints FIGURE row_cycles over a window of
+       2,000 lookups (goal at most 8.0), and gives the activity for power.
    * - ``latency``
      - The latency case of the requirement, for a three-row bag and a
        one-row bag, the case where another bag's row is late, and the
