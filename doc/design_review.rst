@@ -41,8 +41,8 @@ staleness.
        output buffer of 8 beats, drains in idle and first-row slots, first
        rows preferred while a drain waits, a lane stall only after 512
        cycles.
-     - ``+test=workload``, FIGURE row_cycles of at most 8.0 with random
-       bags among 16 open. ``+test=order``, bags finishing out of order.
+     - ``+test=workload``, FIGURE row_cycles of at most 8.0 with 16 bags
+       open. ``+test=order``, bags finishing far out of open order.
    * - DR-3
      - Lookups A0, B0, A1 arrive and B0's row is late. A1's last beat
        enters with the lanes idle, bag A oldest and output ready, but A1
