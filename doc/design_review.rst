@@ -130,7 +130,7 @@ staleness.
        descriptor read with an unwritten descriptor word fetches a random
        address.
      - serious
-     - The write holds ``lk_ready`` low until the skid buffers and every
+     - The write holds ``lk_ready`` low until the skid buffer and every
        intake stage are empty, then writes the SRAM word and the valid
        bit and clears the shareable bits in one cycle.
      - ``+test=sharing``, a rewrite with the intake full and every slot

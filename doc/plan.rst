@@ -118,7 +118,8 @@ Units
      - Four-phase request and acknowledge with held data, both directions.
      -
    * - ``egr_skid``
-     - Two-entry skid buffer with a registered ready.
+     - Two-entry skid buffer with a registered ready, or a single input
+       register where the consumer never stalls.
      -
    * - Wrappers
      - ``egr_sram_2p_128x64``, ``egr_sram_1p_64x256``,
@@ -155,12 +156,11 @@ order, one cycle each when nothing holds it.
    * - c
      - The descriptor word is registered. Range check, row address and
        shard.
-   * - Filter skid buffer
-     - Two entries, so that the filter's stall does not reach back into the
-       descriptor read path.
    * - d
      - Duplicate filter match and insert, bag open and close, order-queue
-       append, request FIFO push.
+       append through a push register, request FIFO push. A second entry
+       with a registered ready keeps the filter's stall off the descriptor
+       read path.
    * - Request FIFO
      - Four entries. Requests wait for ``rq_ready``, and the ``rq_``
        outputs are flops.
@@ -177,7 +177,7 @@ matches nothing and issues no fetch, but joins its bag's list.
 
 Stage d holds when a miss finds no free slot, when the order queue or the
 request FIFO is full, and when the lookup's bag is closed. It then holds
-every later lookup too, the skid buffers fill, and ``lk_ready`` falls a
+every later lookup too, the earlier stages fill, and ``lk_ready`` falls a
 cycle later.
 
 A slot's reference count counts every lookup that names the slot and has not
@@ -190,7 +190,7 @@ and when the slot's table gets a descriptor write. The slot is released when
 its count reaches zero, which is only after its row has returned.
 
 A descriptor write from the bridge holds ``lk_ready`` low and waits until
-both skid buffers and every stage are empty. In one cycle it then writes the
+the skid buffer and every stage are empty. In one cycle it then writes the
 SRAM word and the valid bit and clears the shareable bit of every slot of
 that table. A descriptor read takes one SRAM cycle, during which no lookup
 enters stage b.
@@ -198,13 +198,14 @@ enters stage b.
 Row return
 ----------
 
-Beats enter through a skid buffer on ``rr_`` and are written into the row
-buffer at address {slot, beat}, where the beat number comes from the slot's
+Beats enter through an input register on ``rr_``, which needs no second
+entry because the row buffer never refuses a beat. They are written into
+the row buffer at address {slot, beat}, where the beat number comes from the slot's
 own beat count. Bank k of the row buffer holds elements 4k to 4k+3 of every
 beat. The fourth beat clears the slot's waiting and shareable bits and makes
 its row whole one cycle after that beat's acceptance. The row buffer has
-room for every row it has requested, so it never refuses a beat. A beat
-whose tag names a slot that is not waiting is dropped.
+room for every row it has requested. A beat whose tag names a slot that is
+not waiting is dropped.
 
 Reorder and lanes
 -----------------
@@ -357,7 +358,7 @@ starts an even-parity cycle and at edge 4 otherwise.
    * - Step
      - Even start
      - Odd start
-   * - Last beat accepted into the ``rr_`` skid buffer
+   * - Last beat accepted into the ``rr_`` input register
      - 0
      - 0
    * - Beat written into the row buffer, row whole
