@@ -53,13 +53,15 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
        output stalled. Prints FIGURE latency_cycles (goal at most 16).
    * - ``gaps``
      - Row starts at every gap from 0 to 8 cycles, for one bag, two
-       alternating bags and distinct bags, then drains in idle cycles at
-       random gaps.
+       alternating bags and distinct bags, bags of edge values
+       (infinities, NaN, overflow, flushed results), then drains in idle
+       cycles at random gaps.
    * - ``order``
      - Bags that finish out of open order with rows returned far out of
        order, a finished bag waiting behind the oldest while the lanes stay
-       busy, a bag number used again in the cycle after its last beat, and
-       a lookup for a closed bag.
+       busy, a lookup that joins a bag as its only queued lookup starts
+       its row, a bag number used again in the cycle after its last beat,
+       and a lookup for a closed bag.
    * - ``sharing``
      - Sharing while a fetch is outstanding, a descriptor rewrite between
        two lookups of one row, an error lookup followed by a valid one of
@@ -77,13 +79,15 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
        the reset, and a reset with the output and rows stalled.
    * - ``fabric_reset``
      - A fabric reset alone in mid-traffic, a fabric reset in each cycle of
-       a descriptor write through the bridge with a read-back, a transfer
+       a descriptor write through the bridge with a read-back, a fabric
+       reset while a descriptor write waits for the intake, a transfer
        selected during the reset and one pending when it begins, on a bus
        where another slave drives ``ahb_hready``.
    * - ``both_resets``
      - Both resets together at their minimum length at random points of
        traffic, and overlapping, then an access and a lookup in the first
-       cycle after.
+       cycle after. Resets in ``test_mode``, where each pin acts on its
+       domain directly.
    * - ``backpressure``
      - Random stalls on every port, every slot taken, the order queue full
        of lookups that share one held row, the request FIFO full, and the
