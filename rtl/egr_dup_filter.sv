@@ -18,6 +18,7 @@ module egr_dup_filter (
 );
 
   localparam int SLOTS = 32;
+  localparam int GROUPS = 4;
 
   logic [SLOTS-1:0]      slot_valid;
   logic [SLOTS-1:0]      shareable;
@@ -28,6 +29,16 @@ module egr_dup_filter (
   logic                  any_free;
   logic [4:0]            hit_slot;
   logic [4:0]            free_slot;
+  logic [GROUPS-1:0][4:0]  group_table;
+  logic [GROUPS-1:0][31:0] group_index;
+
+  // the key comes a cycle ahead of lookup_valid; one copy per group of slots splits its load
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_table[g] <= lookup_table;
+      group_index[g] <= lookup_index;
+    end
+  end
 
   // lowest free slot, from state only
   assign free = ~slot_valid;
@@ -60,7 +71,7 @@ module egr_dup_filter (
     logic        last_reference;
     logic        clear_share;
 
-    assign match[j] = slot_valid[j] & shareable[j] & (key_table == lookup_table) & (key_index == lookup_index);
+    assign match[j] = slot_valid[j] & shareable[j] & (key_table == group_table[j / 8]) & (key_index == group_index[j / 8]);
 
     // the lowest free slot takes every key offered; its valid bit decides whether the key counts
     assign key_load = lookup_valid & lowest_free[j];
@@ -73,8 +84,8 @@ module egr_dup_filter (
     );
 
     always_ff @(posedge gclk_key) begin
-      key_table <= lookup_table;
-      key_index <= lookup_index;
+      key_table <= group_table[j / 8];
+      key_index <= group_index[j / 8];
     end
 
     assign increment = lookup_valid & match[j];

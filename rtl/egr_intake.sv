@@ -53,14 +53,14 @@ module egr_intake (
   } desc_state_t;
 
   typedef struct packed {
-    logic [4:0]  table_id;
-    logic [31:0] index;
-    logic [3:0]  bag;
-    logic        last;
+    logic [47:0] addr;
     logic        err_reserved;
     logic        err_table;
     logic        err_range;
-    logic [47:0] addr;
+    logic        last;
+    logic [3:0]  bag;
+    logic [4:0]  table_id;
+    logic [31:0] index;
   } lookup_t;
 
   desc_state_t desc_state;
@@ -111,6 +111,14 @@ module egr_intake (
 
   logic        d_valid;
   lookup_t     d_lookup;
+  logic        c_accept;
+  logic        d_free;
+  logic        d_load;
+  logic        d_spare_load;
+  logic        d_spare_valid;
+  logic        d_spare_valid_next;
+  lookup_t     d_spare;
+  lookup_t     d_load_data;
   logic        d_error;
   logic        push_same_bag;
   logic        d_bag_idle;
@@ -132,6 +140,8 @@ module egr_intake (
   logic        gclk_rdata;
   logic        gclk_rq;
   logic        gclk_push;
+  logic        gclk_d;
+  logic        gclk_d_spare;
 
   // descriptor access
   assign pipe_empty = ~a_valid & ~b_valid & ~c_valid & ~d_valid;
@@ -308,21 +318,49 @@ module egr_intake (
   assign c_lookup.err_range = ~c_err_reserved & ~c_err_table & c_out_of_range;
   assign c_lookup.addr = {shard, row_addr};
 
-  // a skid between c and d keeps the filter decision off the descriptor read path
-  egr_skid #(
-    .WIDTH ($bits(lookup_t))
-  ) u_filter_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .hold      (1'b0),
-    .in_valid  (c_valid),
-    .in_ready  (c_ready),
-    .in_data   (c_lookup),
-    .out_valid (d_valid),
-    .out_ready (commit),
-    .out_data  (d_lookup)
+  // stage d holds a second entry with a registered ready, which keeps the filter decision off the descriptor read path
+  assign c_accept = c_valid & c_ready;
+  assign d_free = ~d_valid | commit;
+  assign d_load = d_free & (d_spare_valid | c_accept);
+  assign d_spare_load = c_accept & ~d_free;
+  assign d_spare_valid_next = d_spare_valid ? ~d_free : d_spare_load;
+  assign d_load_data = d_spare_valid ? d_spare : c_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_spare_valid <= 1'b0;
+      c_ready <= 1'b0;
+    end else begin
+      if (d_free) begin
+        d_valid <= d_spare_valid | c_accept;
+      end
+      d_spare_valid <= d_spare_valid_next;
+      c_ready <= ~d_spare_valid_next;
+    end
+  end
+
+  egr_clock_gate u_cg_d (
+    .clk         (clk),
+    .enable      (d_load),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_d)
   );
+
+  always_ff @(posedge gclk_d) begin
+    d_lookup <= d_load_data;
+  end
+
+  egr_clock_gate u_cg_d_spare (
+    .clk         (clk),
+    .enable      (d_spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_d_spare)
+  );
+
+  always_ff @(posedge gclk_d_spare) begin
+    d_spare <= c_lookup;
+  end
 
   // stage d: duplicate filter and order queue
   // the registered push has not reached the bag tracker yet, so its bag is looked up with it
@@ -332,8 +370,9 @@ module egr_intake (
   assign d_error = d_lookup.err_reserved | d_lookup.err_table | d_lookup.err_range;
   assign go = d_valid & ~d_bag_closed & ~queue_full & ~fifo_full;
   assign lookup_valid = go & ~d_error;
-  assign lookup_table = d_lookup.table_id;
-  assign lookup_index = d_lookup.index;
+  // the filter keeps its own copies of the key, so it is given the key that stage d holds next
+  assign lookup_table = d_load ? d_load_data.table_id : d_lookup.table_id;
+  assign lookup_index = d_load ? d_load_data.index : d_lookup.index;
   assign commit = go & (d_error | ~lookup_stall);
   assign fetch = lookup_valid & ~lookup_hit & ~lookup_stall;
 

@@ -141,8 +141,15 @@ module egr_reorder (
   assign read_group = grp_index;
   assign read_zero = issue_row.error;
 
-  // the last group has been read, so the slot may be reused
-  assign release_valid = active & (group == 3'd7) & ~current_row.error;
+  // the release is registered in the cycle before the last group, which is read in the cycle of the release
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= active & (group == 3'd6) & ~current_row.error;
+    end
+  end
+
   assign release_slot = current_row.slot;
 
 endmodule

@@ -25,6 +25,7 @@ module egr_row_buffer (
   logic             beat_valid;
   logic [255:0]     beat_data;
   logic [4:0]       beat_tag;
+  logic [SLOTS-1:0] beat_slot;
   logic             beat_last;
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0][1:0] beat_count;
@@ -41,9 +42,9 @@ module egr_row_buffer (
   logic             read_zero_pending;
   logic             gclk_group;
 
-  // beats are never refused, so the input register needs no second entry
+  // beats are never refused, so the input register needs no second entry; the tag is also kept decoded, off the slot flag paths
   egr_skid #(
-    .WIDTH (262),
+    .WIDTH (294),
     .SPARE (1'b0)
   ) u_rr_skid (
     .clk       (clk),
@@ -52,10 +53,10 @@ module egr_row_buffer (
     .hold      (1'b0),
     .in_valid  (rr_valid),
     .in_ready  (rr_ready),
-    .in_data   ({rr_last, rr_tag, rr_data}),
+    .in_data   ({32'd1 << rr_tag, rr_last, rr_tag, rr_data}),
     .out_valid (beat_valid),
     .out_ready (1'b1),
-    .out_data  ({beat_last, beat_tag, beat_data})
+    .out_data  ({beat_slot, beat_last, beat_tag, beat_data})
   );
 
   // beat accounting
@@ -68,7 +69,7 @@ module egr_row_buffer (
 
   // each slot decodes the tag itself, so the flags need no tag-indexed read
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-    assign write_slot[j] = beat_valid & (beat_tag == 5'(j)) & waiting[j];
+    assign write_slot[j] = beat_valid & beat_slot[j] & waiting[j];
     assign complete_slot[j] = write_slot[j] & (beat_count[j] == 2'd3);
     assign framing_slot[j] = write_slot[j] & (beat_last != (beat_count[j] == 2'd3));
 
