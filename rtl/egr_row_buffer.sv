@@ -60,7 +60,12 @@ module egr_row_buffer (
   );
 
   // beat accounting
-  assign beat_index = beat_count[beat_tag];
+  always_comb begin
+    beat_index = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      beat_index = beat_index | ({2{beat_slot[j]}} & beat_count[j]);
+    end
+  end
   assign beat_write = |write_slot;
   assign beat_drop = beat_valid & ~beat_write;
   assign framing_error = |framing_slot;
