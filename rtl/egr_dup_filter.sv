@@ -20,17 +20,17 @@ module egr_dup_filter (
   localparam int SLOTS = 32;
   localparam int GROUPS = 4;
 
-  logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS-1:0]      shareable;
-  logic [SLOTS-1:0][6:0] count;
-  logic [SLOTS-1:0]      match;
-  logic [SLOTS-1:0]      free;
-  logic [SLOTS-1:0]      lowest_free;
-  logic                  any_free;
-  logic [4:0]            hit_slot;
-  logic [4:0]            free_slot;
-  logic [GROUPS-1:0][4:0]  group_table;
-  logic [GROUPS-1:0][31:0] group_index;
+  logic [SLOTS-1:0]         slot_valid;
+  logic [SLOTS-1:0]         shareable;
+  logic [SLOTS-1:0][6:0]    count;
+  logic [SLOTS-1:0]         match;
+  logic [SLOTS-1:0]         free;
+  logic [SLOTS-1:0]         lowest_free;
+  logic                     any_free;
+  logic [4:0]               hit_slot;
+  logic [4:0]               free_slot;
+  logic [GROUPS-1:0][4:0]   group_table;
+  logic [GROUPS-1:0][31:0]  group_index;
 
   // the key comes a cycle ahead of lookup_valid; one copy per group of slots splits its load
   always_ff @(posedge clk) begin
