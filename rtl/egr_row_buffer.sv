@@ -22,25 +22,25 @@ module egr_row_buffer (
 
   localparam int SLOTS = 32;
 
-  logic             beat_valid;
-  logic [255:0]     beat_data;
-  logic [4:0]       beat_tag;
-  logic [SLOTS-1:0] beat_slot;
-  logic             beat_last;
-  logic [SLOTS-1:0] waiting;
+  logic                  beat_valid;
+  logic [255:0]          beat_data;
+  logic [4:0]            beat_tag;
+  logic [SLOTS-1:0]      beat_slot;
+  logic                  beat_last;
+  logic [SLOTS-1:0]      waiting;
   logic [SLOTS-1:0][1:0] beat_count;
-  logic [1:0]       beat_index;
-  logic [SLOTS-1:0] write_slot;
-  logic [SLOTS-1:0] complete_slot;
-  logic [SLOTS-1:0] framing_slot;
-  logic             beat_write;
-  logic             beat_drop;
-  logic             framing_error;
-  logic [3:0][63:0] bank_data;
-  logic             read_pending;
-  logic             read_half;
-  logic             read_zero_pending;
-  logic             gclk_group;
+  logic [1:0]            beat_index;
+  logic [SLOTS-1:0]      write_slot;
+  logic [SLOTS-1:0]      complete_slot;
+  logic [SLOTS-1:0]      framing_slot;
+  logic                  beat_write;
+  logic                  beat_drop;
+  logic                  framing_error;
+  logic [3:0][63:0]      bank_data;
+  logic                  read_pending;
+  logic                  read_half;
+  logic                  read_zero_pending;
+  logic                  gclk_group;
 
   // beats are never refused, so the input register needs no second entry; the tag is also kept decoded, off the slot flag paths
   egr_skid #(
@@ -66,13 +66,14 @@ module egr_row_buffer (
       beat_index = beat_index | ({2{beat_slot[j]}} & beat_count[j]);
     end
   end
+
   assign beat_write = |write_slot;
   assign beat_drop = beat_valid & ~beat_write;
   assign framing_error = |framing_slot;
   assign row_done_valid = |complete_slot;
   assign row_done_slot = beat_tag;
 
-  // each slot decodes the tag itself, so the flags need no tag-indexed read
+  // slot flags
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     assign write_slot[j] = beat_valid & beat_slot[j] & waiting[j];
     assign complete_slot[j] = write_slot[j] & (beat_count[j] == 2'd3);
