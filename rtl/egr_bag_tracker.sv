@@ -54,7 +54,7 @@ module egr_bag_tracker (
 
   assign bag_idle = ~bag_open & ~bag_closed;
 
-  // age matrix: older[j][i] is set while bag i opened before bag j
+  // older[j][i] is set while bag i opened before bag j
   egr_clock_gate u_cg_age (
     .clk         (clk),
     .enable      (open_event),

@@ -32,7 +32,7 @@ module egr_dup_filter (
   logic [GROUPS-1:0][4:0]   group_table;
   logic [GROUPS-1:0][31:0]  group_index;
 
-  // the key comes a cycle ahead of lookup_valid; one copy per group of slots splits its load
+  // the key arrives a cycle ahead of lookup_valid and is copied once per group of slots to split its load
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       group_table[g] <= lookup_table;
@@ -73,7 +73,7 @@ module egr_dup_filter (
 
     assign match[j] = slot_valid[j] & shareable[j] & (key_table == group_table[j / 8]) & (key_index == group_index[j / 8]);
 
-    // the lowest free slot takes every key offered; its valid bit decides whether the key counts
+    // the lowest free slot takes every key offered, and its valid bit says whether the key counts
     assign key_load = lookup_valid & lowest_free[j];
 
     egr_clock_gate u_cg_key (

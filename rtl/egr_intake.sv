@@ -221,7 +221,7 @@ module egr_intake (
   assign b_free = ~b_valid | b_advance;
   assign b_advance = b_valid & b_desc_ready & c_free;
 
-  // read data lasts one cycle, so a held lookup reads its descriptor again, after a register read if one took the cycle
+  // read data lasts one cycle, so a held lookup reads its descriptor again, also after a register read took the cycle
   assign b_hold = b_valid & ~b_advance & ~desc_read_now;
   assign sram_enable = a_advance | b_hold | desc_read_now | desc_write_now;
 
@@ -363,6 +363,7 @@ module egr_intake (
   end
 
   // stage d: duplicate filter and order queue
+
   // the registered push has not reached the bag tracker yet, so its bag is looked up with it
   assign push_same_bag = push_valid & (push_bag == d_lookup.bag);
   assign d_bag_idle = bag_idle[d_lookup.bag] & ~push_same_bag;

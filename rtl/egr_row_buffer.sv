@@ -42,7 +42,7 @@ module egr_row_buffer (
   logic                  read_zero_pending;
   logic                  gclk_group;
 
-  // beats are never refused, so the input register needs no second entry; the tag is also kept decoded, off the slot flag paths
+  // beats are never refused, so the input register has no second entry. it also holds the tag decoded for the slot flags.
   egr_skid #(
     .WIDTH (294),
     .SPARE (1'b0)
