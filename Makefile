@@ -67,6 +67,7 @@ SLVT_LIMIT_PCT = 35
 START_UTILIZATION_PCT = 54
 CLOCK_SKEW_LIMIT_PCT = 5
 CLOCK_LATENCY_LIMIT_PCT = 50
+MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
 
 STAMP = scripts/content_stamp.sh
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -127,6 +128,7 @@ check-clocks: $(FINAL_DEF)
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
+			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
 		done; \
 	done
