@@ -944,8 +944,10 @@ Budgets
    * - Cells
      - About 47,000, an estimate until the trial synthesis
    * - Clock tree
-     - Skew at most 5% of the period (45 ps on ``core_clk``) and insertion
-       delay at most half the period (455 ps), at every corner
+     - Skew over the flops at most 5% of the period (45 ps on
+       ``core_clk``), insertion delay at most half the period (455 ps),
+       and every SRAM clock pin within 10% of the period (91 ps) of the
+       flops' mean, at every corner
    * - Vt mix
      - SLVT at most 35% of cells
    * - IR drop

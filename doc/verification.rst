@@ -184,8 +184,9 @@ These scripts cover what the sign-off command does not measure, and run in
        unknown, on the synthesized and the final netlist
      - ``check-xprop``
    * - Vt mix
-     - SLVT at most 35% of cells in the final layout
-     - ``check-vt``
+     - SLVT at most 35% of cells in the synthesized netlist and in the
+       final layout
+     - ``check-vt-synth``, ``check-vt``
    * - Utilization
      - Placed utilization within 1 point of 54%
      - ``check-utilization``
@@ -194,8 +195,9 @@ These scripts cover what the sign-off command does not measure, and run in
        east, apart from the others, and every supply pin on its net
      - ``check-placed``
    * - Clock tree
-     - Skew at most 5% of the period and insertion delay at most half
-       of it, for each clock at every corner
+     - Skew over the flops at most 5% of the period, insertion delay at
+       most half of it, and SRAM clock pins within 10% of it from the
+       flops' mean, for each clock at every corner
      - ``check-clocks``
    * - Floorplan
      - Outline near 2:1 with long edges north and south, halos and
