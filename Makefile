@@ -58,7 +58,6 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
-SIGNOFF_OUT = build/signoff/$(TOP)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 CELL_MODELS = $(BUILD)/cells/asap7_cells.v
 
@@ -123,10 +122,10 @@ check-placed: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
 # skew and insertion delay of every clock, at every corner and mode, on the routed layout
-check-clocks: $(FINAL_DEF)
+check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef
 	for corner in SS TT FF; do \
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
 			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
@@ -146,14 +145,20 @@ $(CELL_MODELS): scripts/cell_models.py
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 
-# hand-off views
-views: $(FINAL_GDS) $(FINAL_DEF)
+# hand-off views; the kit has one set of RC rules, so the slow corner's run writes the parasitics for all
+$(VIEW_DIR)/$(TOP).spef: $(FINAL_DEF) scripts/write_views.tcl
 	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=SS VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl >$(VIEW_DIR).SS.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR).SS.log; exit 1; }
+
+views: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).spef
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl || exit 1; \
+	for corner in TT FF; do \
+		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl >$(VIEW_DIR).$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_DIR).$$corner.log; exit 1; }; \
 	done
+	ls -l $(VIEW_DIR)
 
 # sign-off: every result from a clean checkout to GDS, then the command and the own checks
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
