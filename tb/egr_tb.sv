@@ -742,7 +742,65 @@ module egr_tb;
     core_cycles(40);
   endtask
 
+  // the reference arithmetic and address against the worked examples of the interface specification
+  function automatic void check_reference();
+    descriptor_t example;
+    logic [31:0] sum;
+    if (bf16_to_fp32(16'h0001) != 32'h0000_0000 || bf16_to_fp32(16'h8001) != 32'h8000_0000
+        || bf16_to_fp32(16'h3F80) != 32'h3F80_0000)
+      fail("reference BF16 to FP32 differs from the examples");
+    if (fp32_to_bf16(32'h3F80_8000) != 16'h3F80 || fp32_to_bf16(32'h3F81_8000) != 16'h3F82
+        || fp32_to_bf16(32'h3F80_8001) != 16'h3F81 || fp32_to_bf16(32'h3F7F_FFFF) != 16'h3F80
+        || fp32_to_bf16(32'h7F7F_FFFF) != 16'h7F80 || fp32_to_bf16(32'h7FC0_0001) != 16'h7FC0
+        || fp32_to_bf16(32'h8000_0000) != 16'h8000)
+      fail("reference FP32 to BF16 differs from the examples");
+    sum = fp32_add(fp32_add(bf16_to_fp32(16'h4B80), bf16_to_fp32(16'h3F80)), bf16_to_fp32(16'hCB80));
+    if (fp32_to_bf16(sum) != 16'h0000) fail("reference sum of 2^24, 1.0, -2^24 is not 0x0000");
+    sum = fp32_add(fp32_add(bf16_to_fp32(16'h4B80), bf16_to_fp32(16'hCB80)), bf16_to_fp32(16'h3F80));
+    if (fp32_to_bf16(sum) != 16'h3F80) fail("reference sum of 2^24, -2^24, 1.0 is not 0x3F80");
+    if (fp32_add(32'h8000_0000, 32'h8000_0000) != 32'h8000_0000 || fp32_add(32'h8000_0000, 32'h0000_0000) != 32'h0000_0000
+        || fp32_add(32'h7F80_0000, 32'hFF80_0000) != 32'h7FC0_0000 || fp32_add(32'h7F7F_FFFF, 32'h7F7F_FFFF) != 32'h7F80_0000
+        || fp32_add(32'h0080_0001, 32'h8080_0000) != 32'h0000_0000 || fp32_add(32'h3F80_0000, 32'h3380_0000) != 32'h3F80_0000
+        || fp32_add(32'h3F80_0001, 32'h3380_0000) != 32'h3F80_0002)
+      fail("reference FP32 addition differs from its rules");
+    example = '0;
+    example.valid = 1'b1;
+    example.base = 36'h2_4680_0000;
+    example.log2_rows = 5'd24;
+    example.hash_shift = 5'd2;
+    if (request_address(example, 32'h00A5_C3F7) != 48'h8C02_4725_C3F7)
+      fail("reference request address differs from the example");
+    if (lookup_error(64'h0000_0323_00A5_C3F7, example) != 0 || lookup_error(64'h0000_0323_0100_0000, example) != ERR_RANGE + 1)
+      fail("reference checks differ from the example");
+  endfunction
+
   task automatic test_gaps();
+    descriptor_t example;
+    check_reference();
+
+    // the worked examples on the engine: the address, and a sum whose result shows the order
+    example = '0;
+    example.valid = 1'b1;
+    example.base = 36'h2_4680_0000;
+    example.log2_rows = 5'd24;
+    example.hash_shift = 5'd2;
+    write_descriptor(3, example);
+    u_dram.fix_row(address_of(3, 32'h00A5_C3F7), 16'h4B80);
+    u_dram.fix_row(address_of(3, 32'h00A5_C3F8), 16'h3F80);
+    u_dram.fix_row(address_of(3, 32'h00A5_C3F9), 16'hCB80);
+    u_dram.hold = 1'b1;
+    lookup_queue.push_back(64'h0000_0323_00A5_C3F7 & ~64'h0000_0200_0000_0000);
+    push_lookup(3, 32'h00A5_C3F8, 9, 1'b0);
+    push_lookup(3, 32'h00A5_C3F9, 9, 1'b1);
+    push_lookup(3, 32'h00A5_C3F7, 10, 1'b0);
+    push_lookup(3, 32'h00A5_C3F9, 10, 1'b0);
+    push_lookup(3, 32'h00A5_C3F8, 10, 1'b1);
+    push_lookup(3, 32'h0100_0000, 11, 1'b1);
+    wait_offered();
+    wait_requests(3);
+    if (!u_dram.is_pending(48'h8C02_4725_C3F7)) fail("no request for the example's address");
+    drain();
+
     write_descriptor(0, make_descriptor(0, 16, 3));
     write_descriptor(1, make_descriptor(1, 16, 7, 1'b1));
     u_dram.hold = 1'b1;

@@ -43,6 +43,7 @@ module egr_tb_dram
   row_t inject_queue[$];
   int version[logic [47:0]];
   bit held[logic [47:0]];
+  logic [15:0] fixed[logic [47:0]];
   longint cycle = 0;
   logic [63:0] rng = 64'h1;
 
@@ -92,6 +93,7 @@ module egr_tb_dram
   function automatic logic [255:0] row_beat(input logic [47:0] addr, input int beat_index);
     logic [255:0] data;
     int row_version;
+    if (fixed.exists(addr)) return {16{fixed[addr]}};
     row_version = version.exists(addr) ? version[addr] : 0;
     for (int i = 0; i < 16; i++) data[16*i +: 16] = element(addr, row_version, 16*beat_index + i);
     return data;
@@ -99,6 +101,11 @@ module egr_tb_dram
 
   function automatic void bump_version(input logic [47:0] addr);
     version[addr] = (version.exists(addr) ? version[addr] : 0) + 1;
+  endfunction
+
+  // a row of one value in every element
+  function automatic void fix_row(input logic [47:0] addr, input logic [15:0] value);
+    fixed[addr] = value;
   endfunction
 
   // a held row returns only when released
