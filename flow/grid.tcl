@@ -53,8 +53,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap offsets
-# The M8 and M9 pairs repeat every 10 um, so each 50 um bump square sees the same pattern:
-# VDD 2.5 um below or left of a bump centre and VSS 2.5 um above or right of it.
+# The M9 pairs repeat every 10 um and the M8 pairs every 5 um, so each 50 um bump square sees the
+# same pattern: on M9, VDD 2.5 um left of a bump centre and VSS 2.5 um right of it.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -85,11 +85,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# macro grid
+# macro grids
 # The macros' supply pins are horizontal M4 bars, joined to the core grid's M5 straps above them.
+# The narrow macros would see one or two of those straps, so they get dense M5 straps of their own.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells $narrow_macro_cells \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid narrow_macros -layer M5 -width [dict get $macro_m5_strap width] \
+  -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] -offset [dict get $macro_m5_strap offset]
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
 
 pdngen
 

@@ -66,13 +66,17 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.288 spacing 0.256 pitch 10.8 offset 1.5}
-set m8_strap {width 1.6 spacing 3.4 pitch 10.0}
-set m9_strap {width 1.6 spacing 3.4 pitch 10.0}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 1.5}
+set m8_strap {width 1.5 spacing 1.0 pitch 5.0}
+set m9_strap {width 4.0 spacing 1.0 pitch 10.0}
+set narrow_macro_cells {fakeregfile_128x64 fakeram_32x46 fakeregfile_64x64}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pad_size 16.0
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set ir_activity 0.2
+set ir_supply_voltage 0.63
 
 # placement
 set place_density 0.62
