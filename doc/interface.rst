@@ -520,11 +520,18 @@ A bag is one of 16 bag contexts and is idle, open or closed.
      - idle
 
 Bags leave on ``po_`` in the order in which they opened, whatever the order
-in which their rows return or their sums finish. A lookup for a closed bag
-waits in the intake, and no later lookup passes it, until that bag's fourth
-pooled beat has left. It then opens the bag again, at the end of the open
-order. The host can therefore send a bag number again at any time, at the
-cost of stalling the lookups behind it.
+in which their rows return or their sums finish.
+
+The host reuses a bag number only after that bag's fourth pooled beat has
+left on ``po_``. A lookup for the bag offered in the first cycle after that
+transfer is taken as usual, because the bag is idle before the lookup
+reaches the filter. A lookup that arrives for a closed bag waits in the
+intake, and no later lookup passes it, until the bag has left, and then
+opens the bag again at the end of the open order. The bag can leave only
+after every bag opened before it has closed and left. If the closing lookup
+of such an older bag comes behind the waiting lookup, no bag can leave, and
+``lk_ready`` stays low until a core reset. The engine does not detect this
+host error.
 
 Registers
 =========
@@ -690,6 +697,9 @@ between the fetch and the lookup.
        outstanding
      - It shares the slot. No request is issued, SHARE_COUNT counts it, and
        both bags receive the same row.
+   * - The second lookup follows the first on ``lk_`` in the next cycle
+     - It shares, because the filter matches and inserts in one cycle.
+       Lookups of one row on consecutive cycles issue exactly one request.
    * - The second lookup reaches the filter after the row's fourth beat
      - A returned row is never shared. It fetches afresh.
    * - The second lookup reaches the filter in the cycle of the fourth

@@ -180,20 +180,48 @@ request FIFO is full, and when the lookup's bag is closed. It then holds
 every later lookup too, the earlier stages fill, and ``lk_ready`` falls a
 cycle later.
 
-A slot's reference count counts every lookup that names the slot and has not
-yet been reduced. Lookups join a slot only while its row is outstanding, and
-none of them can be reduced before the row is whole, so the count peaks with
-every lookup in the lookup-order queue. It can therefore reach 64 and needs
-7 bits. A count that is incremented and decremented in the same cycle keeps
-the slot. The shareable bit clears when the slot's fourth beat is written
-and when the slot's table gets a descriptor write. The slot is released when
-its count reaches zero, which is only after its row has returned.
+A slot's reference count counts every lookup that names the slot and has
+not yet been reduced. Lookups join a slot only while its row is outstanding,
+and none of them can be reduced before the row is whole, so the count peaks
+with every lookup in the lookup-order queue. It can therefore reach 64 and
+needs 7 bits. The shareable bit clears when the slot's fourth beat is
+written and when the slot's table gets a descriptor write. The slot is
+released when its count reaches zero, which is only after its row has
+returned. A count is never incremented and decremented in the same cycle,
+because a slot is decremented only when one of its lookups is reduced,
+which needs its row whole, and a whole row is no longer shareable. A slot
+released in one cycle can be allocated from the next.
 
 A descriptor write from the bridge holds ``lk_ready`` low and waits until
 the skid buffer and every stage are empty. In one cycle it then writes the
 SRAM word and the valid bit and clears the shareable bit of every slot of
 that table. A descriptor read takes one SRAM cycle, during which no lookup
 enters stage b.
+
+Lookup-order queue
+------------------
+
+The queue holds 64 entries, shared by the 16 bags. Each bag's lookups form
+a list in lookup order, with the payload (slot, first, last, error) in the
+two-port SRAM, the next pointers and the free list in flops, and each bag's
+head and tail pointers in flops. An error lookup takes an entry but no slot,
+and is ready as soon as it is the head. Because the SRAM's read data come a
+cycle after the read, each bag's head payload is also cached in flops:
+
+* An append to an empty list writes the payload into the bag's head cache
+  directly.
+* A pop of a list of two or more entries reads the next payload from the
+  SRAM in the pop cycle, and the cache loads it at the next edge. That bag
+  therefore has no ready head in the cycle after a pop, which costs nothing
+  because a row takes 8 cycles.
+* A pop and an append in the same cycle on a list of exactly one entry make
+  the appended entry head and tail, and its payload goes into the cache from
+  the SRAM write data of that cycle. Without this bypass the append would be
+  linked behind the popped entry and lost, and its bag would never finish.
+
+The SRAM is never read at an entry that is written in the same cycle,
+because the next pointer comes from a register. An entry freed by a pop can
+be allocated from the next cycle.
 
 Row return
 ----------
@@ -414,6 +442,49 @@ With 32 slots in use and one row consumed every 8 cycles, the rate holds
 while the round trip from request to last beat stays under 32 x 8 = 256
 core cycles (233 ns). The lookup-order queue holds 64 lookups, 512 cycles
 of work.
+
+Protocol model findings
+=======================
+
+The tag protocol and the intake pipeline were model-checked before their
+RTL was written (see the verification plan, Protocol models). The models
+found these cases, and the design follows the rule given for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Finding
+     - Rule in the design
+   * - F1
+     - A pop and an append on a bag whose list holds one entry, in the
+       same cycle, lose the appended lookup, and the engine deadlocks.
+     - The bypass of the head cache described under Lookup-order queue.
+   * - F2
+     - If a new slot became visible to the match a cycle after its
+       insert, two back-to-back lookups of one row would take two
+       shareable slots for one key.
+     - Match and insert happen in one cycle, so the second lookup shares.
+   * - F3
+     - An increment and a decrement of one slot's count never meet in one
+       cycle.
+     - The count needs no rule for that case.
+   * - F4
+     - A host that sends a lookup for a closed bag while an older bag is
+       still open deadlocks the intake.
+     - The host reuses a bag number only after the bag's last pooled beat
+       has left, as the interface specification, Bags, requires.
+   * - F5
+     - Serving only the oldest open bag deadlocks once a younger bag fills
+       the lookup-order queue before the older one's last lookup.
+     - The reorder stage takes the oldest bag whose head is ready.
+
+The models also fixed these choices. A lookup whose match falls in the
+cycle of its slot's fourth beat shares that row. The lowest free slot and
+entry are allocated. A descriptor write request that arrives while
+``lk_ready`` is high still lets one lookup in at that edge, and that lookup
+uses the old descriptor.
 
 Memories
 ========

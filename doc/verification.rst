@@ -133,24 +133,80 @@ Protocol models
 ===============
 
 The tag protocol (slot allocation, sharing, out-of-order return, per-bag
-drain and release) and the duplicate filter's same-cycle match, insert and
-release are model-checked in Murphi (``model/murphi``). ``make model`` runs
-them outside CI.
+order and release) and the duplicate filter's same-cycle match, insert and
+release were model-checked in Murphi (``model/murphi``) before their RTL was
+written. ``make model`` runs both with the rumur model checker, its C
+compiled with ``-O2 -mcx16``, outside CI.
 
-* A message model of the protocol, in which a message that a state does
-  not expect is an error.
-* A pipeline model of the intake, the filter, the order queue and the
-  reorder stage, cycle by cycle, with all their tables and only the stalls
-  and bypasses that the plan states.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
 
-Both run at the smallest size at which requests collide: 2 slots, 2 bags,
-2 tables, 2 rows, 3 order-queue entries and rows of 2 beats. They check
-ownership of slots, that each bag receives its own rows with the right
-data, bag and row order, and freedom from deadlock. Switches in each model
-put in one known fault at a time, to show that each property can fail.
-What the models find and what their writer had to decide goes into the
-plan and the interface specification, and each counterexample becomes a
-directed case in a bench run.
+   * - Model
+     - Contents and size
+     - Run
+   * - ``tag_protocol``
+     - Messages between the units and the memory, one step each. A message
+       that the receiving state does not expect is an error. 2 slots, 2
+       bags, 2 tables of one index each, 3 order-queue entries, rows of 2
+       beats.
+     - 1,470,689 states in 48 s, no error
+   * - ``intake_pipeline``
+     - The skid buffer, the intake stages, the filter, the reference counts
+       and the lookup-order queue with its SRAM and head cache, cycle by
+       cycle, with only the stalls and bypasses of the plan. 2 slots, 2
+       bags, 1 key, 3 entries, rows of 2 beats and 2 lane cycles, at most 6
+       lookups and 1 descriptor write from reset.
+     - 1,804,229 states in 128 s, no error
+
+Both check ownership (a slot's count equals the lookups that still need its
+row, and no lookup names a free slot), data (a lookup reduces a row of its
+own key from a fetch outstanding when it was matched or issued later, and
+never one issued before a descriptor write that preceded its match), bag
+and row order, and freedom from deadlock. Deadlock freedom means that from
+every reachable state a state with nothing in flight can be reached, with
+the memory returning every request and the host stopping. Switches in each
+model put in one known fault at a time, and ``make model-faults`` checks
+that each of them fails.
+
+Larger sizes ran past five minutes and were cut. The message model leaves
+out timing, the request FIFO, counters and error bits, the kinds of error
+lookup, the accumulator and output (a bag leaves in one step when it is
+oldest and reduced), and resets. The pipeline model leaves out the parity
+wait and forced drains, output back-pressure, error lookups, a full
+request FIFO, the ``rr_`` input register, descriptor contents and range
+checks, and resets. Those parts are covered by the bench.
+
+The findings and the rules that follow from them are in the plan, Protocol
+model findings. Each counterexample is a directed case in a bench run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Case
+     - Counterexample
+     - Bench case
+   * - F1
+     - Pop and append on a one-entry list in one cycle
+     - ``+test=order``, a lookup that joins a bag as its only queued
+       lookup starts its row, at 12 offsets for each of the 16 bags
+   * - F2
+     - Back-to-back lookups of one row
+     - ``+test=backpressure``, 64 lookups of one held row, exactly one
+       request
+   * - F3
+     - Increment and decrement of one count in one cycle
+     - None, the case cannot be reached
+   * - F4
+     - Lookup for a closed bag with an older bag open
+     - ``+test=order``, a bag number used again in the cycle after its
+       last beat, the legal edge. The host error itself deadlocks by
+       design and is not run.
+   * - F5
+     - A younger bag fills the queue while the oldest waits
+     - ``+test=order``, a finished bag waits behind the oldest while 120
+       lookups of younger bags keep the lanes busy
 
 Timing, layout and power
 ========================
