@@ -15,10 +15,17 @@ INTAKE_PIPELINE_FAULTS := FAULT_NO_HEAD_BYPASS FAULT_LATE_INSERT FAULT_SHARE_RET
 
 MODEL_FAULT_RUNS := $(TAG_PROTOCOL_FAULTS:%=tag_protocol.%) $(INTAKE_PIPELINE_FAULTS:%=intake_pipeline.%)
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-reference model-vectors
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
-model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.pass)
+model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.pass) model-reference
+
+model-reference:
+	python3 model/test_model.py
+	for scenario in tests/cases/scenario_*.commands.hex; do python3 model/egr_model.py $${scenario%.commands.hex} || exit 1; done
+
+model-vectors:
+	python3 model/gen_vectors.py
 
 model-faults: $(MODEL_FAULT_RUNS:%=$(MODEL_BUILD)/faults/%.caught)
 
@@ -42,7 +49,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 $(MODEL_BUILD)/faults/%.caught: $(wildcard model/murphi/*.m)
 	mkdir -p $(MODEL_BUILD)/faults
 	rm -f $@
-	model=$(basename $*); faults="$(subst +, ,$(patsubst .%,%,$(suffix $*)))"; \
+	@model=$(basename $*); faults="$(subst +, ,$(patsubst .%,%,$(suffix $*)))"; \
 	cp model/murphi/$$model.m $(MODEL_BUILD)/faults/$*.m; \
 	for fault in $$faults; do \
 	  grep -q "^  $$fault: false;" $(MODEL_BUILD)/faults/$*.m || { echo "no constant $$fault in $$model"; exit 1; }; \

@@ -6,8 +6,6 @@ const
   NENTRIES: 3;
   NBEATS: 2;
   ROW_CYCLES: 2;
-  LOOKUP_BUDGET: 6;
-  WRITE_BUDGET: 1;
   SEQMOD: NENTRIES + 1;
 
 -- pipeline faults, all off in a normal run
@@ -20,6 +18,12 @@ const
 -- host that reuses a bag before its last pooled beat has left
 const
   HOST_REUSES_EARLY: false;
+
+-- host budget from reset; the early-reuse deadlock needs only four lookups,
+-- and its liveness search does not end in five minutes at six
+const
+  LOOKUP_BUDGET: HOST_REUSES_EARLY ? 4 : 6;
+  WRITE_BUDGET: 1;
 
 -- lookup choices on lk_ in one cycle: none, valid (key, bag, last), error (bag)
 const
