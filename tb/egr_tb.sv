@@ -846,7 +846,10 @@ module egr_tb;
     gen_tables = '{0, 1, 2, 3, 4};
     gen_bag_length = 10;
     generator_on = 1'b1;
-    while (u_sb.accepted_total < 400) core_cycles(10);
+    while (u_sb.accepted_total < 400) begin
+      core_cycles(10);
+      if (random_below(8) == 0) check_descriptor(random_below(5));
+    end
     drain();
     po_ready_percent = 100;
 
@@ -1106,6 +1109,14 @@ module egr_tb;
     if (!okay_first || first != 32'(u_sb.fetch_count) || !okay_second || second != 32'(u_sb.bag_count))
       fail("back-to-back FETCH_COUNT and BAG_COUNT reads");
 
+    // a transfer whose address phase falls in the last cycle of an ERROR response
+    u_ahb.read_pair(32'h008, REG_ID, first, second, okay_first, okay_second);
+    if (okay_first || !okay_second || second != ID_VALUE) fail("ID read right after an ERROR response");
+    u_ahb.read_pair(32'h00C, REG_LOOKUP_COUNT, first, second, okay_first, okay_second);
+    if (okay_first || !okay_second || second != 32'(u_sb.lookup_count)) fail("LOOKUP_COUNT read right after an ERROR response");
+    u_ahb.read_pair(REG_LOOKUP_COUNT, 32'h001, first, second, okay_first, okay_second);
+    if (!okay_first || first != 32'(u_sb.lookup_count) || okay_second) fail("unaligned read right after a LOOKUP_COUNT read");
+
     // error lookups in every position of a bag
     push_lookup(0, 32'd1, 1, 1'b0, 22'h1);
     push_lookup(0, 32'd2, 1, 1'b0);
@@ -1275,6 +1286,7 @@ module egr_tb;
   // a fabric reset alone: core traffic runs on, descriptors stay, bridge transfers end cleanly
   task automatic test_fabric_reset();
     int count_before;
+    int done;
     descriptor_t old_value;
     descriptor_t new_value;
     descriptor_t seen;
@@ -1358,6 +1370,23 @@ module egr_tb;
       pulse_fabric_reset();
     join
     expect_read(REG_STATUS, 32'h0, 32'h3);
+
+    // shared bus: an address phase in each of the first cycles after the reset pin rises ends with ERROR
+    // while the slave is still in reset, and is served normally after it
+    for (int delay = 0; delay < 6; delay++) begin
+      logic [31:0] id;
+      fork
+        pulse_fabric_reset();
+        begin
+          @(posedge fabric_rst_n);
+          fabric_cycles(delay);
+          ahb_read(REG_ID, id, okay);
+          if (okay ? id != ID_VALUE : delay >= 4)
+            fail($sformatf("ID read %0d cycles after a fabric reset ended %s with %h", delay, okay ? "OKAY" : "ERROR", id));
+        end
+      join
+      expect_read(REG_ID, ID_VALUE);
+    end
     u_ahb.shared_bus = 1'b0;
     expect_read(REG_ID, ID_VALUE);
     check_descriptor(0);
@@ -1394,6 +1423,40 @@ module egr_tb;
     join
     u_sb.desc_end(3, 1'b1);
     check_descriptor(3);
+
+    // the same with the intake held by a lookup for a closed bag, whose output is let go at each offset after the reset
+    drain();
+    for (int offset = 0; offset < 16; offset++) begin
+      po_stall = 1'b1;
+      done = u_sb.done_per_bag[5];
+      push_lookup(0, 32'(10 + offset), 5, 1'b1);
+      push_lookup(0, 32'(40 + offset), 5, 1'b1);
+      wait_offered();
+      core_cycles(30);
+      check_descriptor(0);
+      new_value = make_descriptor(3, 9 + offset % 4, offset % 7);
+      expect_write(desc_lo_addr(3), new_value.base[31:0]);
+      u_sb.desc_begin(3, new_value);
+      fork
+        begin
+          ahb_write(desc_hi_addr(3), desc_hi_word(new_value), okay);
+          count_before = u_sb.lookup_count;
+          ahb_read(REG_LOOKUP_COUNT, data, okay_low);
+          if (!okay_low || int'(data) < count_before || int'(data) > u_sb.lookup_count)
+            fail($sformatf("LOOKUP_COUNT read after a fabric reset gave %0d (%s), expected %0d to %0d", data,
+                           okay_low ? "OKAY" : "ERROR", count_before, u_sb.lookup_count));
+        end
+        begin
+          fabric_cycles(4);
+          pulse_fabric_reset();
+          fabric_cycles(offset);
+          po_stall = 1'b0;
+        end
+      join
+      u_sb.desc_end(3, 1'b1);
+      check_descriptor(3);
+      wait_bag_done(5, done + 2);
+    end
   endtask
 
   // both resets together, at their minimum length, at random points of traffic
@@ -1565,6 +1628,7 @@ module egr_tb;
       value = make_descriptor(table_id, 10 + random_below(5), random_below(13), table_id == 6);
       if (value.log2_rows < u_sb.desc[table_id].log2_rows) value.log2_rows = u_sb.desc[table_id].log2_rows;
       write_descriptor(table_id, value);
+      check_descriptor(random_below(7));
     end
   endtask
 
