@@ -763,8 +763,9 @@ Tables full
      - Never full, since there are 16 bag numbers. A lookup for a closed
        bag waits.
 
-Whenever the filter stage waits, every later lookup waits too, the
-intake's earlier stages fill, and ``lk_ready`` falls one cycle later. Nothing is dropped.
+Whenever the filter stage waits, every later lookup waits too, the intake's
+earlier stages fill, and ``lk_ready`` falls one cycle later. Nothing is
+dropped.
 
 Counters and error bits
 -----------------------

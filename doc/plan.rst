@@ -227,13 +227,13 @@ Row return
 ----------
 
 Beats enter through an input register on ``rr_``, which needs no second
-entry because the row buffer never refuses a beat. They are written into
-the row buffer at address {slot, beat}, where the beat number comes from the slot's
-own beat count. Bank k of the row buffer holds elements 4k to 4k+3 of every
-beat. The fourth beat clears the slot's waiting and shareable bits and makes
-its row whole one cycle after that beat's acceptance. The row buffer has
-room for every row it has requested. A beat whose tag names a slot that is
-not waiting is dropped.
+entry because the row buffer never refuses a beat. They are written into the
+row buffer at address {slot, beat}, where the beat number comes from the
+slot's own beat count. Bank k of the row buffer holds elements 4k to 4k+3 of
+every beat. The fourth beat clears the slot's waiting and shareable bits and
+makes its row whole one cycle after that beat's acceptance. The row buffer
+has room for every row it has requested. A beat whose tag names a slot that
+is not waiting is dropped.
 
 Reorder and lanes
 -----------------

@@ -13,18 +13,26 @@ layout. A check that cannot run fails, and is never counted as a pass.
 Reference model
 ===============
 
-The reference model (``model/``, Python) implements the interface
-specification at the level of transfers: descriptors and their checks, the
-row address and shard, sharing, bag order, and the arithmetic of BF16 to
-FP32, FP32 addition in lookup order and rounding to BF16. It does not
-model cycles. Because every bag is summed in its own lookup order, its
-results do not depend on the DRAM timing, and it predicts every pooled beat
-bit for bit.
+The reference model (``model/egr_model.py``) implements the interface
+specification at the port level: descriptors and their checks, the row
+address and shard, bag order, and the arithmetic of BF16 to FP32, FP32
+addition in lookup order and rounding to BF16. It has no timing, so it
+cannot say which lookups share a fetch, and gives FETCH_COUNT as a range.
+The pooled sums do not depend on it, so the model predicts every pooled
+beat bit for bit. Row-return errors are not modelled.
 
-The testbench's scoreboard implements the same rules in SystemVerilog,
-because sign-off runs the bench in Verilator without DPI or file output.
-The model writes vectors into ``tests/cases``, and the model and the
-scoreboard are checked against each other on them.
+``model/test_model.py`` checks the model's arithmetic against exact
+rational arithmetic with its own rounding, on directed and random
+additions, every BF16 value, random roundings and the worked examples of
+the interface specification. ``model/gen_vectors.py`` writes arithmetic
+vectors and two port-level scenarios (one with every lookup error and edge
+values, one with a table rewritten under traffic) into ``tests/cases``, and
+``make model`` replays the scenarios through the model.
+
+The testbench's scoreboard implements the same rules in SystemVerilog and
+checks itself against the worked examples of the interface specification.
+Sign-off runs the bench in Verilator without DPI, so the scoreboard does not
+call the model.
 
 Testbench
 =========
