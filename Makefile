@@ -68,6 +68,10 @@ CLOCK_SKEW_LIMIT_PCT = 5
 CLOCK_LATENCY_LIMIT_PCT = 50
 MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
 
+# sign-off command with a pinned core count; SIGNOFF_OUT moves its reports from build/signoff
+SIGNOFF_OUT ?=
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
 STAMP = scripts/content_stamp.sh
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -106,7 +110,7 @@ $(BUILD)/equiv/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 
 # constraints and taps on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -D build=$(BUILD)
+	$(SIGNOFF) --early $(PLACED_DEF)
 
 # own checks
 check-vt: $(FINAL_DEF)
@@ -163,7 +167,7 @@ views: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).spef
 # sign-off: every result from a clean checkout to GDS, then the command and the own checks
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
+	$(SIGNOFF) || status=1; \
 	for check in check-vt check-utilization check-placed check-clocks check-scan check-xprop check-floorplan; do \
 		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
@@ -194,7 +198,7 @@ ci:
 
 .PHONY: ci-front ci-place ci-scan ci-xprop
 ci-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -D build=$(BUILD)
+	$(SIGNOFF) --only lock,design,bench,mutants
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
