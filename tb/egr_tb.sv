@@ -195,7 +195,6 @@ module egr_tb;
   int gen_remaining[16];
   int gen_closed[16];
   logic [63:0] gen_recent[16];
-  int gen_offered = 0;
   int gen_open[$];
   int gen_oldest_percent = 0;
 
@@ -275,7 +274,6 @@ module egr_tb;
         end
       end
     end
-    gen_offered++;
     return 1'b1;
   endfunction
 
@@ -1175,6 +1173,18 @@ module egr_tb;
     release_address(address_of(1, 32'd41), 4'b0000);
     wait_bag_done(6, 1);
     u_dram.hold = 1'b0;
+    check_registers();
+
+    // a stray first beat in every waiting slot counts as beat 0, so each row's fourth beat is dropped
+    u_dram.hold = 1'b1;
+    for (int k = 0; k < 32; k++) push_lookup(1, 32'(k), k % 16, 1'b0);
+    wait_offered();
+    wait_requests(32);
+    core_cycles(20);
+    for (int tag = 0; tag < 32; tag++) u_dram.inject(5'(tag), 4'b0000, 1);
+    core_cycles(60);
+    u_dram.hold = 1'b0;
+    drain();
     check_registers();
 
     // random traffic with errors

@@ -23,7 +23,6 @@ module egr_tb_ahb (
   logic previous_hresp = 1'b0;
   logic previous_hready = 1'b1;
   int errors = 0;
-  int timeouts = 0;
   bit check_enable = 1'b0;
 
   initial begin
@@ -79,7 +78,6 @@ module egr_tb_ahb (
     okay = !hresp;
     if (waited >= TIMEOUT) begin
       errors++;
-      timeouts++;
       okay = 1'b0;
       $display("BENCH FAIL ahb: no response to %s of %h at %0t", write ? "write" : "read", addr, $time);
     end
@@ -120,7 +118,6 @@ module egr_tb_ahb (
     okay_second = !hresp;
     if (waited >= TIMEOUT) begin
       errors++;
-      timeouts++;
       $display("BENCH FAIL ahb: no response to the read pair %h, %h at %0t", addr_first, addr_second, $time);
     end
   endtask

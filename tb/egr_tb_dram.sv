@@ -51,8 +51,6 @@ module egr_tb_dram
   row_t current;
   int beat = 0;
   logic [255:0] current_data[4];
-  longint last_beat_cycle = 0;
-  int rows_sent = 0;
 
   function automatic int random_below(input int limit);
     rng = mix64(rng);
@@ -216,12 +214,8 @@ module egr_tb_dram
 
       // returns
       if (rr_valid && rr_ready) begin
-        last_beat_cycle = cycle;
         beat++;
-        if (beat == current.beats) begin
-          sending = 1'b0;
-          rows_sent++;
-        end
+        if (beat == current.beats) sending = 1'b0;
       end
       if (!rr_valid || rr_ready) begin
         rr_valid <= 1'b0;

@@ -1,8 +1,5 @@
 package egr_tb_pkg;
 
-  // lookup word fields
-  localparam int LOOKUP_TABLE_LSB = 32;
-  localparam int LOOKUP_BAG_LSB = 37;
   localparam int LOOKUP_LAST_BIT = 41;
 
   // register map

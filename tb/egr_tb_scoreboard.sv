@@ -99,8 +99,6 @@ module egr_tb_scoreboard
   int done_per_bag[16];
   longint last_done_cycle[16];
   longint first_valid_of_bag[16];
-  longint last_po_valid_rise = -1;
-  bit previous_po_valid = 1'b0;
   int errors = 0;
   int hits_total = 0;
   int misses_total = 0;
@@ -190,23 +188,8 @@ module egr_tb_scoreboard
 
   // true while bag has an instance whose last lookup is not yet accepted
   function automatic bit bag_is_open(input int bag);
-    return current_bag[bag] >= 0 && !bags[current_bag[bag]].closed;
-  endfunction
-
-  function automatic bit bag_is_busy(input int bag);
-    return current_bag[bag] >= 0;
-  endfunction
-
-  function automatic logic [47:0] fetch_address_of(input int lookup_id);
-    if (!lookups.exists(lookup_id)) return '1;
-    if (lookups[lookup_id].fetch < 0) return '1;
-    return fetches[lookups[lookup_id].fetch].addr;
-  endfunction
-
-  function automatic longint completed_of(input int lookup_id);
-    if (!lookups.exists(lookup_id)) return -1;
-    if (lookups[lookup_id].fetch < 0) return -1;
-    return fetches[lookups[lookup_id].fetch].completed;
+    if (current_bag[bag] < 0) return 1'b0;
+    return !bags[current_bag[bag]].closed;
   endfunction
 
   function automatic longint completed_of_address(input logic [47:0] addr);
@@ -377,7 +360,7 @@ module egr_tb_scoreboard
     entry.fetch = -1;
     entry.kind = (error_old != 0) ? KIND_ERROR : KIND_OPEN;
 
-    if (current_bag[bag] < 0 || bags[current_bag[bag]].closed) begin
+    if (!bag_is_open(bag)) begin
       instance_entry.bag = bag;
       instance_entry.closed = 1'b0;
       instance_entry.first_valid = -1;
@@ -536,7 +519,6 @@ module egr_tb_scoreboard
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    previous_po_valid <= po_valid && rst_n;
     if (rst_n) begin
       if (lk_valid && lk_ready) on_lookup(lk_data);
       if (rq_valid && rq_ready) on_request(rq_addr, rq_tag);
