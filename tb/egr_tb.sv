@@ -799,6 +799,18 @@ module egr_tb;
     if (!u_dram.is_pending(48'h8C02_4725_C3F7)) fail("no request for the example's address");
     drain();
 
+    // sums that end one FP32 bit from a BF16 tie: 1 + 2^-8 + 2^(j-23) must round up, and a lost bit j gives the tie
+    for (int j = 0; j < 15; j++) begin
+      logic [31:0] index;
+      index = 32'(100 + 4 * j);
+      u_dram.fix_row(address_of(3, index), 16'h3F80);
+      u_dram.fix_row(address_of(3, index + 1), 16'h3B80);
+      u_dram.fix_row(address_of(3, index + 2), 16'(16'h3400 + 16'h0080 * j));
+      u_dram.fix_row(address_of(3, index + 3), 16'h0000);
+      for (int k = 0; k < 4; k++) push_lookup(3, index + 32'(k), j, k == 3);
+    end
+    drain();
+
     write_descriptor(0, make_descriptor(0, 16, 3));
     write_descriptor(1, make_descriptor(1, 16, 7, 1'b1));
     u_dram.hold = 1'b1;
@@ -889,7 +901,7 @@ module egr_tb;
     for (int bag = 0; bag < 16; bag++) begin
       for (int offset = 0; offset < 12; offset++) begin
         logic [31:0] index;
-        index = 32'(2000 + 16 * bag + offset);
+        index = 32'(400 + 16 * bag + offset);
         done = u_sb.done_per_bag[bag];
         u_dram.hold_row(address_of(1, index));
         push_lookup(1, index, bag, 1'b0);
@@ -1092,6 +1104,7 @@ module egr_tb;
     expect_write(desc_lo_addr(5), value.base[31:0]);
     expect_error(1'b1, desc_lo_addr(5), 3'd0);
     expect_error(1'b1, desc_lo_addr(5) + 32'h1);
+    expect_read(REG_STATUS, 32'h2, 32'h3);
     u_sb.desc_begin(5, value);
     expect_write(desc_hi_addr(5), desc_hi_word(value));
     u_sb.desc_end(5, 1'b1);
