@@ -91,6 +91,9 @@ dict for {macro pairs} $macro_pins {
   puts "macro clock $macro: leaf buffer beside [$nearest getName], [format %.1f [microns $best_distance]] um away"
 }
 
+# chains follow the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints
@@ -101,6 +104,7 @@ detailed_placement
 
 # timing repair behind the tree
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

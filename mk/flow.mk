@@ -57,7 +57,7 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/5_place.odb
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl
 	$(call run_stage,cts,6_cts)
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
