@@ -1120,6 +1120,17 @@ module egr_tb;
     if (!okay_first || first != 32'(u_sb.fetch_count) || !okay_second || second != 32'(u_sb.bag_count))
       fail("back-to-back FETCH_COUNT and BAG_COUNT reads");
 
+    // pairs of core-register reads, the second launched while the bridge returns to idle, at drifting clock phases
+    for (int k = 0; k < 24; k++) begin
+      u_ahb.read_pair(k % 2 ? REG_LOOKUP_COUNT : REG_BAG_COUNT, k % 2 ? REG_ERR_LOOKUP_COUNT : REG_LOOKUP_COUNT,
+                      first, second, okay_first, okay_second);
+      if (!okay_first || !okay_second
+          || first != 32'(k % 2 ? u_sb.lookup_count : u_sb.bag_count)
+          || second != 32'(k % 2 ? u_sb.err_lookup_count : u_sb.lookup_count))
+        fail($sformatf("back-to-back core-register reads %0d gave %0d and %0d", k, first, second));
+      fabric_cycles(k % 3);
+    end
+
     // a transfer whose address phase falls in the last cycle of an ERROR response
     u_ahb.read_pair(32'h008, REG_ID, first, second, okay_first, okay_second);
     if (okay_first || !okay_second || second != ID_VALUE) fail("ID read right after an ERROR response");
