@@ -87,7 +87,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # macro grids
 # The macros' supply pins are horizontal M4 bars, joined to the core grid's M5 straps above them.
-# The narrow macros would see one or two of those straps, so they get dense M5 straps of their own.
+# The narrow macros would see one or two of those straps, so they get dense M5 and M7 straps of their own,
+# which carry their current up to M8 close to the macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
@@ -95,8 +96,12 @@ define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells $narrow_
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid narrow_macros -layer M5 -width [dict get $macro_m5_strap width] \
   -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] -offset [dict get $macro_m5_strap offset]
+add_pdn_stripe -grid narrow_macros -layer M7 -width [dict get $macro_m7_strap width] \
+  -spacing [dict get $macro_m7_strap spacing] -pitch [dict get $macro_m7_strap pitch] -offset [dict get $macro_m7_strap offset]
 add_pdn_connect -grid narrow_macros -layers {M4 M5}
 add_pdn_connect -grid narrow_macros -layers {M5 M6}
+add_pdn_connect -grid narrow_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid narrow_macros -layers {M7 M8}
 
 pdngen
 

@@ -65,12 +65,13 @@ set bump_view [expr {[info exists ::env(FLOW_BUMPS)] ? $::env(FLOW_BUMPS) : "$::
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 1.5}
 set m8_strap {width 1.5 spacing 1.0 pitch 5.0}
 set m9_strap {width 4.0 spacing 1.0 pitch 10.0}
 set narrow_macro_cells {fakeregfile_128x64 fakeram_32x46 fakeregfile_64x64}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set macro_m7_strap {width 0.288 spacing 0.256 pitch 2.16 offset 0.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pad_size 16.0
