@@ -175,7 +175,7 @@ foreach box $macro_boxes {
       set region [list $gap_x0 [expr {max($core_y0, [lindex $span 0] - $macro_halo)}] \
         $gap_x1 [expr {min($core_y1, [lindex $span 1] + $macro_halo)}]]
       if {$region ni $blocked} {
-        create_blockage -region $region
+        odb::dbBlockage_create $block {*}[lmap value $region { dbu $value }]
         lappend blocked $region
       }
     }
