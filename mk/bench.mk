@@ -32,7 +32,7 @@ bench_verdict = for log in $(1)/*.log; do \
 
 $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP): $(BENCH_MODEL_LIST) $(RTL_LIST) $(BENCH_LIST) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)
-	$(VERILATOR_BENCH) -Mdir $(@D) -f $(BENCH_MODEL_LIST) -f $(RTL_LIST) -f $(BENCH_LIST) -v $(KIT_SEQ_MODEL) \
+	$(VERILATOR_BENCH) -Mdir $(@D) -f $(BENCH_MODEL_LIST) -f $(RTL_LIST) -f $(BENCH_LIST) $(KIT_CELL_MODELS:%=-v %) \
 		>$(@D)/build.log 2>&1 || { grep -E "^%Error" $(@D)/build.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP)

@@ -1160,6 +1160,14 @@ module egr_tb;
     expect_read(REG_ERR_STATUS, {27'd0, u_sb.err_status});
     expect_read(REG_ERR_STATUS, {27'd0, u_sb.err_status});
 
+    // descriptor reads while lookups enter at one a cycle
+    for (int k = 0; k < 60; k++) push_lookup(12 + k % 4, 32'(k), 7, k == 59);
+    fork
+      wait_offered();
+      for (int k = 0; k < 4; k++) check_descriptor(k % 2);
+    join
+    drain();
+
     // write one to clear
     expect_write(REG_ERR_STATUS, 32'h1);
     u_sb.err_status[0] = 1'b0;
