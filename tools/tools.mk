@@ -6,13 +6,15 @@ EQUIV_BIN ?= eqcheck
 export PNR = $(PNR_BIN) -threads $(THREADS) -exit -no_splash
 export OPENROAD_EXE = $(shell command -v $(PNR_BIN))
 
-# lint, with the kit's clock gate declared by its ports alone
+# lint, with the kit cells that the RTL instantiates declared by their ports alone
 LINT_CELLS = $(BUILD)/lint/cells.sv
 LINT = $(SYNTH_BIN) lint --rules chip --top $(TOP) --empty-blackboxes $(foreach file,$(LINT_CELLS) $(MACRO_MODELS),--ours $(file))
 
-$(LINT_CELLS):
+$(LINT_CELLS): tools/tools.mk
 	mkdir -p $(@D)
 	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' >$@
+	printf 'module INVx1_ASAP7_75t_R (input A, output Y);\nendmodule\n' >>$@
+	printf 'module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);\nendmodule\n' >>$@
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
