@@ -77,5 +77,5 @@ from = ["u_cdc_bridge.held_address", "u_cdc_bridge.held_write", "u_cdc_bridge.he
 reason = "held request and response words stay stable from before the request until the acknowledge falls, and are loaded only behind the synchronised request or acknowledge"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"
