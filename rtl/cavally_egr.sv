@@ -98,6 +98,7 @@ module cavally_egr #(
   logic [2:0]           read_group;
   logic                 read_zero;
   logic                 start_ok;
+  logic                 first_only;
   logic                 drain_waiting;
   logic                 grp_valid;
   logic [3:0]           grp_bag;
@@ -309,6 +310,7 @@ module cavally_egr #(
     .pick_request  (pick_request),
     .pick_grant    (pick_grant),
     .start_ok      (start_ok),
+    .first_only    (first_only),
     .drain_waiting (drain_waiting),
     .grp_valid     (grp_valid),
     .grp_bag       (grp_bag),
@@ -337,6 +339,7 @@ module cavally_egr #(
     .grp_last      (grp_last),
     .grp_data      (grp_data),
     .start_ok      (start_ok),
+    .first_only    (first_only),
     .drain_waiting (drain_waiting),
     .oldest_valid  (oldest_valid),
     .oldest_bag    (oldest_bag),

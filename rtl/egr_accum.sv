@@ -12,6 +12,7 @@ module egr_accum #(
   input  logic                  grp_last,
   input  logic [16*LANES-1:0]   grp_data,
   output logic                  start_ok,
+  output logic                  first_only,
   output logic                  drain_waiting,
 
   input  logic                  oldest_valid,
@@ -71,11 +72,14 @@ module egr_accum #(
   // direct output stream holds the feed for 11 cycles
   logic [3:0] direct_hold;
 
-  // A drain owns the read slots for 8 cycles, starting beside a first row or in an idle slot.
+  // A drain owns the read slots for 8 cycles. It starts with a first row's group 0 or in an idle
+  // cycle, and only first rows may start while it reads (first_only), so it never waits for a slot.
   // It starts from the registered drain_waiting to keep the bag lookup off the bank address. The
   // register misses only a change of the oldest bag, which follows a handoff while drains are held off.
+  logic drain_slot;
   logic drain_start;
-  assign drain_start = !parity && drain_waiting && room && !drain_busy && direct_hold == 4'd0 && !row_read;
+  assign drain_slot = !grp_valid || (grp_index == 3'd0 && grp_first);
+  assign drain_start = !parity && drain_waiting && room && !drain_busy && direct_hold == 4'd0 && drain_slot;
 
   logic drain_read;
   assign drain_read = drain_start || drain_reading;
@@ -84,15 +88,17 @@ module egr_accum #(
   logic need_drain;
   assign need_drain = oldest_valid && ((finished[oldest_bag] && !drain_start) || (bag_finishing && stage_bag[5] == oldest_bag));
 
-  // direct path decision at group 0 of a bag's last row
+  // Direct path decision at group 0 of a bag's last row. A single-row bag may start while a drain
+  // reads, and its groups would then reach the beat buffer among the drained ones, so it waits.
   logic direct_row;
   logic direct_start;
   logic row_direct;
-  assign direct_start = grp_valid && grp_index == 3'd0 && grp_last && oldest_valid && oldest_bag == grp_bag && room;
+  assign direct_start = grp_valid && grp_index == 3'd0 && grp_last && oldest_valid && oldest_bag == grp_bag && room && !drain_busy;
   assign row_direct = grp_index == 3'd0 ? direct_start : direct_row;
 
   assign reserve = direct_start || drain_start;
-  assign start_ok = !parity && !drain_forced && !drain_reading;
+  assign start_ok = !parity && !drain_forced;
+  assign first_only = drain_reading;
 
   always_ff @(posedge clk) begin
     if (grp_valid && grp_index == 3'd0) begin
@@ -305,6 +311,7 @@ module egr_accum #(
       assert (!write_valid || write_bank != parity) else $error("accumulator write on the read bank");
       assert (!row_read || grp_index[0] == parity) else $error("row read off its parity");
       assert (!(grp_valid && grp_index == 3'd0) || start_ok) else $error("row started without start_ok");
+      assert (!(grp_valid && grp_index == 3'd0 && first_only) || grp_first) else $error("row with a read started while a drain reads");
       assert (!(direct_out && drain_pipe_valid[2])) else $error("direct and drained groups meet at the output");
     end
   end

@@ -13,6 +13,7 @@ module egr_reorder (
   output logic [15:0]      pick_request,
   input  logic [15:0]      pick_grant,
   input  logic             start_ok,
+  input  logic             first_only,
   input  logic             drain_waiting,
   output logic             grp_valid,
   output logic [3:0]       grp_bag,
@@ -85,7 +86,7 @@ module egr_reorder (
 
   assign pop_bag = pending_row.bag;
 
-  // next row, held until start_ok
+  // next row, held until start_ok, and while a drain reads a row that reads the accumulator waits too
   egr_clock_gate u_cg_pending (
     .clk         (clk),
     .enable      (picked),
@@ -97,7 +98,7 @@ module egr_reorder (
     pending_row <= picked_row;
   end
 
-  assign start = pending_valid & ~active & start_ok;
+  assign start = pending_valid & ~active & start_ok & (~first_only | pending_row.first);
 
   // row streaming
   egr_clock_gate u_cg_current (
