@@ -345,8 +345,8 @@ module egr_tb;
       else fail("rq_valid dropped or rq_ payload changed before rq_ready");
     end
 
-    // no port takes a transfer while the core domain is in reset
-    if (!core_rst_n && core_reset_cycles >= 4) begin
+    // no port takes a transfer while the core domain is in reset; in test mode the pin acts at the first edge
+    if (!core_rst_n && core_reset_cycles >= (test_mode ? 2 : 4)) begin
       assert (lk_ready === 1'b0 && rr_ready === 1'b0 && po_valid === 1'b0 && rq_valid === 1'b0)
       else fail("a core port is active during core reset");
     end
@@ -365,7 +365,7 @@ module egr_tb;
   always @(posedge fabric_clk) begin
     fabric_reset_cycles <= fabric_rst_n ? 0 : fabric_reset_cycles + 1;
     fabric_live_cycles <= fabric_rst_n ? fabric_live_cycles + 1 : 0;
-    if (!fabric_rst_n && fabric_reset_cycles >= 4) begin
+    if (!fabric_rst_n && fabric_reset_cycles >= (test_mode ? 2 : 4)) begin
       assert (ahb_hreadyout === 1'b0)
       else fail("ahb_hreadyout is high during fabric reset");
     end
