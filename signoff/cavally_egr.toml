@@ -54,12 +54,6 @@ reason = "NONSEQ and SEQ transfers are served alike, so ahb_htrans[1] alone tell
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test mode passes each reset pin straight to its domain, and the tester drives it as data"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
