@@ -595,6 +595,8 @@ module egr_tb;
     longint start_cycle;
     longint end_cycle;
     real row_cycles;
+    real start_ns;
+    real end_ns;
     int idle_cycles;
 
     setup_tables(8, 12, 18);
@@ -609,14 +611,19 @@ module egr_tb;
     window_start = u_sb.accepted_total + 200;
     window_end = u_sb.accepted_total + 2200;
     idle_cycles = 0;
+    while (u_sb.accepted_total <= window_start) core_cycles(1);
+    start_ns = $realtime;
     while (u_sb.accepted_total < window_end) begin
       core_cycles(1);
-      if (u_sb.accepted_total > window_start && !lk_valid) idle_cycles++;
+      if (!lk_valid) idle_cycles++;
     end
+    end_ns = $realtime;
     start_cycle = u_sb.accept_cycle[window_start];
     end_cycle = u_sb.accept_cycle[window_end - 1];
     row_cycles = real'(end_cycle - start_cycle) / real'(window_end - 1 - window_start);
     $display("FIGURE row_cycles %0.3f", row_cycles);
+    $display("FIGURE sustained_start_ns %0.1f", start_ns);
+    $display("FIGURE sustained_end_ns %0.1f", end_ns);
     $display("sustained window: %0d lookups in %0d cycles, %0d bags done, no lookup offered in %0d cycles",
              window_end - 1 - window_start, end_cycle - start_cycle, u_sb.bag_count, idle_cycles);
   endtask
