@@ -196,7 +196,6 @@ module egr_tb;
   int gen_closed[16];
   logic [63:0] gen_recent[16];
   int gen_open[$];
-  int gen_oldest_percent = 0;
 
   initial begin
     for (int b = 0; b < 16; b++) begin
@@ -231,8 +230,6 @@ module egr_tb;
     if (choices.size() == 0 || gen_tables.size() == 0) return 1'b0;
     bag = choices[random_below(choices.size())];
 
-    // half the lookups go to the oldest open bag, so that bags finish near open order and their numbers come back
-    if (gen_oldest_percent > 0 && gen_open.size() > 0 && random_below(100) < gen_oldest_percent) bag = gen_open[0];
     if (gen_remaining[bag] == 0) begin
       gen_remaining[bag] = 1 + random_below(gen_bag_length);
       gen_open.push_back(bag);
@@ -604,12 +601,12 @@ module egr_tb;
     u_dram.latency_max = 60;
     gen_tables = '{0, 1, 2, 3, 4, 5, 6, 7};
     gen_bag_length = 8;
-    gen_oldest_percent = 50;
     gen_reuse_percent = 3;
     generator_on = 1'b1;
 
+    // a long window keeps the edge error of bursty accepts under 0.001 cycles a lookup
     window_start = u_sb.accepted_total + 200;
-    window_end = u_sb.accepted_total + 2200;
+    window_end = u_sb.accepted_total + 8200;
     idle_cycles = 0;
     while (u_sb.accepted_total <= window_start) core_cycles(1);
     start_ns = $realtime;
