@@ -73,3 +73,5 @@ reason = "held request and response words stay stable from before the request un
 [power]
 workload = "test=workload,seed=1"
 mode = "func"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
