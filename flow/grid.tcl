@@ -53,8 +53,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap offsets
-# The M9 pairs repeat every 10 um and the M8 pairs every 5 um, so each 50 um bump square sees the
-# same pattern: on M9, VSS 2.5 um left of a bump centre and VDD 2.5 um right of it.
+# The M9 pairs repeat every 10 um, so each 50 um bump square sees the same pattern: VSS 2.5 um
+# left of a bump centre and VDD 2.5 um right of it.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]

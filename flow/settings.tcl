@@ -66,8 +66,8 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
-set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 1.5}
-set m8_strap {width 1.5 spacing 1.0 pitch 5.0}
+set m7_strap {width 0.544 spacing 0.256 pitch 5.4 offset 1.5}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0}
 set m9_strap {width 4.0 spacing 1.0 pitch 10.0}
 set narrow_macro_cells {fakeregfile_128x64 fakeram_32x46 fakeregfile_64x64}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
