@@ -198,7 +198,7 @@ ci:
 
 .PHONY: ci-front ci-place ci-scan ci-xprop
 ci-front:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
