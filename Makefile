@@ -72,6 +72,9 @@ MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
 SIGNOFF_OUT ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
+# macro views for sign-off without the kit's placeholder power, since the specification's figures are added per instance
+MACRO_POWER_LIBS = $(MACROS:%=$(BUILD)/macro_lib/%.lib)
+
 STAMP = scripts/content_stamp.sh
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -109,7 +112,11 @@ $(BUILD)/equiv/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	touch $@
 
 # constraints and taps on the placed layout
-early: $(PLACED_DEF)
+$(BUILD)/macro_lib/%.lib: $(LIB_DIR)/%.lib scripts/macro_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
+early: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) --early $(PLACED_DEF)
 
 # own checks
@@ -165,7 +172,7 @@ views: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).spef
 	ls -l $(VIEW_DIR)
 
 # sign-off: every result from a clean checkout to GDS, then the command and the own checks
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	for check in check-vt check-utilization check-placed check-clocks check-scan check-xprop check-floorplan; do \
@@ -197,7 +204,7 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: ci-front ci-place ci-scan ci-xprop
-ci-front:
+ci-front: $(MACRO_POWER_LIBS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)

@@ -18,21 +18,26 @@ sdc = ["constraints/cavally_egr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cavally_egr_shift.sdc"]
 
-# the kit's macros, with the project's simulation models
+# the kit's macros, with the project's simulation models and power-free views: the
+# specification's macro power is added per instance, so the kit's placeholder power is left out
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "$build/macro_lib/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = { typical = "$build/macro_lib/fakeram7_64x256.lib" }
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_32x46"
+lib = { typical = "$build/macro_lib/fakeram_32x46.lib" }
 model = ["rtl/models/fakeram_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { typical = "$build/macro_lib/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
