@@ -99,10 +99,12 @@ Units
        the lanes, releases the slot reference.
      -
    * - ``egr_lane`` (x ``LANES``)
-     - BF16 to FP32, FP32 add with round to nearest even.
+     - BF16 to FP32, FP32 add with round to nearest even, in three
+       stages. The lanes are instantiated inside the accumulator
+       (``u_accum.u_lane[i].u_lane``).
      -
    * - ``egr_accum``
-     - Two banks, the parity schedule, direct path and drains.
+     - Two banks, the parity schedule, the lanes, direct path and drains.
      - 2 x 64x256 single-port
    * - ``egr_output``
      - FP32 to BF16 rounding, beat assembly, output buffer of 8 beats,
@@ -262,8 +264,10 @@ The accumulator has two single-port banks of 64 words of 256 bits. A word
 holds 8 FP32 sums, one group. Group g of bag b lives in bank (g mod 2) at
 address 4b + g/2 (integer division), so the 16 bags fill both banks.
 
-A row's group goes through a read-modify-write loop of 5 cycles. The word
-is read at edge t and its read data registered at t+1. The lane's three
+A row's group goes through a read-modify-write loop of 5 cycles: the read,
+the registered read data, and three adder stages, the last of which is the
+write-data register, before the write. The word is read at edge t and its
+read data registered at t+1. The lane's three
 stages register at t+2, t+3 and t+4, the last of them holding the write
 data, and the bank is written at t+5. The row data reach the lane's first
 stage with the read data. The first row of a bag is written without its
@@ -350,24 +354,114 @@ takes two cycles. That schedule has not been worked through here, and only
 Direct path and drains
 ----------------------
 
-When a bag's last row starts, its sums are rounded to BF16 on the
-write-back path and go straight to the output buffer if every older bag has
-already reached that buffer and the buffer has room for four beats. This is
-the direct path. Otherwise the sums are written back, and the bag is
-drained later, when it is the oldest bag not yet in the output buffer and
-the buffer has room.
+When group 0 of a bag's last row is issued, the accumulator decides whether
+the bag takes the direct path. It does when the bag is the oldest bag not
+yet handed to the output buffer, the buffer has room for four more beats,
+and no drain is in flight. The row's groups are then not written back to
+the bank. Each group's sums are rounded to BF16 from the write-data
+register into the beat buffer in the cycle in which the write would have
+happened, and the bag is finished. Otherwise the row is written back, and
+after the write of its group 7 the bag waits for a drain
+(``drain_waiting``).
 
-A drain reads the bag's 8 words in the read slots that no row uses, which
-are the idle cycles and the cycles of any bag's first row, since a first
-row writes without reading. A drain starts on even parity like a row. While
-a drain waits, the reorder stage prefers a ready first row. The lanes stall
-for a drain only after it has waited 512 cycles, which is the span of a
-full lookup-order queue (64 lookups of 8 cycles). At the sustained rate a
-bag that finishes out of open order therefore waits for a later first row
-instead of costing lane cycles.
+A drain reads the bag's 8 words in 8 consecutive cycles, starting on even
+parity, once the bag is the oldest not yet handed over and the buffer has
+room for four beats. It starts only in a cycle in which no row is issued,
+or beside group 0 of a first row, because a first row writes without
+reading and leaves every read slot free. While the drain issues its reads
+the accumulator raises ``first_only``, and the reorder stage then starts
+only a first row. A pending row that reads waits for the drain to finish.
+Each drained word passes from the accumulator's read-data register through
+the rounding into the beat buffer, two cycles after its read.
 
-The output buffer holds 8 beats, two bags. Beats leave on ``po_`` in open
-order, four per bag.
+Groups must reach the beat buffer in bag order. A drain therefore also
+waits until the last group of the previous drain has reached the buffer,
+two cycles after its read, and until the last group of a direct bag has
+reached it, 10 cycles after the direct decision. The direct path is not
+taken while a drain is in flight, because a bag of one row can start while
+a drain reads and its groups would then arrive among the drained ones.
+
+While a drain waits, the reorder stage prefers a ready first row, which
+gives the drain its read slots. Once a drain has waited 512 cycles, the
+span of a full lookup-order queue (64 lookups of 8 cycles), ``start_ok``
+falls and stays low until the drain starts, and only then do the lanes
+stall. Apart from this, ``start_ok`` is low only on odd parity. At the
+sustained rate a bag that finishes out of open order therefore waits for a
+later first row or an idle cycle instead of costing lane cycles.
+
+Each direct decision and each drain start reserves four beats of the
+output buffer (``reserve``) and hands the bag over to the bag tracker,
+which removes it from the open order a cycle later. The output buffer
+holds 8 beats, two bags, and ``room`` is 1 while at most four beats are
+reserved or waiting in it. Beats leave on ``po_`` in open order, four per
+bag.
+
+Unit signals
+------------
+
+The reorder stage, the accumulator, the output stage and the bag tracker
+are joined by these signals. Each is a level in the cycle named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``grp_valid``, ``grp_bag[3:0]``, ``grp_index[2:0]``,
+       ``grp_first``, ``grp_last``
+     - reorder
+     - accumulator
+     - A group of a row is issued, and the accumulator issues its bank
+       read in this cycle. ``grp_first`` and ``grp_last`` mark the bag's
+       first and last rows.
+   * - ``grp_data[127:0]``
+     - row buffer
+     - accumulator
+     - The group's 8 BF16 elements, exactly 2 cycles after its
+       ``grp_valid``, and zeros for an error lookup.
+   * - ``start_ok``
+     - accumulator
+     - reorder
+     - A row may start. Low on odd parity and from the 512th waiting
+       cycle of a drain until it starts.
+   * - ``first_only``
+     - accumulator
+     - reorder
+     - A drain is issuing its reads, and only a first row may start.
+   * - ``drain_waiting``
+     - accumulator
+     - reorder
+     - A finished bag waits for its drain, and a ready first row is
+       preferred.
+   * - ``oldest_valid``, ``oldest_bag[3:0]``
+     - bag tracker
+     - accumulator
+     - The oldest bag not yet handed to the output buffer.
+   * - ``handoff_valid``, ``handoff_bag[3:0]``
+     - accumulator
+     - bag tracker
+     - The bag has its four beats reserved and leaves the open order.
+   * - ``reserve``
+     - accumulator
+     - output
+     - Four beats are reserved for a direct bag or a drain.
+   * - ``room``
+     - output
+     - accumulator
+     - At most four beats are reserved or waiting in the buffer.
+   * - ``sum_valid``, ``sum_group[2:0]``, ``sum_bag[3:0]``,
+       ``sum_data[255:0]``
+     - accumulator
+     - output
+     - One group of 8 FP32 sums for the beat buffer, from the write-data
+       register on the direct path or the read-data register in a drain.
+   * - ``bag_done_valid``, ``bag_done_bag[3:0]``
+     - output
+     - bag tracker
+     - The bag's fourth beat has left on ``po_``, and the bag is idle.
 
 Latency path
 ------------
@@ -410,7 +504,7 @@ starts an even-parity cycle and at edge 4 otherwise.
    * - Lane stage 3, write data of group 0
      - 7
      - 8
-   * - Group 0 written back, rounded to BF16 into the beat buffer
+   * - Group 0 rounded to BF16 into the beat buffer, its write skipped
      - 8
      - 9
    * - Group 1 into the beat buffer, beat 0 whole
@@ -423,8 +517,12 @@ starts an even-parity cycle and at edge 4 otherwise.
      - 11
      - 12
 
-The count is therefore 12 cycles at most, against the requirement of 16. A
-drained bag takes longer, because its drain reads begin only after the
+The count is therefore 12 cycles at most, against the requirement of 16.
+The bench's latency run (``+test=latency``, RTL at aab81fd) measures 12
+cycles for a bag of three rows and 11 for a bag of one row, and reports
+FIGURE latency_cycles 12. With the output stalled while a bag finishes,
+its first beat is presented 14 cycles after its last row beat. A drained
+bag takes longer, because its drain reads begin only after the
 write of its group 7, so the drain is never the path that the requirement
 measures.
 
@@ -442,6 +540,12 @@ With 32 slots in use and one row consumed every 8 cycles, the rate holds
 while the round trip from request to last beat stays under 32 x 8 = 256
 core cycles (233 ns). The lookup-order queue holds 64 lookups, 512 cycles
 of work.
+
+The bench's sustained run (``+test=workload``) offers lookups to random bags
+among the 16 open, returns rows within 20 to 60 cycles, and measures the
+cycles per accepted lookup over a window of 8,000 lookups. It reports
+FIGURE row_cycles 8.000 on seeds 1 to 4 (RTL at aab81fd, bench at
+a402a3e), so drains cost no lane cycles.
 
 Protocol model findings
 =======================
@@ -568,7 +672,11 @@ at 10 ns.
 
 Each reset is synchronized by two flops in its own domain and then used
 synchronously, since the ASAP7 scan flops have no asynchronous reset. In
-``test_mode`` the reset pin drives the synchronized reset directly. What
+``test_mode`` the reset pin drives the synchronized reset directly. This
+bypass is built from two kit cells instantiated in ``egr_reset_sync``, an
+inverter and an AO22, because synthesis otherwise merges a multiplexer into
+the reset loads, and the raw pin then reaches them past the synchronizer
+even with ``test_mode`` at 0. What
 each reset does, and its minimum length, are given in the interface
 specification, Resets.
 
@@ -584,7 +692,7 @@ domain to the core domain by a four-phase handshake:
 2. The core side sees the request through a two-flop synchronizer and
    performs the access. A descriptor write waits for the intake first.
 3. The core side loads the read data (32 bits) into its own holding flops
-   and raises its acknowledge.
+   and raises its acknowledge. The response carries no error flag.
 4. The fabric side sees the acknowledge through a two-flop synchronizer,
    ends the AHB data phase and drops its request.
 5. The core side sees the request low and drops its acknowledge.
@@ -603,8 +711,9 @@ A descriptor write that waits for the intake can therefore commit after its
 AHB transfer has ended with ERROR, but never half, and its answer is never
 taken for a later request.
 
-The fabric side knows that the core domain is in reset from the core's
-reset, synchronized into the fabric domain by two flops. It then ends a
+ERROR is decided on the fabric side alone. The fabric side knows that the
+core domain is in reset from the core's reset, synchronized into the fabric
+domain by two flops. It then ends a
 waiting core-domain access with ERROR and drops its request, and answers
 every new one with ERROR.
 
@@ -927,20 +1036,30 @@ Grid
      - Use
    * - M1, M2
      - rails
-     - Standard-cell rails
-   * - M5, M7
+     - Standard-cell rails, 0.018 um on the 0.54 um row pitch
+   * - M5
      - vertical
-     - Straps, also over the macros to reach their M4 supply pins
-   * - M6, M8
+     - Straps of 0.12 um, a VDD and VSS pair every 5.4 um, also over the
+       macros to reach their M4 supply pins
+   * - M6
      - horizontal
-     - Straps
+     - Straps of 0.288 um, a pair every 2.7 um
+   * - M7
+     - vertical
+     - Straps of 0.544 um, a pair every 5.4 um
+   * - M8
+     - horizontal
+     - Straps of 2 um, a pair every 6 um
    * - M9
      - vertical
-     - Mesh under the bumps
+     - Mesh of 4 um, a pair every 10 um, under the bumps
 
 M8 and M9 carry power only, and signals use M1 to M7. The M5 to M7 straps
 are kept narrow and regular where the 256-bit flows run, so that each flow
-keeps most of its vertical tracks.
+keeps most of its vertical tracks. The three narrow macros (the row buffer,
+the lookup-order queue and the descriptor) would meet only one or two of
+the core's M5 straps, so each gets its own M5 straps every 1.08 um and M7
+straps every 2.16 um, joined up to M8 beside the macro.
 
 IR budget
 ---------
@@ -953,8 +1072,12 @@ each. Sign-off holds the drop of the workload run to 2.4%.
 
 Peak power is the testbench's sustained run on random BF16 rows, with all
 lanes busy, the row buffer and both accumulator banks active every clock,
-and 16 bags open. The macro abstracts carry no power, so the analysis adds
-these figures per instance at full activity.
+and 16 bags open. The sign-off power run takes each SRAM's power from the
+specification's figures below only, added per instance at full activity.
+The kit's macro Liberty views carry placeholder internal power and
+leakage, so the flow gives sign-off run-time copies of them without it
+(``scripts/macro_power_view.py``), because otherwise each macro would be
+counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -1009,9 +1132,10 @@ Budgets
    * - SRAM read
      - 218 ps typical, 240 ps derated (estimate, typical-only view)
    * - Throughput
-     - One lookup reduced every 64/``LANES`` cycles, 8.0 at 8 lanes
+     - One lookup reduced every 64/``LANES`` cycles, 8.0 at 8 lanes,
+       8.000 measured by the bench
    * - Latency
-     - 16 cycles required, 12 by the pipeline count
+     - 16 cycles required, 12 by the pipeline count and by the bench
    * - Cells
      - About 47,000, an estimate until the trial synthesis
    * - Clock tree
@@ -1070,3 +1194,11 @@ output buffer.
 
 The north edge is the tightest. Its port registers are placed within a few
 microns of their pins, and no logic lies between a pin and its register.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit aab81fd, the last change to ``rtl/``. After
+the freeze, a change to the RTL needs a reason from a sign-off report, a
+review or a failing test, and its commit message gives that reason.
+Coverage has been part of the CI checks since the freeze.
