@@ -26,8 +26,9 @@ rational arithmetic with its own rounding, on directed and random
 additions, every BF16 value, random roundings and the worked examples of
 the interface specification. ``model/gen_vectors.py`` writes arithmetic
 vectors and two port-level scenarios (one with every lookup error and edge
-values, one with a table rewritten under traffic) into ``tests/cases``, and
-``make model`` replays the scenarios through the model.
+values, one with a table rewritten under traffic) into ``tests/cases``.
+``make model`` runs these checks, replays the scenarios through the model
+and runs the protocol models below. It runs outside CI.
 
 The testbench's scoreboard implements the same rules in SystemVerilog and
 checks itself against the worked examples of the interface specification.
@@ -51,10 +52,13 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained traffic over 8 tables with 16 bags open, half of the
-       lookups to the oldest open bag and the rest to random bags, rows
-       returned within 60 cycles. Prints FIGURE row_cycles over a window of
-       2,000 lookups (goal at most 8.0), and gives the activity for power.
+     - Sustained traffic over 8 tables with 16 bags open, every lookup to
+       a random bag among the open ones, bags of 1 to 8 lookups, 3% of
+       lookups repeating a recent row, rows returned within 20 to 60
+       cycles and the output always ready. Prints FIGURE row_cycles over a
+       window of 8,000 lookups (goal at most 8.0), and FIGURE
+       sustained_start_ns and sustained_end_ns, the window from which the
+       power run takes its activity.
    * - ``latency``
      - The latency case of the requirement, for a three-row bag and a
        one-row bag, the case where another bag's row is late, and the
@@ -125,8 +129,8 @@ Sign-off inserts mutants into the RTL: 30 drawn over all modules, of which
 the runs must catch 26, and 20 in control logic, of which they must catch
 14. This check runs from the first landing whose testbench passes, and a
 surviving mutant is answered with a better test. Line and branch coverage
-of all runs together must reach 90%. Coverage joins the checks at RTL
-freeze.
+of all runs together must reach 90%. Coverage has run in CI since the RTL
+freeze (commit aab81fd).
 
 Equivalence
 ===========
@@ -144,7 +148,8 @@ The tag protocol (slot allocation, sharing, out-of-order return, per-bag
 order and release) and the duplicate filter's same-cycle match, insert and
 release were model-checked in Murphi (``model/murphi``) before their RTL was
 written. ``make model`` runs both with the rumur model checker, its C
-compiled with ``-O2 -mcx16``, outside CI.
+compiled with ``-O2 -mcx16``, outside CI, and fails a model that runs
+past five minutes.
 
 .. list-table::
    :header-rows: 1
