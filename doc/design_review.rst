@@ -38,11 +38,13 @@ staleness.
        against 8.0.
      - serious
      - Per-bag order with oldest-ready selection, a direct path to an
-       output buffer of 8 beats, drains in idle and first-row slots, first
-       rows preferred while a drain waits, a lane stall only after 512
-       cycles.
-     - ``+test=workload``, FIGURE row_cycles of at most 8.0 with 16 bags
-       open. ``+test=order``, bags finishing far out of open order.
+       output buffer of 8 beats, drains that start in idle cycles or beside
+       a first row's group 0, only first rows starting while a drain reads,
+       first rows preferred while a drain waits, a lane stall only after
+       512 cycles.
+     - ``+test=workload``, FIGURE row_cycles of at most 8.0 with lookups
+       to random bags among 16 open (8.000 on seeds 1 to 4 at RTL
+       aab81fd). ``+test=order``, bags finishing far out of open order.
    * - DR-3
      - Lookups A0, B0, A1 arrive and B0's row is late. A1's last beat
        enters with the lanes idle, bag A oldest and output ready, but A1
@@ -52,7 +54,7 @@ staleness.
      - The lookup-order queue keeps one list per bag, and the reorder
        stage takes the oldest bag whose head is ready.
      - ``+test=latency`` on exactly this case, FIGURE latency_cycles of at
-       most 16.
+       most 16 (12 at RTL aab81fd).
    * - DR-4
      - Lookup A (table 3, index 5) fetches base_old + 5. Descriptor 3 is
        rewritten, and lookup B of the same row hits A's slot and is summed
