@@ -867,13 +867,14 @@ The AHB slave holds ``ahb_hreadyout`` at 0 and clears STATUS bit 1. The
 content of the DESC_LO staging register becomes unspecified. The core
 domain keeps running with its descriptors, counters and error bits. A
 bridge transfer that the core side had already received is finished there
-as a whole, and the core side takes no later request before it has
-finished.
+as a whole but never acknowledged, and the core side takes no later
+request before it has finished.
 
 A flop with no reset records whether a data phase of this slave is pending.
 It is set by an address phase with ``ahb_hsel`` = 1, ``ahb_htrans[1]`` = 1
-and ``ahb_hready`` = 1, kept while ``ahb_hready`` is 0, and cleared when a
-data phase ends. If it is set when the fabric domain leaves reset, the slave
+and ``ahb_hready`` = 1, kept while ``ahb_hready`` is 0, and cleared at an
+edge with ``ahb_hready`` = 1 and no new selection, so it follows
+``ahb_hready`` also during the reset. If it is set when the fabric domain leaves reset, the slave
 ends that data phase with ERROR. A transfer that was pending when the reset
 began therefore ends with ERROR after the reset, and so does a transfer
 whose address phase fell while the slave was in reset. A read waiting for
