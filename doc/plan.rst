@@ -15,9 +15,11 @@ model bit for bit whatever the DRAM timing. Finished bags leave as BF16 in
 the order in which they opened.
 
 The block is flat, one level with the top module ``cavally_egr``, on ASAP7
-at 1.1 GHz. It holds 8 SRAM macros and, by the plan's estimate, about 47,000
-standard cells. The trial synthesis sets the cell count and with it the
-number of reduction lanes (``LANES``), which is planned at 8 and may be 4.
+at 1.1 GHz. It holds 8 SRAM macros and eight reduction lanes
+(``LANES`` = 8). In the sign-off run of the frozen RTL (build/final),
+synthesis gives 31,271 standard cells, 8,472 of them registers, against an
+early estimate of about 47,000, and the final layout holds 38,283 cells
+with its clock tree, buffers and tap cells.
 
 Everything seen at the ports and registers is specified in the interface
 specification.
@@ -37,7 +39,7 @@ specification.
    * - Modes
      - ``func``, ``shift``
    * - Sizing parameter
-     - ``LANES``, reduction lanes, 8 planned
+     - ``LANES``, reduction lanes, 8
 
 Data flow
 =========
@@ -806,16 +808,18 @@ macros, over the core area. The macro area follows from the sizes above.
      -
      - 4,538.0
 
-With the plan's estimate of 5,700 um2 of cells, the core needs
-(5,700 + 4,540) / 0.54 = 18,960 um2. The die, not the core, is held to 2:1
-with its long edges north and south. With a core margin m of 8 rows
-(2.16 um) on every side, the core height h solves
-h (2 (h + 2m) - 2m) = 18,960 um2, which gives a core of 196.9 x 96.3 um
-and a die of 201.2 x 100.6 um. These are estimates. The trial synthesis
-sets the final cell area, and with it the outline, which is then given here
-with the run that made it. The floorplan script computes the outline from
-the synthesized netlist in the same way, counting each flop at the area of
-its scan twin.
+The floorplan script computes the outline from the synthesized netlist,
+counting each flop at the area of its scan twin. The die, not the core, is
+held to 2:1 with its long edges north and south. With a core margin m of 8
+rows (2.16 um) on every side and a core area C, the core height h solves
+h (2 (h + 2m) - 2m) = C, and both sides are then rounded to the row and
+site grid.
+
+In the sign-off run of the frozen RTL (build/final), the scan netlist holds
+5,370.9 um2 of standard cells, so C = (5,370.9 + 4,538.0) / 0.54 =
+18,350 um2. The outline is a core of 193.86 x 94.77 um (18,372 um2) and a
+die of 198.18 x 99.09 um, at a starting utilization of 53.9%. The early
+estimate of 5,700 um2 of cells had given a die of 201.2 x 100.6 um.
 
 Regions
 -------
@@ -824,8 +828,8 @@ Row data flow from south to north and lookups from north to south. The
 datapath therefore takes the east part of the core, with the row buffer in
 the south and the accumulator in the north, and the control logic takes the
 west part. The two macro rows do not share columns. If they did, the band
-between them would be 96.3 - 33.6 - 46.8 = 15.9 um, or 11.9 um between the
-halos, which is under the 14 um rule below.
+between them would be 94.77 - 33.6 - 46.8 = 14.4 um, or 10.4 um between
+the halos, which is under the 14 um rule below.
 
 .. list-table::
    :header-rows: 1
@@ -906,9 +910,9 @@ The channel widths follow from what they hold:
 The floorplan sets the row-buffer channels at 18 um and the accumulator
 channel at 24 um, above these minimums. The row buffer then spans
 2 x (8.36 + 18 + 8.36) + 4 = 73.4 um and the accumulator
-33.25 + 24 + 33.25 = 90.5 um. On the estimated core of 196.9 um, the row
-buffer starts 33 um from the west core edge, and the lanes region east of
-it and under the accumulator is about 90 by 47 um.
+33.25 + 24 + 33.25 = 90.5 um. On the core of 193.86 um, the row buffer
+starts 27.8 um from the west core edge, and the lanes region east of it and
+under the accumulator is about 90 by 46 um.
 
 Pins
 ----
@@ -969,7 +973,7 @@ centre, VDD where the square's column and row indices add to an even number
 and VSS elsewhere. The project writes this bump view, and the grid is fed
 from it alone.
 
-.. list-table:: Bumps for the estimated outline
+.. list-table:: Bumps of the final outline
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1021,7 +1025,7 @@ from it alone.
 
 Four bumps of each net lie on the die. The same 8 bumps hold for any die
 at least 175 um and under 225 um wide, and at least 75 um and under 125 um
-tall, so the final outline is unlikely to change them. The bump view is
+tall, and the final die of 198.18 x 99.09 um has them. The bump view is
 generated from the die size by ``flow/bumps/make_bumps.tcl``.
 
 Grid
@@ -1109,8 +1113,19 @@ counted twice.
      - 18.7
 
 The macros alone draw 18.7 mW / 0.63 V = 29.7 mA, 7.4 mA through each VDD
-bump. The power of the standard cells comes from the workload run on the
-routed netlist and has not been measured yet.
+bump.
+
+The sign-off run of the frozen RTL (build/final) takes the activity of the
+workload run's sustained window, 1,575.7 to 59,808.4 ns, on the routed
+netlist at the slow corner. It gives 30.6 mW in all, 18.9 mW in the macros
+and 11.7 mW in the standard cells (5.0 mW sequential, 4.3 mW
+combinational, 2.5 mW in the clock network). The static drop at that power
+is 1.52% (9.6 mV) on VDD and 1.29% (8.1 mV) on VSS, against 2.4%, which is
+1.90% and 1.61% at 1.25 times peak. Both figures are estimates, because the
+macros' power is only the figures above, and the activity comes from a
+simulation without cell delays, which leaves glitch power out. The worst
+drop of each rail lies near the top of a row-buffer channel, in the second
+pair's channel on VDD and in the first pair's on VSS.
 
 Budgets
 =======
@@ -1137,7 +1152,7 @@ Budgets
    * - Latency
      - 16 cycles required, 12 by the pipeline count and by the bench
    * - Cells
-     - About 47,000, an estimate until the trial synthesis
+     - About 47,000 by the early estimate, 31,271 after synthesis
    * - Clock tree
      - Skew over the flops at most 5% of the period (45 ps on
        ``core_clk``), insertion delay at most half the period (455 ps),
@@ -1194,6 +1209,95 @@ output buffer.
 
 The north edge is the tightest. Its port registers are placed within a few
 microns of their pins, and no logic lies between a pin and its register.
+
+Sign-off results
+================
+
+These figures come from the sign-off run of the frozen RTL (build/final), a
+full ``make signoff``. The sign-off command ended with
+SIGNOFF OPEN, with 28 checks passed and only the run record open, because
+no run was recorded for the block. The project's own checks passed. Every
+timing figure of a path through a macro is an estimate, since the macros'
+timing views are typical only. The worst paths below touch no macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Item
+     - Target
+     - Measured
+   * - Standard cells after synthesis
+     - about 47,000 (early estimate)
+     - 31,271, 8,472 of them registers
+   * - Cells in the final layout
+     -
+     - 38,283, with 6,037 um2 of standard-cell area
+   * - Die and core
+     - near 2:1, long edges north and south
+     - die 198.18 x 99.09 um, core 193.86 x 94.77 um
+   * - Utilization
+     - 54% at the start
+     - 53.9% at the floorplan, 54.4% placed, 58.0% routed
+   * - Setup slack, ``func``, SS / TT / FF
+     - at least 0
+     - 20.6 / 168.3 / 229.1 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - at least 0
+     - 11.6 / 4.8 / 0.4 ps
+   * - Setup slack, ``shift``, SS / TT / FF
+     - at least 0
+     - 4,357.9 / 4,542.9 / 4,645.2 ps
+   * - Hold slack, ``shift``, SS / TT / FF
+     - at least 0
+     - 7.5 / 4.8 / 0.4 ps
+   * - ``core_clk`` insertion delay over the flops, SS / TT / FF
+     - at most 455 ps
+     - mean 262.0 / 191.3 / 151.6 ps, at most 286.8 ps
+   * - ``core_clk`` skew over the flops, SS / TT / FF
+     - at most 45 ps
+     - 36.5 / 26.2 / 27.4 ps
+   * - ``core_clk`` SRAM clock pins from the flops' mean, SS
+     - within 91 ps
+     - 14.0 to 45.0 ps
+   * - ``fabric_clk`` insertion delay and skew, SS
+     - at most 1,250 and 125 ps
+     - mean 99.3 ps, skew 7.4 ps
+   * - Skew at the port registers, ``func``, SS
+     - at most 45 ps (core), 125 ps (fabric)
+     - 9.8 ps (core), 3.5 ps (fabric)
+   * - Slew at the clock pins of the flops, TT
+     - at most 60 ps
+     - 27.9 ps
+   * - Power at the workload, SS
+     -
+     - 30.6 mW, estimate
+   * - Static IR drop at the workload, VDD / VSS
+     - at most 2.4%
+     - 1.52% / 1.29%, estimate
+   * - SLVT share of cells
+     - at most 35%
+     - 4.3% (1,629 of 38,283)
+   * - Signal wire length
+     -
+     - 243,919 um on M2 to M7, 380,672 vias
+   * - Router and DRC violations
+     - 0
+     - 0 and 0
+   * - Scan chains
+     - 8, chains 0 to 6 within 1%
+     - 7 x 1,189 flops on ``core_clk``, 149 on ``fabric_clk``
+   * - Cycles per lookup, sustained run
+     - at most 8.0
+     - 8.000
+   * - Latency, first pooled beat
+     - at most 16 cycles
+     - 12 cycles
+
+The worst setup path at SS runs through a core-domain counter
+(``u_core_regs``), and the worst hold paths at FF start at AHB inputs. The
+wire length divides into 41,039 um on M2, 71,072 um on M3, 52,540 um on
+M4, 37,839 um on M5, 29,570 um on M6 and 11,859 um on M7.
 
 RTL freeze
 ==========
