@@ -36,9 +36,28 @@ Clocks
 In scan shift both clock ports run at 100 MHz from the tester. The block's
 own clock trees start at the two west pins. The port budgets below count
 from the mean arrival of each clock at the block's port registers, so the
-chip-level tree must deliver the partners' clocks at that arrival. The
-block's insertion delay of each clock comes from the routed layout and has
-not been measured yet.
+chip-level tree must deliver the partners' clocks at that arrival.
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 257 ps
+     - 187 ps
+     - 147 ps
+   * - ``fabric_clk``
+     - 97 ps
+     - 70 ps
+     - 55 ps
+
+These arrivals come from the sign-off run of the frozen RTL (build/final),
+in both modes. The port registers of ``core_clk`` lie within 10 ps of its
+mean at the slow corner, and those of ``fabric_clk`` within 4 ps.
 
 Resets
 ======
@@ -152,8 +171,8 @@ The package fixes supply entry at a checkerboard of 50 um squares aligned
 to the block origin. Each square whose centre lies on the die holds a bump
 at its centre, VDD where its column and row indices add to an even number
 and VSS elsewhere. The block's bump view lists these bumps, and its grid is
-fed from them alone, through an M9 mesh under the bumps. For the estimated
-outline there are 8 bumps, 4 of each net, at x = 25, 75, 125 and 175 um and
+fed from them alone, through an M9 mesh under the bumps. For the final
+outline of 198.18 x 99.09 um there are 8 bumps, 4 of each net, at x = 25, 75, 125 and 175 um and
 y = 25 and 75 um, with VDD at (25, 25), (125, 25), (75, 75) and (175, 75).
 The bump view is generated from the final die size by
 ``flow/bumps/make_bumps.tcl``.
@@ -175,17 +194,23 @@ Figures
      - 18.7 mW
      - requirement, per macro
    * - Standard-cell power at peak
-     - not measured
-     - workload run
+     - 11.7 mW
+     - sign-off power run, estimate
+   * - Total power at peak
+     - 30.6 mW
+     - sign-off power run, estimate
    * - Static IR drop limit at peak, per rail
      - 2.4% (15.1 mV)
      - 3% at 1.25 times peak
    * - Static IR drop at peak
-     - not measured
-     - sign-off
+     - 1.52% on VDD, 1.29% on VSS
+     - sign-off IR run, estimate
 
 Peak power is the testbench's sustained workload on random BF16 rows with
-all lanes busy. The drop limit covers the path from the bumps to the
+all lanes busy. The measured figures come from the sign-off run of the
+frozen RTL (build/final) at the slow corner. They are estimates, because
+the macros' power is only the requirement's figures and the activity comes
+from a simulation without cell delays. The drop limit covers the path from the bumps to the
 cells, and drop in the package is outside it.
 
 Scan
