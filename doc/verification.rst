@@ -278,6 +278,56 @@ The latency and throughput targets are bench figures that sign-off reads as
 goals, and the IR drop target is judged by sign-off at the workload's power
 with the limit of 2.4%.
 
+Results
+=======
+
+The sign-off run of the frozen RTL (build/final), a full ``make signoff``,
+gives these results. The sign-off command ended with SIGNOFF OPEN, with 28
+checks passed and only its run record open, because no run was recorded
+for the block. Every own check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Result
+   * - Testbench on the RTL
+     - All 11 runs pass (seed 1). FIGURE row_cycles 8.000 over 7,999
+       lookups in 63,992 cycles, FIGURE latency_cycles 12.
+   * - Gate-level simulation
+     - All 11 runs pass on the synthesized and the final netlist, from
+       three random starts and from all ones.
+   * - Coverage
+     - Lines 99.6% (679 of 682), branches 99.4% (310 of 312), against 90%.
+   * - Mutants
+     - 29 of 30 caught over all modules, and 19 of 20 in control logic.
+       The survivors are ``bridge_busy`` stuck at 0 in the launch of
+       ``egr_ahb_regs``, and the one-entry bypass term of
+       ``egr_order_queue`` stuck at 0. Twelve draws were set aside by the
+       command's rule, because each changes only a RAM's idle pins, unused
+       reads, word order or scan mode, and were redrawn.
+   * - Equivalence
+     - The synthesized and the final netlist are equal to the RTL, and the
+       final netlist to the synthesized one, at all 352 outputs, 8,472
+       registers and 1,312 macro inputs, with ``scan_en`` and
+       ``test_mode`` at 0.
+   * - Clock crossings
+     - Every crossing in ``func`` is listed and of its declared kind.
+   * - Timing, layout and power
+     - Pass at every mode and corner. The figures are in the plan,
+       Sign-off results.
+   * - Scan shift
+     - 8 chains, 7 of 1,189 flops and one of 149, every chain inverting.
+   * - Four-state reset
+     - No control output unknown, on the synthesized and the final
+       netlist.
+   * - Vt mix, utilization, macros, clock tree, floorplan
+     - Pass. SLVT is 4.3% of cells, and placed utilization 54.4%.
+
+The bench's sustained run was also run on seeds 1 to 4 at RTL aab81fd
+with the bench of a402a3e, and gave FIGURE row_cycles 8.000 on each.
+
 Not covered
 ===========
 
@@ -285,4 +335,9 @@ The schedule at 4 lanes is not verified, and only ``LANES`` = 8 is run. A
 stray beat for a slot that is waiting cannot be detected by the design, so
 no run checks it. The glitch-freedom and reconvergence of the clock
 crossings are not proved. The bridge's handshake is instead exercised by
-resets in each cycle of a transfer.
+resets in each cycle of a transfer. The crossing check searches only
+``func``, and leaves pulse widths and the stability of held data to the
+bench. The ASAP7 kit has no LVS deck, so the layout's metal and vias are
+traced to the cells' pins and no device is extracted, and the DRC deck
+runs on 40 of the die's 200 windows. Gate-level runs have no cell delays,
+so glitch power is left out of the power figures.
