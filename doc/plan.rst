@@ -246,7 +246,8 @@ The reorder stage considers every open or closed bag whose head lookup is
 ready, which means its row is whole in the slot or the lookup is an error.
 It takes the bag that opened first. While a finished bag waits for a drain
 (``drain_waiting``) it prefers a bag whose head is a first row. A row starts
-only in a cycle where the accumulator allows it (``start_ok``). The chosen
+only in a cycle where the accumulator allows it (``start_ok``), and while a
+drain issues its reads (``first_only``) only a first row starts. The chosen
 row is registered as pending one cycle before its group 0 can be issued.
 
 A row is issued as 8 consecutive cycles with group numbers 0 to 7. In the
@@ -350,8 +351,9 @@ Without the parity rule, row B would have started in cycle 9 and read bank 0
 while row A wrote group 4 there.
 
 At ``LANES`` = 4 each word is read once and written once, and a group
-takes two cycles. That schedule has not been worked through here, and only
-8 lanes is planned. No other lane count is supported by the word layout.
+takes two cycles. That schedule has not been worked through, and the RTL is
+built and verified at 8 lanes only. No other lane count is supported by the
+word layout.
 
 Direct path and drains
 ----------------------
