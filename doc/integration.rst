@@ -241,7 +241,8 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views from the final layout and puts
-them in ``build/views``:
+them in ``views`` under the build folder (``build/views`` by default, and
+``build/final/views`` for the sign-off run of the frozen RTL):
 
 .. list-table::
    :header-rows: 1
