@@ -404,7 +404,7 @@ Unit signals
 ------------
 
 The reorder stage, the accumulator, the output stage and the bag tracker
-are joined by these signals. Each is a level in the cycle named.
+are joined by these signals.
 
 .. list-table::
    :header-rows: 1
