@@ -217,5 +217,12 @@ XPROP_NETLIST_placed = $(PLACED_NETLIST)
 $(CHECK_DIR)/xprop/placed.pass: $(PLACED_NETLIST)
 ci-xprop: $(CHECK_DIR)/xprop/placed.pass
 
+# the README's picture of the routed layout, at 0.22 um a pixel
+.PHONY: doc-picture
+doc-picture: $(FINAL_DEF) flow/picture.tcl
+	mkdir -p doc/images
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/images/layout.png \
+		PICTURE_RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEW_DIR)

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at SS in the functional mode,
+hold the worst at FF, both from the sign-off command on extracted parasitics unless the row says
+otherwise. Area is the Liberty area of the standard cells (macros add 4,538 um2). A figure that the
+run did not record is left empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - c21e0b8
+     - synthesis
+     - -137.2 ps (ideal clocks, no layout buffers)
+     - -31,338 ps
+     -
+     -
+     -
+     - 4,852
+     - 01_trial_synthesis
+   * - first placement
+     - ff53ad2 and before
+     - global placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 02_first_placement
+   * - first route
+     - before c76ba0c
+     - detailed route
+     -
+     -
+     -
+     -
+     - 951 router violations
+     -
+     - 03_first_route
+   * - first sign-off timing
+     - before a440092
+     - detailed route
+     -
+     -
+     - 685 misses
+     -
+     - 0
+     -
+     - 04_hold_and_ports
+   * - grid steps
+     - ea448b8 to 7c9c17e
+     - GDS, sign-off power and drop
+     - +20.6 ps
+     - 0
+     - +0.38 ps
+     -
+     - 0
+     -
+     - 05_grid_and_drop
+   * - sustained rate
+     - aab81fd, a402a3e
+     - RTL testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 06_sustained_rate
+   * - frozen RTL
+     - 4427d4a
+     - full sign-off
+     - +20.6 ps
+     - 0
+     - +0.38 ps
+     - 0.099 (global placement)
+     - 0
+     - 6,037
+     - 07_frozen_signoff
+
+``signoff.csv`` is the sign-off command's record of the main figures, written by
+``signoff run signoff/cavally_egr.toml --record`` on the frozen RTL's layout. ``signoff_excerpt.txt``
+holds the verdict lines of that run.
