@@ -1044,6 +1044,7 @@ module egr_tb;
     logic [31:0] second;
     bit okay_first;
     bit okay_second;
+    real nominal_period_ns;
     descriptor_t value;
     longint unused;
     int tag;
@@ -1134,6 +1135,22 @@ module egr_tb;
         fail($sformatf("back-to-back core-register reads %0d gave %0d and %0d", k, first, second));
       fabric_cycles(k % 3);
     end
+
+    // with the core clock slower than the fabric clock the first read's acknowledge is still high when the second
+    // read is ready to launch, as it is at speed when a synchronizer takes its third cycle
+    nominal_period_ns = core_period_ns;
+    core_period_ns = 3.0;
+    core_cycles(4);
+    for (int k = 0; k < 12; k++) begin
+      u_ahb.read_pair(desc_hi_addr(2 + k % 2), desc_hi_addr(3 - k % 2), first, second, okay_first, okay_second);
+      if (!okay_first || !okay_second
+          || ((first ^ desc_hi_word(u_sb.desc[2 + k % 2])) & DESC_HI_MASK) != 32'h0
+          || ((second ^ desc_hi_word(u_sb.desc[3 - k % 2])) & DESC_HI_MASK) != 32'h0)
+        fail($sformatf("back-to-back descriptor reads %0d at a slow core clock gave %h and %h", k, first, second));
+      fabric_cycles(k % 3);
+    end
+    core_period_ns = nominal_period_ns;
+    core_cycles(4);
 
     // a transfer whose address phase falls in the last cycle of an ERROR response
     u_ahb.read_pair(32'h008, REG_ID, first, second, okay_first, okay_second);
