@@ -16,15 +16,17 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-All sign-off checks pass except `record`, which needs the committed record of the sign-off run
-(`runs/signoff.csv`). The design is not signed off until one whole run gives SIGNOFF PASS. The RTL is
-frozen from commit aab81fd, and the outline is fixed by the run below. Open items stand in
-`signoff/pending`.
+Signed off. A `make signoff` from a clean checkout of commit 25237b8 rebuilt the design to GDS and
+gave SIGNOFF PASS (29 checks passed, five not applicable), and the project's own checks passed.
+The verdict lines are in `runs/signoff_excerpt.txt`. The RTL is frozen from commit aab81fd, and
+after it an RTL change needs a reason from a report, a review or a failing test. `signoff/pending`
+is empty.
 
 ## Targets and results
 
 Every figure below comes from the sign-off run of the frozen RTL (`make signoff BUILD=build/final`,
-commit 4427d4a), unless the row names another run. The SRAM views are typical only, so every figure
+commit 4427d4a, and the same layout rebuilt from a clean checkout of 25237b8), unless the row names
+another run. The SRAM views are typical only, so every figure
 that rests on a macro is an estimate. The record of each run is in `runs/`.
 
 | target (the requirements, Targets) | required | measured |
