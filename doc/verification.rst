@@ -82,8 +82,9 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
    * - ``errors``
      - Lookups to unwritten tables after reset, every check and its
        precedence, error lookups in every position of a bag, every ERROR
-       response of the register map, back-to-back transfers, write one to
-       clear, beats for free and complete slots, and a wrong ``rr_last``.
+       response of the register map, back-to-back transfers (also with
+       ``core_clk`` slowed to 3 ns), write one to clear, beats for free and
+       complete slots, and a wrong ``rr_last``.
    * - ``core_reset``
      - A core reset alone in mid-traffic, with a bridge access in flight,
        accesses during the reset, and a lookup and a register read in the
@@ -106,6 +107,18 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
        output stalled while bags finish.
    * - ``random``
      - Everything at once with random settings and descriptor rewrites.
+
+Every run uses the functional clock periods, except for 12 pairs of
+back-to-back descriptor reads in the ``errors`` run, which are made with
+``core_clk`` at 3 ns. At 909 ps the first read's acknowledge can still be
+high on the fabric side when the second read is ready to launch, but it
+falls at the edge at which the request would rise, because the
+synchronizers of an RTL simulation never take the third cycle that the
+interface specification (Resets, Minimum length) allows for. The bridge's
+busy condition then changes only the number of wait states, which the
+interface leaves free. With the slower core clock the acknowledge is still
+high when the second request rises, so a bridge that launched without
+waiting for it would end the second read with the first read's data.
 
 The scoreboard checks every pooled beat against the expected sum, the
 order of bags, ``po_bag`` and ``po_last``, that every request names a valid
@@ -278,6 +291,69 @@ The latency and throughput targets are bench figures that sign-off reads as
 goals, and the IR drop target is judged by sign-off at the workload's power
 with the limit of 2.4%.
 
+Each check was run once on a damaged copy of its input from build/final
+and once on the input itself, through its make target with the input
+named on the command line. The damaged files were kept out of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 24 16
+
+   * - Check
+     - Damaged input
+     - Result on it
+     - On the input itself
+   * - ``check-scan``
+     - Final netlist with the scan input of one flop in chain 5 tied to 0
+     - Fail, chain 5 passes no pulse within 40,000 cycles
+     - Pass
+   * - ``check-xprop``
+     - Synthesized netlist with the D input of the ``po_valid`` flop
+       tied to x
+     - Fail, 200 unknown samples of ``po_valid``
+     - Pass on both netlists
+   * - ``check-vt-synth``
+     - Synthesized netlist with every second cell renamed to SLVT
+     - Fail, SLVT 53.4%
+     - Pass, 6.8%
+   * - ``check-vt``
+     - Final DEF with every second cell renamed to SLVT
+     - Fail, SLVT 52.2%
+     - Pass, 4.3%
+   * - ``check-utilization``
+     - Placed DEF without the northern tenth of its rows
+     - Fail, 60.6%
+     - Pass, 54.4%
+   * - ``check-placed``
+     - Placed DEF with ``u_accum.u_bank[1]`` turned to R180
+     - Fail, orientation
+     - Pass
+   * - ``check-placed``
+     - Placed DEF with ``u_accum.u_bank[1]`` moved by 1 nm in x and y
+     - Pass, not caught
+     - Pass
+   * - ``check-floorplan``
+     - Placed DEF with ``lk_valid`` moved to the south edge
+     - Fail, pin sides
+     - Pass
+   * - ``check-clocks``
+     - Functional SDC with the ``core_clk`` period halved to 454.5 ps
+     - Fail at SS, skew 36.5 ps over 22.7 ps and latency 286.8 ps over
+       227.2 ps
+     - Pass at every corner and mode
+   * - ``macro_power_view.py``
+     - A macro view whose power was already removed
+     - Fail, no internal power group
+     - Writes the view
+
+The macro moved by 1 nm is a fault that no check finds. The floorplan
+script places each macro with its pins on an M4 track in x and on a 48 nm
+step in y, but ``check-placed`` compares the origin only with the 1 nm
+manufacturing grid, which every DEF location at 1,000 units per micron is
+on, and ``check-floorplan`` passes the same DEF. The grid rule of the table
+above is therefore not checked.
+
 Results
 =======
 
@@ -303,10 +379,11 @@ for the block. Every own check passed.
    * - Mutants
      - 29 of 30 caught over all modules, and 19 of 20 in control logic.
        The survivors are ``bridge_busy`` stuck at 0 in the launch of
-       ``egr_ahb_regs``, and the one-entry bypass term of
-       ``egr_order_queue`` stuck at 0. Twelve draws were set aside by the
-       command's rule, because each changes only a RAM's idle pins, unused
-       reads, word order or scan mode, and were redrawn.
+       ``egr_ahb_regs`` (mutant 3), and the same-cycle pop term of the
+       link write in ``egr_order_queue`` stuck at 0 (mutant 105). Twelve
+       draws were set aside by the command's rule, because each changes
+       only a RAM's idle pins, unused reads, word order or scan mode, and
+       were redrawn.
    * - Equivalence
      - The synthesized and the final netlist are equal to the RTL, and the
        final netlist to the synthesized one, at all 352 outputs, 8,472
@@ -324,6 +401,33 @@ for the block. Every own check passed.
        netlist.
    * - Vt mix, utilization, macros, clock tree, floorplan
      - Pass. SLVT is 4.3% of cells, and placed utilization 54.4%.
+
+After the ``errors`` run gained the descriptor reads at a slow core clock
+(see Testbench), ``signoff run signoff/cavally_egr.toml -D
+build=build/final --only bench,mutants`` was run again on the frozen RTL.
+All 11 runs passed, in 1.9 s of simulation together, with FIGURE
+row_cycles 8.000 and latency_cycles 12. The draw was the same. 30 of 30
+mutants were caught over all modules and 19 of 20 in control logic.
+Mutant 3 is now caught by the ``errors`` run, where a second read returns
+the first read's word. The mutant was also built by hand into a copy of
+the RTL, and in Verilator the ``errors`` run failed on it at the first
+slow-clock pair and passed on the RTL.
+
+Mutant 105 survives, and it changes nothing at the ports. It drops the
+condition that skips the link write of ``egr_order_queue`` when a lookup
+joins a bag in the cycle in which that bag's only queued entry leaves. The
+extra write goes to the link of the leaving entry, which is freed at the
+same edge. A link is read only when its entry leaves with a successor
+behind it, and appending that successor writes the link again first, so
+the extra value is never read. This was checked by simulation and not
+proved. The order queue and a copy with the mutant ran side by side in
+Verilator from a start of zeros, on 4 seeds of 1,000,000 cycles, with
+random pushes, pops of valid heads only, 40% of pops joined by a push to
+the same bag, and the queue full at times. Each seed reached the case
+about 54,000 times, and the two copies' links differed in about half of
+all cycles. No differing link was read, and no output differed in any
+cycle. This harness is not kept in the repository. The survivor is a known
+weakness of the mutant score, which no test can remove.
 
 The bench's sustained run was also run on seeds 1 to 4 at RTL aab81fd
 with the bench of a402a3e, and gave FIGURE row_cycles 8.000 on each.
