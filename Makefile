@@ -130,7 +130,7 @@ check-utilization: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 $(OPENROAD) scripts/check_utilization.tcl
 
 check-placed: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
+	FLOW_ROOT=$(CURDIR) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
 # skew and insertion delay of every clock, at every corner and mode, on the routed layout
 check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef

@@ -331,7 +331,7 @@ repository.
      - Pass
    * - ``check-placed``
      - Placed DEF with ``u_accum.u_bank[1]`` moved by 1 nm in x and y
-     - Pass, not caught
+     - Fail, off the 48 nm macro step and off the edge-pin track
      - Pass
    * - ``check-floorplan``
      - Placed DEF with ``lk_valid`` moved to the south edge
@@ -347,20 +347,21 @@ repository.
      - Fail, no internal power group
      - Writes the view
 
-The macro moved by 1 nm is a fault that no check finds. The floorplan
-script places each macro with its pins on an M4 track in x and on a 48 nm
-step in y, but ``check-placed`` compares the origin only with the 1 nm
-manufacturing grid, which every DEF location at 1,000 units per micron is
-on, and ``check-floorplan`` passes the same DEF. The grid rule of the table
-above is therefore not checked.
+The floorplan places each macro on a 48 nm step in y and with an M5 track
+18 nm outside its edge pins in x. ``check-placed`` first compared the origin
+only with the 1 nm manufacturing grid, which every DEF location at 1,000
+units per micron is on, so the macro moved by 1 nm passed it and
+``check-floorplan`` alike. It now reads the floorplan's settings and holds
+each macro to that step and that track, and fails the moved macro.
 
 Results
 =======
 
 The sign-off run of the frozen RTL (build/final), a full ``make signoff``,
-gives these results. The sign-off command ended with SIGNOFF OPEN, with 28
-checks passed and only its run record open, because no run was recorded
-for the block. Every own check passed.
+gives these results. That run ended with only its run record open, because
+no run had been recorded for the block. With the record written, the
+command gave SIGNOFF PASS on the same layout, and so did a ``make signoff``
+from a clean checkout of commit 25237b8. Every own check passed.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,18 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set grid [$tech getManufacturingGrid]
+
+# the floorplan's macro grid: y on the macro step, and an edge-pin track just outside each pin
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set dbu_per_micron [$block getDbUnitsPerMicron]
+set y_step [expr {int(round($macro_y_step * $dbu_per_micron))}]
+set track_offset [expr {int(round($pin_track_offset * $dbu_per_micron))}]
+set pin_track [$block findTrackGrid [$tech findLayer $pin_access_layer]]
+if {$pin_track eq "NULL" || $pin_track eq ""} {
+    puts stderr "check_placed: $::env(CHECK_DEF) has no $pin_access_layer tracks"
+    exit 1
+}
+lassign [$pin_track getGridPatternX 0] track_origin track_count track_step
 set die [$block getDieArea]
 set faults 0
 
@@ -42,6 +54,24 @@ foreach inst [$block getInsts] {
     }
     if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
         fault "macro $name is off the manufacturing grid"
+    }
+    if {[$box yMin] % $y_step != 0} {
+        fault "macro $name lies at y [$box yMin], off the floorplan's $macro_y_step um macro step"
+    }
+    set pin_centre ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        break
+    }
+    if {$pin_centre eq ""} {
+        fault "macro $name has no signal pin"
+    } else {
+        set track_x [expr {[$inst getOrient] eq "MY" ? $pin_centre + $track_offset : $pin_centre - $track_offset}]
+        if {($track_x - $track_origin) % $track_step != 0} {
+            fault "macro $name has no $pin_access_layer track $pin_track_offset um outside its edge pins"
+        }
     }
     if {[$inst getOrient] ni {R0 MY}} {
         fault "macro $name has orientation [$inst getOrient], where R0 or MY keeps its pins west or east"
