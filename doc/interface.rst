@@ -553,7 +553,9 @@ in these cases:
 
 Any access may be stretched by wait states. Fabric-domain registers do not
 wait for the core domain. Core-domain registers wait for the bridge, and a
-descriptor write also waits for the intake to empty. The bench must accept
+descriptor write also waits for the intake to empty. The bridge's four-phase
+handshake works at any ratio of the two clock frequencies, so a core-domain
+access gives the same result with ``core_clk`` slower than ``fabric_clk``. The bench must accept
 any number of wait states. A write to a read-only register has no effect
 and ends OKAY, unless it is a core-domain register and the core domain is
 in reset. Bits not listed read 0 and ignore writes. Read data of an ERROR
