@@ -1219,7 +1219,7 @@ These figures come from the sign-off run of the frozen RTL (build/final), a
 full ``make signoff``. That run ended with only the run record open, because
 no run had been recorded for the block. With the record written, the
 command gave SIGNOFF PASS on the same layout, and so did a ``make signoff``
-from a clean checkout of commit 25237b8. The project's own checks passed. Every
+from clean checkouts of commits 25237b8 and e032c32. The project's own checks passed. Every
 timing figure of a path through a macro is an estimate, since the macros'
 timing views are typical only. The worst paths below touch no macro.
 

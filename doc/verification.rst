@@ -361,7 +361,7 @@ The sign-off run of the frozen RTL (build/final), a full ``make signoff``,
 gives these results. That run ended with only its run record open, because
 no run had been recorded for the block. With the record written, the
 command gave SIGNOFF PASS on the same layout, and so did a ``make signoff``
-from a clean checkout of commit 25237b8. Every own check passed.
+from clean checkouts of commits 25237b8 and e032c32. Every own check passed.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,10 @@ The command's verdict::
 Every check passed but ``record``, which compares the main figures with ``runs/signoff.csv``. That
 file did not exist, so a second run of the command on the same layout with ``--record`` wrote it
 (17 figures). A third run on the same layout, with the record committed and the open item removed,
-gave the verdict below. Its verdict lines are in ``signoff_excerpt.txt``::
+gave the verdict below. A last ``make signoff`` from a clean checkout of commit e032c32, after
+the bench gained the slow-clock descriptor reads, rebuilt the same layout (every figure equal) and
+gave the same verdict, with the mutants at 30 of 30 and 19 of 20 in control logic, and every own
+check passing. Its verdict lines are in ``signoff_excerpt.txt``::
 
   PASS  record       19 of 19 items passed
   SIGNOFF PASS cavally_egr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

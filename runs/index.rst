@@ -92,4 +92,4 @@ run did not record is left empty.
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the frozen RTL's layout. ``signoff_excerpt.txt``
-holds the verdict lines of the run that followed it on the same layout, which gave SIGNOFF PASS.
+holds the verdict lines of the last ``make signoff`` from a clean checkout, which gave SIGNOFF PASS.
