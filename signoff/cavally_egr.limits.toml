@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 47,000 cells; the ceiling is twice that
-cells = 94000
+# planned size at eight lanes, the most that the architecture accepts: about 32,000 synthesized
+# cells (38,300 placed instances); the ceiling is twice that
+cells = 64000
 
 [limits]
 # 3% static drop at 1.25 times peak power is 2.4% at the peak workload
@@ -91,3 +92,8 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline from 54% starting utilization, fixed at RTL freeze: 198.18 x 99.09 um
+[[goal]]
+figure = "die_area_um2"
+max = 19640
