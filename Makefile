@@ -64,6 +64,7 @@ CELL_MODELS = $(BUILD)/cells/asap7_cells.v
 # targets that the sign-off command does not measure
 SLVT_LIMIT_PCT = 35
 START_UTILIZATION_PCT = 54
+UTILIZATION_LIMIT_PCT = 75
 CLOCK_SKEW_LIMIT_PCT = 5
 CLOCK_LATENCY_LIMIT_PCT = 50
 MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
@@ -126,8 +127,18 @@ check-vt: $(FINAL_DEF)
 check-vt-synth: $(SYNTH_NETLIST)
 	tclsh scripts/check_vt_mix.tcl $(SYNTH_NETLIST) $(SLVT_LIMIT_PCT)
 
-check-utilization: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 $(OPENROAD) scripts/check_utilization.tcl
+# utilization of the scan netlist at the floorplan, of the placed layout and, once routed, of the final one
+SCAN_DEF ?= $(FLOW_DIR)/2_scan.def
+UTILIZATION_STAGES = floorplan=$(SCAN_DEF) placed=$(PLACED_DEF) $(if $(UTILIZATION_FINAL),final=$(FINAL_DEF))
+
+check-utilization: $(SCAN_DEF) $(PLACED_DEF) $(if $(UTILIZATION_FINAL),$(FINAL_DEF))
+	for stage in $(UTILIZATION_STAGES); do \
+		CHECK_STAGE=$${stage%%=*} CHECK_DEF=$${stage#*=} TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 \
+			LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) $(OPENROAD) scripts/check_utilization.tcl | grep -E "utilization" || exit 1; \
+	done
+
+check-utilization-final:
+	$(MAKE) --no-print-directory check-utilization UTILIZATION_FINAL=1
 
 check-placed: $(PLACED_DEF)
 	FLOW_ROOT=$(CURDIR) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
@@ -175,7 +186,7 @@ views: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).spef
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	for check in check-vt check-utilization check-placed check-clocks check-scan check-xprop check-floorplan; do \
+	for check in check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan; do \
 		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -142,3 +142,36 @@ proc report_scene_slacks {{channel stdout}} {
     }
   }
 }
+
+# Nets left with violations are routed again ahead of the rest. A few nets at the SRAM edge pins can
+# end in a spacing fault to the macro's own supply pins, and taken up again first, with their
+# neighbours in place, they have routed clean.
+proc reroute_faulty_nets {report_file} {
+  set block [ord::get_db_block]
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  for {set round 1} {$round <= $::reroute_rounds} {incr round} {
+    set report [open $report_file]
+    set faulty {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+      set net [$block findNet $name]
+      if {$name ni $faulty && $net ne "NULL" && ![$net isSpecial]} {
+        lappend faulty $name
+      }
+    }
+    close $report
+    if {[llength $faulty] == 0} {
+      return
+    }
+    puts "reroute round $round: [join $faulty]"
+    foreach name $faulty {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $report_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -first_nets $faulty
+  }
+}

@@ -105,8 +105,8 @@ detailed_placement
 # timing repair behind the tree
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement -verbose
 run_hook cts_post

@@ -13,7 +13,7 @@ detailed_placement
 
 # setup repair
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-require_stage_input 7_route
-load_stage 7_route
+require_stage_input 8_eco
+load_stage 8_eco
 
 # antennas
 check_antennas -report_file $results_dir/reports/antenna.rpt

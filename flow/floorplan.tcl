@@ -24,21 +24,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die, not the core, is held to the aspect ratio: with core margin m and core height h,
-# the core width is aspect * (h + 2m) - 2m, and the quadratic below gives h from the area.
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set m $core_margin
-set a $aspect_ratio
-set core_height [expr {(-(2 * $a - 2) * $m + sqrt(pow((2 * $a - 2) * $m, 2) + 4 * $a * $core_target)) / (2 * $a)}]
-set core_height [snap_up $core_height $row_height]
-set core_width [expr {$a * ($core_height + 2 * $m) - 2 * $m}]
-set core_width [snap_up $core_width $site_width]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_x0 $m
-set core_y0 $m
-set core_x1 [expr {$m + $core_width}]
-set core_y1 [expr {$m + $core_height}]
+set die_width $outline_width
+set die_height $outline_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -12,8 +12,8 @@ run_hook route_pre
 # global route and repair on its wires
 global_route -congestion_report_file $results_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/reports/congestion.rpt
@@ -24,5 +24,6 @@ report_scene_slacks
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results_dir/reports/route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+reroute_faulty_nets $results_dir/reports/route_drc.rpt
 run_hook route_post
 save_stage 7_route

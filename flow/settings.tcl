@@ -22,8 +22,11 @@ set macro_libs [lmap m $macro_masters { set _ $platform_dir/lib/NLDM/$m.lib }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
 
 # floorplan
+# The outline was derived from 54% starting utilization at RTL freeze and is held fixed since, so
+# that a netlist change in layout moves no edge.
 set site_name asap7sc7p5t
-set start_utilization 0.54
+set outline_width 198.18
+set outline_height 99.09
 set aspect_ratio 2.0
 set core_margin 2.16
 set row_height 0.27
@@ -85,10 +88,8 @@ set place_pad_left 0
 set place_pad_right 0
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
-set hold_margin 0
+set place_setup_margin 20
 set scan_enable_fanout 32
-set placed_utilization_limit 0.75
 
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -98,6 +99,8 @@ set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set macro_clock_pins {clk rclk wclk}
 set extra_cts_args {}
+set tree_setup_margin 15
+set tree_hold_margin 10
 
 # routing
 set signal_layers M2-M7
@@ -105,6 +108,16 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set power_only_layers {M8 M9}
 set global_route_adjustment 0.3
+set route_setup_margin 15
+set route_hold_margin 10
+set reroute_rounds 2
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# post-route timing repair
+set eco_setup_margin 18
+set eco_hold_margin 10
+
+# fill
 set fill_cells {}
 foreach vt $vt_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -27,7 +27,7 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: floorplan place cts route final gds picture bumps check-floorplan
+.PHONY: floorplan place cts route eco final gds picture bumps check-floorplan
 
 # $(call run_stage,SCRIPT,LOG)
 run_stage = mkdir -p $(FLOW_DIR)/logs && $(FLOW_ENV) $(PNR) flow/$(1).tcl >$(FLOW_DIR)/logs/$(2).log 2>&1 \
@@ -37,6 +37,7 @@ floorplan: $(FLOW_DIR)/3_grid.odb
 place: $(PLACED_DEF)
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/8_eco.spef
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
@@ -63,8 +64,18 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tc
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
 	$(call run_stage,route,7_route)
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/7_route.odb flow/finish.tcl
-	$(call run_stage,finish,8_final)
+# post-route timing repair on extracted parasitics, each extraction in a session of its own
+$(FLOW_DIR)/7_route.spef: $(FLOW_DIR)/7_route.odb flow/extract.tcl
+	export EXTRACT_STAGE=7_route; $(call run_stage,extract,7_extract)
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl
+	$(call run_stage,eco,8_eco)
+
+$(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/8_eco.odb flow/extract.tcl
+	export EXTRACT_STAGE=8_eco; $(call run_stage,extract,8_extract)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef flow/finish.tcl
+	$(call run_stage,finish,9_final)
 
 # GDS merge in KLayout, with a run-time technology file whose LEF paths count from the DEF's folder
 $(FINAL_GDS): $(FINAL_DEF)

@@ -34,39 +34,25 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-check outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width / $die_height - $aspect_ratio) < 0.02 * $aspect_ratio}] \
-  [format "die %.3f x %.3f um from the origin, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+check outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width - $outline_width) < 0.001 && abs($die_height - $outline_height) < 0.001
+    && abs($die_width / $die_height - $aspect_ratio) < 0.02 * $aspect_ratio}] \
+  [format "die %.3f x %.3f um from the origin, ratio %.3f (fixed at %.3f x %.3f)" $die_width $die_height \
+    [expr {$die_width / $die_height}] $outline_width $outline_height]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # cells and macros
 set macros {}
 set cells {}
-set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    set macro_area [expr {$macro_area + $area}]
   } else {
     lappend cells $inst
-    if {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
-      set cell_area [expr {$cell_area + $area}]
-    }
   }
 }
-
-# utilization
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-check start_utilization [expr {abs($start_utilization - 0.54) < 1e-9}] "flow setting $start_utilization"
-check utilization [expr {$utilization >= $start_utilization - 0.01 && $utilization <= $placed_utilization_limit}] \
-  [format "cells %.1f um2 and macros %.1f um2 over core %.1f um2: %.1f%% (from %.0f%% to %.0f%%)" \
-    $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $start_utilization - 1}] [expr {100 * $placed_utilization_limit}]]
 
 # macros by master, west to east
 proc box_of {inst} {
