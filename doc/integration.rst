@@ -7,159 +7,240 @@ and reduces embeddings for one DDR5 subchannel. The CXL memory buffer
 carries four copies, one per subchannel. Each copy sits between the
 host-side transaction layer, which abuts its north edge, and the
 subchannel's channel controller, which abuts its south edge. The
-configuration fabric reaches it on the west edge. It is fed from the
-package's bumps through its own bump view and power grid.
+configuration fabric and the tester reach it on the west edge. It is fed
+from the package's bumps through its own bump view and power grid.
 
 The ports, registers and resets are specified in the interface
-specification. The design, floorplan and budgets are in the plan.
+specification. The design, floorplan and budgets are in the plan. Unless a
+figure names another run, it comes from the sign-off run of the frozen
+RTL's layout (``build/final``).
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 20 20 45
 
    * - Clock
-     - Frequency
-     - Source and rule
+     - Functional
+     - Scan shift
+     - Ports
    * - ``core_clk``
      - 1.1 GHz (909 ps)
-     - The clock of the host-side transaction layer and the channel
-       controller. The ``lk_``, ``po_``, ``rq_`` and ``rr_`` ports are
-       synchronous to it.
+     - 100 MHz
+     - ``lk_``, ``po_``, ``rq_``, ``rr_``, ``core_rst_n``, scan chains 0 to 6
    * - ``fabric_clk``
      - 400 MHz (2.5 ns)
-     - The configuration fabric's AHB clock, asynchronous to
-       ``core_clk``.
+     - 100 MHz
+     - ``ahb_``, ``fabric_rst_n``, scan chain 7
 
-In scan shift both clock ports run at 100 MHz from the tester. The block's
-own clock trees start at the two west pins. The port budgets below count
-from the mean arrival of each clock at the block's port registers, so the
-chip-level tree must deliver the partners' clocks at that arrival.
+The two clocks are asynchronous in functional operation. Both clock trees
+start at their west pins.
 
-.. list-table:: Mean clock arrival at the port registers
+.. list-table:: Mean clock arrival, from the clock pin to the registers (ps)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 40 20 20 20
 
-   * - Clock
+   * - Registers
      - SS
      - TT
      - FF
-   * - ``core_clk``
-     - 257 ps
-     - 187 ps
-     - 147 ps
-   * - ``fabric_clk``
-     - 97 ps
-     - 70 ps
-     - 55 ps
+   * - ``core_clk``, port registers
+     - 257.1
+     - 186.6
+     - 146.9
+   * - ``core_clk``, every register
+     - 262.0
+     - 191.4
+     - 151.6
+   * - ``fabric_clk``, port registers
+     - 97.3
+     - 69.8
+     - 54.6
+   * - ``fabric_clk``, every register
+     - 99.3
+     - 71.5
+     - 56.2
 
-These arrivals come from the sign-off run of the frozen RTL (build/final),
-in both modes. The port registers of ``core_clk`` lie within 10 ps of its
-mean at the slow corner, and those of ``fabric_clk`` within 4 ps.
+The port-register figures are the sign-off report's (``clock_arrival_*``),
+the same in both modes. The figures over every register come from
+``make check-views`` on the same layout (see Hand-off views). The port
+budgets count from the mean over every register, so the chip-level tree
+must deliver each partner's clock at that arrival. The port registers of
+``core_clk`` lie within 10 ps of their mean at the slow corner, and those
+of ``fabric_clk`` within 4 ps.
 
 Resets
 ======
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and
-released asynchronously. Each is synchronized inside the block by two
-flops of its own clock. Each must stay low for at least 40 ``fabric_clk``
-cycles and at least 100 ns, with both clocks running. The partners on
-``lk_``, ``po_``, ``rq_`` and ``rr_`` must be reset with ``core_rst_n``,
-because transfers in flight at a core reset are lost on both sides. Either
-reset can be applied alone. The interface specification, Resets, gives
-what each does and what the other domain sees.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
 
-In ``test_mode`` each reset pin drives its domain's reset directly. In
-functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+   * - Reset
+     - Synchronized on
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 40 ``fabric_clk`` cycles and 100 ns, with both clocks running
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 40 ``fabric_clk`` cycles and 100 ns, with both clocks running
+
+Both resets are active low and may be asserted and released
+asynchronously. Each is synchronized by two flops of its own clock, so its
+domain enters and leaves reset at the second or third rising edge after
+the pin changes. Either reset can be applied alone. The partners on
+``lk_``, ``po_``, ``rq_`` and ``rr_`` must be reset with ``core_rst_n``,
+because transfers in flight at a core reset are lost on both sides. The
+interface specification, Resets, gives what each reset does and derives
+its minimum length.
 
 Port timing
 ===========
 
-Each port is timed with a BUFx4 driver on inputs and a 5 fF load on
-outputs. The outside delays below are the chip's share of the period, and
-the block meets its own share.
+Every input is registered before any logic, and every output comes from
+a register, so no path runs from an input to an output. Each budget counts
+from the mean clock arrival over the block's registers, and the block is
+signed off with a BUFx4 driving every input and 5 fF on every output.
 
-.. list-table::
+The slacks below are the worst over each edge, timed in two ways by
+``make check-views``, run on the sign-off layout with views written by
+``make views`` with the view writer of commit 525582f. Flat is the routed block with its
+parasitics and its own constraints. View is a one-instance top built from
+the abstract and the Liberty view, with the partners' clocks at the mean
+arrival and 5% on-chip variation.
+
+.. list-table:: Functional mode, slack in ps
    :header-rows: 1
-   :widths: 12 40 12 18 18
+   :widths: 12 10 16 15 15 16 16
 
    * - Edge
      - Ports
-     - Clock
-     - Input delay
-     - Output delay
+     - Budget outside
+     - Setup SS, flat
+     - Setup SS, view
+     - Hold FF, flat
+     - Hold FF, view
    * - North
-     - ``lk_``, ``po_``
-     - core
+     - in
      - 450 ps
+     - 44.7
+     - 68.1
+     - 15.3
+     - 27.3
+   * - North
+     - out
      - 480 ps
+     - 88.2
+     - 98.0
+     - 35.0
+     - 40.1
    * - South
-     - ``rr_``, ``rq_``
-     - core
+     - in
      - 330 ps
+     - 156.7
+     - 180.1
+     - 20.1
+     - 32.1
+   * - South
+     - out
      - 330 ps
+     - 338.9
+     - 348.5
+     - 31.0
+     - 36.0
    * - West
-     - ``ahb_``
-     - fabric
+     - in
      - 1.1 ns
+     - 1,016.8
+     - 1,025.9
+     - -0.5
+     - 4.4
+   * - West
+     - out
      - 1.1 ns
-   * - Every edge
-     - Every port in scan shift
-     - both
-     - 5 ns
-     - 5 ns
+     - 1,159.5
+     - 1,161.3
+     - 38.5
+     - 40.4
 
-Every input is registered before any logic, and every output, ready
-signals included, comes from a register. No path runs from an input to an
-output inside the block. The reset pins have no delay budget. They reach
-only the first flop of their synchronizer, bounded to one core period
-inside the block.
+In scan shift every port has a budget of 5 ns on its chain's clock, and the
+worst setup slack is 4,340.3 ps flat (``core_rst_n`` at SS). The hold
+slacks are those of the functional mode, since the minimum delays are the
+same. The reset pins and the scan ends have no budget in functional
+operation. The block bounds each of their wires to one core period, which
+leaves at least 672 ps at SS.
+
+The view reads the inputs better than the flat block by up to 23.6 ps at
+SS, 15.9 ps at TT and 12.4 ps at FF on ``core_clk``. The flat block counts
+an input's budget from its reference register's late clock arrival for
+setup and its early one for hold, which lie 8 to 9% either side of the
+mean. The top takes the partner's clock at the mean, because the chip's
+own tree and variation stand in for the rest. The outputs agree within
+12 ps. The check holds every port to 10% of its clock's mean arrival plus
+5 ps.
+
+Timing for both modes
+=====================
+
+The tables of this section come from ``make timing-report``.
+
+Margins at the boundary
+=======================
+
+The tightest boundary paths are the north inputs, with 44.7 ps of setup
+slack at SS (``po_ready``). Hold at the AHB write data inputs is at zero at
+FF. The check's timer reads -0.5 ps on ``ahb_hwdata[19]``, and sign-off
+reads +0.38 ps on its worst hold path, which starts at an AHB input. The
+fabric's own hold margin on ``ahb_hwdata`` must therefore cover any skew
+between its clock and the block's mean ``fabric_clk`` arrival. The block's
+static drop at 1.25 times peak is 1.90% on VDD and 1.61% on VSS, which
+leaves 1.10% and 1.39% of the 3% limit for any drop at the chip level that
+adds to the block's.
 
 Pins
 ====
 
+North and south pins are on M5 and M7, which pass over the macros. West
+pins are on M4 and M6. The east edge has no pins. Signals inside the block
+use M1 to M7, and M8 and M9 carry only its power grid, so chip-level
+signals must not cross the block. Supply pins are described under Power.
+
+The bits of each bus are ordered along the edge by the pin placer, not by
+index. The tables below are written by ``make pin-map`` from the routed DEF.
+
+.. include:: pin_map.rst
+
+Scan
+====
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 12 14 14
+   :widths: 16 18 16 50
 
-   * - Edge
-     - Ports and position
-     - Pins
-     - Layers
-     - Partner
-   * - North
-     - ``lk_`` over the west part of the edge
-     - 66
-     - M5, M7
-     - transaction layer
-   * - North
-     - ``po_`` over the east part of the edge
-     - 263
-     - M5, M7
-     - transaction layer
-   * - South
-     - ``rr_`` under the row buffer, west of the middle
-     - 264
-     - M5, M7
-     - channel controller
-   * - South
-     - ``rq_`` over the west part of the edge
-     - 55
-     - M5, M7
-     - channel controller
-   * - West
-     - ``ahb_``, ``core_clk``, ``fabric_clk``, ``core_rst_n``,
-       ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 128
-     - M4, M6
-     - fabric and test
+   * - Chains
+     - Clock
+     - Flops each
+     - Contents
+   * - 0 to 6
+     - ``core_clk``
+     - 1,189
+     - Core-domain flops
+   * - 7
+     - ``fabric_clk``
+     - 149
+     - Fabric-domain flops
 
-The exact pin positions are in the block's LEF. The east edge has no pins.
-Signals inside the block use M1 to M7, and M8 and M9 carry only its power
-grid, so chip-level signals must not cross the block.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In shift,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``scan_en`` opens every clock gate, and ``test_mode`` makes each reset pin
+drive its domain's reset directly. Every chain inverts, because the kit's
+scan flop has only an inverted output. The lengths and polarities above
+were read from the stitched netlist by the scan shift simulation of the
+sign-off run. The macros are not scanned. In functional operation
+``scan_en`` and ``test_mode`` must be held at 0.
 
 Power
 =====
@@ -171,107 +252,127 @@ The package fixes supply entry at a checkerboard of 50 um squares aligned
 to the block origin. Each square whose centre lies on the die holds a bump
 at its centre, VDD where its column and row indices add to an even number
 and VSS elsewhere. The block's bump view lists these bumps, and its grid is
-fed from them alone, through an M9 mesh under the bumps. For the final
-outline of 198.18 x 99.09 um there are 8 bumps, 4 of each net, at x = 25, 75, 125 and 175 um and
-y = 25 and 75 um, with VDD at (25, 25), (125, 25), (75, 75) and (175, 75).
-The bump view is generated from the final die size by
+fed from them alone, through an M9 mesh under the bumps. The die of
+198.18 x 99.09 um holds 8 bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - Bumps at (x, y) um
+     - Pin shapes
+   * - VDD
+     - (25, 25), (125, 25), (75, 75), (175, 75)
+     - M9, 104 um2 under each bump
+   * - VSS
+     - (75, 25), (175, 25), (25, 75), (125, 75)
+     - M9, 104 um2 under each bump
+
+The abstract LEF carries the M9 shapes as the supply pins. The bump view is
+``flow/bumps/cavally_egr.bumps``, generated from the die size by
 ``flow/bumps/make_bumps.tcl``.
 
-Figures
--------
+Power per rail
+--------------
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Value
-     - Source
+     - VDD
+     - VSS
    * - Supply at sign-off (SS)
      - 0.63 V
-     - requirement
-   * - Macro power at full activity
-     - 18.7 mW
-     - requirement, per macro
-   * - Standard-cell power at peak
-     - 11.7 mW
-     - sign-off power run, estimate
-   * - Total power at peak
-     - 30.6 mW
-     - sign-off power run, estimate
-   * - Static IR drop limit at peak, per rail
+     - 0 V
+   * - Current at peak (30.6 mW)
+     - 48.5 mA
+     - 48.5 mA
+   * - Mean current per bump
+     - 12.1 mA
+     - 12.1 mA
+   * - Static drop at peak
+     - 1.52% (9.6 mV)
+     - 1.29% (8.1 mV)
+   * - Static drop limit at peak
      - 2.4% (15.1 mV)
-     - 3% at 1.25 times peak
-   * - Static IR drop at peak
-     - 1.52% on VDD, 1.29% on VSS
-     - sign-off IR run, estimate
+     - 2.4% (15.1 mV)
 
 Peak power is the testbench's sustained workload on random BF16 rows with
-all lanes busy. The measured figures come from the sign-off run of the
-frozen RTL (build/final) at the slow corner. They are estimates, because
-the macros' power is only the requirement's figures and the activity comes
-from a simulation without cell delays. The drop limit covers the path from the bumps to the
-cells, and drop in the package is outside it.
-
-Scan
-====
-
-The block has 8 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - Chains
-     - Clock
-     - Contents
-   * - 0 to 6
-     - ``core_clk``
-     - Core-domain flops, lengths equal within 1%
-   * - 7
-     - ``fabric_clk``
-     - Fabric-domain flops
-
-In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-``scan_en`` opens every clock gate. A chain may invert, because the kit's
-scan flop has only an inverted output. The length and polarity of each
-chain are read from the stitched netlist. The macros are not scanned.
+all lanes busy, 18.9 mW of it in the macros at the requirements' figures.
+The figures are estimates, because the macros' power is only those
+figures and the activity comes from a simulation without cell delays. The
+drop limit covers the path from the bumps to the cells, and drop in the
+package is outside it.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the final layout and puts
-them in ``views`` under the build folder (``build/views`` by default, and
-``build/final/views`` for the sign-off run of the frozen RTL):
+``make views`` writes the views from the final layout into ``views`` under
+the build folder (``VIEW_DEF`` and ``VIEW_GDS`` name the layout,
+``VIEW_DIR`` the folder). ``make check-views`` reads them back, and fails
+when a view is missing or unreadable, when an edge has no timed path, or
+when a port's slack at the top differs from the flat block's by more than
+the tolerance above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 16 30 54
 
    * - View
      - File
-     - Content
+     - Read back
    * - GDS
      - ``cavally_egr.gds``
-     - The layout with the cells merged in
-   * - Netlist
-     - ``cavally_egr.v``
-     - The final netlist with scan stitched
+     - Present. It is a copy of the merged GDS that sign-off checked for
+       DRC and LVS.
    * - LEF
      - ``cavally_egr.lef``
-     - The abstract, with pins, obstructions and supply pins
+     - Read at the one-instance top, whose ports are its pins.
    * - Liberty
-     - ``cavally_egr_SS.lib``, ``cavally_egr_TT.lib``, ``cavally_egr_FF.lib``
-     - Timing views at the slow, typical and fast corners, written without
-       the port drivers
+     - ``cavally_egr_SS.lib``, ``cavally_egr_TT.lib``,
+       ``cavally_egr_FF.lib``, ``cavally_egr_shift_SS.lib``,
+       ``cavally_egr_shift_TT.lib``, ``cavally_egr_shift_FF.lib``
+     - Each timed at the top against the budgets of its mode, port by
+       port against the flat block at its corner.
+   * - Netlist
+     - ``cavally_egr.v``
+     - Present, not read back.
    * - SPEF
      - ``cavally_egr.spef``
-     - The extracted parasitics, one set, since the kit has one extraction
-       corner
+     - Read by the flat timing of the routed DEF, one corner per session.
    * - SDC
      - ``cavally_egr_func.sdc``, ``cavally_egr_shift.sdc``
-     - The functional and shift constraints
+     - Equal to the committed constraints. Run with and without
+       ``::hand_off_views``, each sets the drivers only without it.
 
-The SRAM timing views that the block's timing rests on are typical only,
-so every timing figure of the block is an estimate until the macros have
-characterized views.
+Each Liberty view is written in a session of its own, with one corner
+loaded, on the handed-over SPEF. It is written without the port drivers
+(``::hand_off_views``), because the timing model counts the driver of the
+clock port into every arc, which the chip would count a second time with
+its own driver. The SDC files keep the drivers for sign-off.
+
+The check was seen to fail on bad inputs. A Liberty view with the timing
+arcs of ``po_ready`` deleted failed with that port timed flat but not at
+the top. A Liberty view cut short failed as unreadable. A functional SDC
+without the driver condition failed, both as a copy that differs from the
+committed file and, given as the committed file, on its drivers. The views
+of ``build/final/views``, written before commit 525582f, failed with up to
+162 ps of difference (``po_last``) and a hold miss at the top of 20 ps on
+the north outputs, because their timing saw no wires, and they have no
+shift views. They must be written again with ``make views``.
+
+Known limits
+============
+
+* The timing model is written at nominal delay whatever derates the
+  session sets, so the top must apply its own on-chip variation to the
+  block's arcs.
+* The view turns the functional bounds on the reset and scan pins into
+  clocked arcs and leaves out the bound on ``scan_out``. In functional
+  operation these pins are therefore not timed correctly from the view.
+* The SRAM timing views are typical only, so every timing figure through
+  a macro is an estimate until the macros have characterized views.
+* The check restates the budgets and clocks of the constraints for the
+  top, so a change to them must be made in both.
