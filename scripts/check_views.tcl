@@ -63,6 +63,82 @@ proc port_slacks {} {
     return $found
 }
 
+# each port against its flat slack; returns the failures and the worst figures per group
+proc compare {other compared_groups tolerance_pct tolerance_ps} {
+    set failures {}
+    set table {}
+    dict for {port flat_slacks} [dict get $::flat ports] {
+        set group [group_of $port]
+        if {$group eq ""} continue
+        set compared [expr {$group in $compared_groups}]
+        set direction [dict get $flat_slacks direction]
+        foreach check {setup hold} {
+            if {![dict exists $flat_slacks $check]} continue
+            set key [list $group $direction $check]
+            set flat_slack [dict get $flat_slacks $check]
+            if {![dict exists $other $port $check]} {
+                lappend failures "$port $check is timed flat ([format %.1f $flat_slack] ps) but not at the top"
+                continue
+            }
+            set other_slack [dict get $other $port $check]
+            set difference [expr {$other_slack - $flat_slack}]
+            set clock [dict get $flat_slacks clock]
+            set latency [expr {[dict exists $::flat latency $clock] ? [dict get $::flat latency $clock] : 0.0}]
+            set tolerance [expr {$tolerance_pct / 100.0 * $latency + $tolerance_ps}]
+            if {$compared && abs($difference) > $tolerance} {
+                lappend failures "$port $check differs by [format %+.1f $difference] ps (flat [format %.1f $flat_slack], top [format %.1f $other_slack])"
+            }
+            if {![dict exists $table $key]} {
+                dict set table $key [list $flat_slack $other_slack $difference $difference $compared]
+            } else {
+                lassign [dict get $table $key] worst_flat worst_other low high
+                dict set table $key [list [expr {min($worst_flat, $flat_slack)}] [expr {min($worst_other, $other_slack)}] \
+                    [expr {min($low, $difference)}] [expr {max($high, $difference)}] $compared]
+            }
+        }
+    }
+    dict for {port slacks} $other {
+        if {[group_of $port] ne "" && ![dict exists $::flat ports $port]} {
+            lappend failures "$port is timed at the top but not flat"
+        }
+    }
+    foreach {group patterns} $::groups {
+        foreach direction {input output} {
+            if {$group eq "west_test" && $::mode eq "func" && $direction eq "output"} continue
+            if {![dict exists $table [list $group $direction setup]]} {
+                lappend failures "no timed $direction path in group $group"
+            }
+        }
+    }
+    return [list $failures $table]
+}
+
+proc report_table {file table label} {
+    set report [open $file w]
+    foreach channel [list stdout $report] {
+        puts $channel [format "%-6s %-7s %-10s %-7s %-6s %10s %10s %18s" mode corner group port check flat_ps ${label}_ps difference_ps]
+        foreach key [lsort [dict keys $table]] {
+            lassign $key group direction check
+            lassign [dict get $table $key] worst_flat worst_other low high compared
+            puts $channel [format "%-6s %-7s %-10s %-7s %-6s %10.1f %10.1f %8.1f to %6.1f%s" $::mode $::corner $group \
+                [expr {$direction eq "input" ? "in" : "out"}] $check $worst_flat $worst_other $low $high \
+                [expr {$compared ? "" : "  bound, not compared"}]]
+        }
+    }
+    close $report
+}
+
+proc finish {failures label} {
+    if {[llength $failures]} {
+        foreach failure [lrange $failures 0 19] {
+            puts "check_views: $failure"
+        }
+        fail "$label $::mode $::corner: [llength $failures] differences"
+    }
+    puts "check_views: PASS $label $::mode $::corner"
+    exit 0
+}
+
 if {$step eq "flat"} {
     foreach name {CHECK_DEF CHECK_SPEF} {
         if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -94,10 +170,10 @@ if {$step eq "flat"} {
     exit 0
 }
 
-if {$step ne "view"} {
-    fail "CHECK_STEP is flat or view, not $step"
+if {$step ni {view netlist}} {
+    fail "CHECK_STEP is flat, view or netlist, not $step"
 }
-foreach name {CHECK_TOLERANCE_PCT CHECK_TOLERANCE_PS} {
+foreach name {CHECK_TOLERANCE_PCT CHECK_TOLERANCE_PS CHECK_NETLIST_TOLERANCE_PS} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -106,6 +182,36 @@ if {![file readable $flat_file]} {
     fail "$flat_file is missing, run the flat step first"
 }
 source $flat_file
+set top_file $::env(CHECK_OUT)/${top}_top_$mode.v
+
+# The netlist and its parasitics under the same top, with the block's own constraints, as the chip
+# times a block flat. They must give the flat block's slack.
+if {$step eq "netlist"} {
+    foreach file [list $view_dir/$top.v $view_dir/$top.spef $top_file] {
+        if {![file isfile $file] || [file size $file] == 0} {
+            fail "$file is missing or empty"
+        }
+    }
+    foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    if {[catch {read_verilog $view_dir/$top.v} message]} {
+        fail "$top.v is unreadable: $message"
+    }
+    read_verilog $top_file
+    link_design -hier ${top}_top
+    if {[catch {read_spef -path u_block $view_dir/$top.spef} message]} {
+        fail "$top.spef is unreadable: $message"
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    lassign [compare [port_slacks] [dict keys $groups] 0 $::env(CHECK_NETLIST_TOLERANCE_PS)] failures table
+    report_table $::env(CHECK_OUT)/netlist_${mode}_$corner.txt $table netlist
+    finish $failures netlist
+}
 
 # every view is present
 foreach file [list $top.gds $top.lef $top.v $top.spef $library.lib ${top}_$mode.sdc] {
@@ -182,7 +288,6 @@ foreach term [$master getMTerms] {
     }
     dict set directions $name [string tolower [$term getIoType]]
 }
-set top_file $::env(CHECK_OUT)/${top}_top_$mode.v
 set out [open $top_file w]
 puts $out "module ${top}_top ([join [dict keys $directions] {, }]);"
 dict for {name direction} $directions {
@@ -280,73 +385,8 @@ set compared_groups [dict keys $budgets]
 if {$mode eq "shift"} {
     lappend compared_groups west_test
 }
-set view_ports [port_slacks]
-set failures {}
-set table {}
-dict for {port flat_slacks} [dict get $flat ports] {
-    set group [group_of $port]
-    if {$group eq ""} continue
-    set compared [expr {$group in $compared_groups}]
-    set direction [dict get $flat_slacks direction]
-    foreach check {setup hold} {
-        if {![dict exists $flat_slacks $check]} continue
-        set key [list $group $direction $check]
-        set flat_slack [dict get $flat_slacks $check]
-        if {![dict exists $view_ports $port $check]} {
-            lappend failures "$port $check is timed flat ([format %.1f $flat_slack] ps) but not at the top"
-            continue
-        }
-        set view_slack [dict get $view_ports $port $check]
-        set difference [expr {$view_slack - $flat_slack}]
-        set clock [dict get $flat_slacks clock]
-        set latency [expr {[dict exists $flat latency $clock] ? [dict get $flat latency $clock] : 0.0}]
-        set tolerance [expr {$::env(CHECK_TOLERANCE_PCT) / 100.0 * $latency + $::env(CHECK_TOLERANCE_PS)}]
-        if {$compared && abs($difference) > $tolerance} {
-            lappend failures "$port $check differs by [format %+.1f $difference] ps (flat [format %.1f $flat_slack], view [format %.1f $view_slack])"
-        }
-        if {![dict exists $table $key]} {
-            dict set table $key [list $flat_slack $view_slack $difference $difference $compared]
-        } else {
-            lassign [dict get $table $key] worst_flat worst_view low high
-            dict set table $key [list [expr {min($worst_flat, $flat_slack)}] [expr {min($worst_view, $view_slack)}] \
-                [expr {min($low, $difference)}] [expr {max($high, $difference)}] $compared]
-        }
-    }
-}
-dict for {port view_slacks} $view_ports {
-    if {[group_of $port] ne "" && ![dict exists $flat ports $port]} {
-        lappend failures "$port is timed at the top but not flat"
-    }
-}
+lassign [compare [port_slacks] $compared_groups $::env(CHECK_TOLERANCE_PCT) $::env(CHECK_TOLERANCE_PS)] failures table
 
-# a timed path in every group
-foreach {group patterns} $groups {
-    foreach direction {input output} {
-        if {$group eq "west_test" && $mode eq "func" && $direction eq "output"} continue
-        if {![dict exists $table [list $group $direction setup]]} {
-            lappend failures "no timed $direction path in group $group"
-        }
-    }
-}
-
-set report [open $::env(CHECK_OUT)/boundary_${mode}_$corner.txt w]
-foreach channel [list stdout $report] {
-    puts $channel [format "%-6s %-7s %-10s %-7s %-6s %10s %10s %18s" mode corner group port check flat_ps view_ps difference_ps]
-    foreach key [lsort [dict keys $table]] {
-        lassign $key group direction check
-        lassign [dict get $table $key] worst_flat worst_view low high compared
-        puts $channel [format "%-6s %-7s %-10s %-7s %-6s %10.1f %10.1f %8.1f to %6.1f%s" $mode $corner $group \
-            [expr {$direction eq "input" ? "in" : "out"}] $check $worst_flat $worst_view $low $high \
-            [expr {$compared ? "" : "  bound, not compared"}]]
-    }
-    puts $channel "mean arrival core_clk [format %.1f [dict get $flat latency core_clk]] ps, fabric_clk [format %.1f [dict get $flat latency fabric_clk]] ps, tolerance $::env(CHECK_TOLERANCE_PCT)% of it plus $::env(CHECK_TOLERANCE_PS) ps"
-}
-close $report
-
-if {[llength $failures]} {
-    foreach failure [lrange $failures 0 19] {
-        puts "check_views: $failure"
-    }
-    fail "$mode $corner: [llength $failures] differences"
-}
-puts "check_views: PASS $mode $corner"
+report_table $::env(CHECK_OUT)/boundary_${mode}_$corner.txt $table view
+puts "mean arrival core_clk [format %.1f [dict get $flat latency core_clk]] ps, fabric_clk [format %.1f [dict get $flat latency fabric_clk]] ps, tolerance $::env(CHECK_TOLERANCE_PCT)% of it plus $::env(CHECK_TOLERANCE_PS) ps"
+finish $failures view
