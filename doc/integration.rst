@@ -314,7 +314,8 @@ the build folder (``VIEW_DEF`` and ``VIEW_GDS`` name the layout,
 ``VIEW_DIR`` the folder). ``make check-views`` reads them back, and fails
 when a view is missing or unreadable, when an edge has no timed path, or
 when a port's slack at the top differs from the flat block's by more than
-the tolerance above.
+the tolerance above. The netlist under the top gives the flat block's slack
+within 4 ps at every port, corner and mode, and is held to 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +326,8 @@ the tolerance above.
      - Read back
    * - GDS
      - ``cavally_egr.gds``
-     - Present. It is a copy of the merged GDS that sign-off checked for
-       DRC and LVS.
+     - Equal byte for byte to the layout's merged GDS, which sign-off
+       checked for DRC and LVS.
    * - LEF
      - ``cavally_egr.lef``
      - Read at the one-instance top, whose ports are its pins.
@@ -338,10 +339,12 @@ the tolerance above.
        port against the flat block at its corner.
    * - Netlist
      - ``cavally_egr.v``
-     - Present, not read back.
+     - Read under the one-instance top with the SPEF and the block's own
+       constraints, port by port against the flat block.
    * - SPEF
      - ``cavally_egr.spef``
-     - Read by the flat timing of the routed DEF, one corner per session.
+     - Read by the flat timing of the routed DEF, one corner per session,
+       and under the top with the netlist (``read_spef -path``).
    * - SDC
      - ``cavally_egr_func.sdc``, ``cavally_egr_shift.sdc``
      - Equal to the committed constraints. Run with and without
@@ -355,7 +358,8 @@ its own driver. The SDC files keep the drivers for sign-off.
 
 The check was seen to fail on bad inputs. A Liberty view with the timing
 arcs of ``po_ready`` deleted failed with that port timed flat but not at
-the top. A Liberty view cut short failed as unreadable. A functional SDC
+the top, and so did a netlist without the output buffer of
+``po_data[255]``. A GDS other than the layout's failed the comparison. A Liberty view cut short failed as unreadable. A functional SDC
 without the driver condition failed, both as a copy that differs from the
 committed file and, given as the committed file, on its drivers. The views
 of ``build/final/views``, written before commit 525582f, failed with up to
@@ -374,5 +378,7 @@ Known limits
   operation these pins are therefore not timed correctly from the view.
 * The SRAM timing views are typical only, so every timing figure through
   a macro is an estimate until the macros have characterized views.
+* Read under a top with ``read_spef -path``, the netlist loses the delay
+  of the wire from an output's last cell to its pin, up to 4 ps.
 * The check restates the budgets and clocks of the constraints for the
   top, so a change to them must be made in both.
