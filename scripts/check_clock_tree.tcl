@@ -1,4 +1,4 @@
-foreach name {CHECK_DEF CHECK_SPEF CHECK_CORNER CHECK_SDC SKEW_LIMIT_PCT LATENCY_LIMIT_PCT MACRO_OFFSET_LIMIT_PCT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS} {
+foreach name {CHECK_DEF CHECK_SPEF CHECK_CORNER CHECK_SDC CHECK_MODE SKEW_LIMIT_PCT LATENCY_LIMIT_PCT MACRO_OFFSET_LIMIT_PCT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS} {
     if {![info exists ::env($name)]} {
         puts stderr "check_clock_tree: $name is not set"
         exit 2
@@ -15,6 +15,7 @@ foreach file [list $::env(CHECK_DEF) $::env(CHECK_SPEF) $::env(CHECK_SDC)] {
         exit 1
     }
 }
+set tag "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -24,32 +25,82 @@ foreach library [concat $::env($libraries_name) $::env(MACRO_LIBS)] {
 }
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
+
+# The timer has no query for a clock-path slew limit, so each set_max_transition -clock_path is recorded as the
+# constraints are read.
+set clock_slew_limits {}
+rename sta::set_slew_limit_clk sta::set_slew_limit_clk_recorded
+proc sta::set_slew_limit_clk {clock edges path_type min_max slew} {
+    if {$path_type eq "clk" && $min_max eq "max"} {
+        set name [get_name $clock]
+        if {![dict exists $::clock_slew_limits $name] || $slew < [dict get $::clock_slew_limits $name]} {
+            dict set ::clock_slew_limits $name $slew
+        }
+    }
+    sta::set_slew_limit_clk_recorded $clock $edges $path_type $min_max $slew
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
-# Latency of the rising edge at every register clock pin, midway between early and late, and skew as its spread
-# over the flops. A pin with no finite arrival is not clocked in this mode: a clock gate whose test enable is held
-# at 1 by case analysis stops the timer's clock, so shift mode sees only the ungated flops.
-set macro_names {}
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, which leaves every gated
+# register untimed in shift. Release scan_en in every mode: the gate's rising clock arc has no condition on the test
+# enable, so the arrivals and slews are those of the mode.
+unset_case_analysis [get_ports scan_en]
+
+# every register and macro clock pin of the layout, by master
+set expected_flops {}
+set expected_macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_names [string map {\\ ""} [$inst getName]]
+    set master [$inst getMaster]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$master isBlock]} {
+        foreach mterm [$master getMTerms] {
+            if {[regexp {^[rw]?clk$} [$mterm getName]]} {
+                dict set expected_macro_pins "$name/[$mterm getName]" 1
+            }
+        }
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        dict set expected_flops $name 1
     }
 }
+
+# slew at every pin of each clock's tree, from the port through buffers and gates to the sinks
+set tree_pins {}
+set tree_slew {}
+set tree_worst_pin {}
+set clock_sources [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]]
+foreach pin [concat $clock_sources [get_pins -hierarchical *]] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} continue
+    set slew [get_property $pin slew_max]
+    foreach clock $clocks {
+        set name [get_name $clock]
+        dict incr tree_pins $name
+        if {![dict exists $tree_slew $name] || $slew > [dict get $tree_slew $name]} {
+            dict set tree_slew $name $slew
+            dict set tree_worst_pin $name [get_full_name $pin]
+        }
+    }
+}
+
+# latency at every sink, midway between early and late, and skew as its spread over the flops
 set faults 0
-set measured 0
+set measured_flops {}
+set measured_macro_pins {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
     set flops {}
     set macros {}
+    set flop_slew 0.0
+    set macro_slew 0.0
     set untimed 0
-    set sinks [all_registers -clock $name -rise_clock $name -clock_pins]
-    foreach macro $macro_names {
-        foreach pin [get_pins -quiet [string map {[ \[ ] \]} $macro]/*clk] {
-            if {$name in [lmap found [get_property $pin clocks] { get_name $found }]} {
-                lappend sinks $pin
-            }
+    set sinks [all_registers -clock $name -clock_pins]
+    foreach pin_name [dict keys $expected_macro_pins] {
+        set pin [get_pins -quiet [string map {[ \[ ] \]} $pin_name]]
+        if {$pin ne "" && $name in [lmap found [get_property $pin clocks] { get_name $found }]} {
+            lappend sinks $pin
         }
     }
     set seen {}
@@ -63,44 +114,83 @@ foreach clock [all_clocks] {
             incr untimed
             continue
         }
-        set owner [get_full_name [get_cells -of_objects $pin]]
-        if {$owner in $macro_names} {
+        set slew [get_property $pin slew_max]
+        if {[dict exists $expected_macro_pins $pin_name]} {
             lappend macros [expr {($early + $late) / 2.0}]
+            set macro_slew [expr {max($macro_slew, $slew)}]
+            dict incr measured_macro_pins $pin_name
         } else {
             lappend flops [expr {($early + $late) / 2.0}]
+            set flop_slew [expr {max($flop_slew, $slew)}]
+            dict incr measured_flops [get_full_name [get_cells -of_objects $pin]]
         }
     }
     if {[llength $flops] == 0} {
-        puts "check_clock_tree: $name reaches no register with a finite arrival"
+        puts "$name $tag: reaches no register with a finite arrival"
         incr faults
         continue
     }
-    incr measured
+
     set least [tcl::mathfunc::min {*}$flops]
     set most [tcl::mathfunc::max {*}$flops]
     set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
     set skew [expr {$most - $least}]
     set skew_limit [expr {$period * $::env(SKEW_LIMIT_PCT) / 100.0}]
     set latency_limit [expr {$period * $::env(LATENCY_LIMIT_PCT) / 100.0}]
-    puts [format "%s %s: %d flops, latency %.1f to %.1f ps (mean %.1f, limit %.1f), skew %.1f ps (limit %.1f), %d pins untimed" \
-        $name $::env(CHECK_CORNER) [llength $flops] $least $most $mean $latency_limit $skew $skew_limit $untimed]
-    if {$skew > $skew_limit || $most > $latency_limit} {
+    puts [format "%s %s: %d flops, latency %.1f to %.1f ps (mean %.1f, limit %.1f), skew %.1f ps (limit %.1f), slew %.1f ps, %d pins untimed" \
+        $name $tag [llength $flops] $least $most $mean $latency_limit $skew $skew_limit $flop_slew $untimed]
+    if {$skew > $skew_limit || $most > $latency_limit || $untimed > 0} {
         incr faults
     }
+
     if {[llength $macros] > 0} {
         set offsets [lmap latency $macros { expr {$latency - $mean} }]
         set offset_limit [expr {$period * $::env(MACRO_OFFSET_LIMIT_PCT) / 100.0}]
         set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
-        puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps from the flops' mean (limit %.1f)" $name $::env(CHECK_CORNER) \
-            [llength $macros] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset_limit]
+        puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps from the flops' mean (limit %.1f), slew %.1f ps" $name $tag \
+            [llength $macros] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset_limit $macro_slew]
         if {$worst > $offset_limit} {
             incr faults
         }
     }
+
+    set tree_worst [dict get $tree_slew $name]
+    set limit_text "no clock-path limit in the constraints"
+    if {[dict exists $clock_slew_limits $name]} {
+        set slew_limit [sta::time_sta_ui [dict get $clock_slew_limits $name]]
+        set limit_text [format "limit %.1f" $slew_limit]
+        if {$tree_worst > $slew_limit} {
+            set limit_text "over the limit of [format %.1f $slew_limit]"
+            incr faults
+        }
+    }
+    puts [format "%s %s: %d pins of the tree, slew at most %.1f ps (%s), %s" $name $tag \
+        [dict get $tree_pins $name] $tree_worst [dict get $tree_worst_pin $name] $limit_text]
 }
 
-if {$measured == 0 || $faults > 0} {
-    puts "check_clock_tree: FAIL"
+# every register and macro clock pin measured exactly once
+set flop_count [dict size $expected_flops]
+set macro_count [dict size $expected_macro_pins]
+set flop_total [tcl::mathop::+ 0 {*}[dict values $measured_flops]]
+set macro_total [tcl::mathop::+ 0 {*}[dict values $measured_macro_pins]]
+puts "check_clock_tree $tag: $flop_total of $flop_count flops and $macro_total of $macro_count macro clock pins measured"
+if {$flop_count == 0 || $macro_count == 0} {
+    puts "check_clock_tree $tag: the layout holds no registers or no macro clock pins"
+    incr faults
+}
+set missing {}
+foreach sink [concat [dict keys $expected_flops] [dict keys $expected_macro_pins]] {
+    if {![dict exists $measured_flops $sink] && ![dict exists $measured_macro_pins $sink]} {
+        lappend missing $sink
+    }
+}
+if {$flop_total != $flop_count || $macro_total != $macro_count || [llength $missing] > 0} {
+    puts "check_clock_tree $tag: [llength $missing] sinks not measured, for example [join [lrange $missing 0 4] {, }]"
+    incr faults
+}
+
+if {$faults > 0} {
+    puts "check_clock_tree $tag: FAIL"
     exit 1
 }
-puts "check_clock_tree: PASS"
+puts "check_clock_tree $tag: PASS"
