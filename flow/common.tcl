@@ -17,15 +17,18 @@ proc read_libraries {} {
   }
 }
 
-# Both modes are timed at the slow and the fast corner. The SRAMs have a typical view alone,
-# which serves both corners under the constraints' own derate.
+# Both modes are timed at the slow and the fast corner, or at the one corner that FLOW_CORNER names.
+# The SRAMs have a typical view alone, which serves both corners under the constraints' own derate.
+set scene_corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]
+set scenes [concat {*}[lmap mode {func shift} { lmap corner $scene_corners { string cat $mode _ $corner } }]]
+
 proc read_constraints {} {
   read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
   read_sdc -mode func $::env(FLOW_SDC)
   if {![info exists ::scenes_defined]} {
-    foreach mode {func shift} {
-      define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
-      define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+    foreach scene $::scenes {
+      lassign [split $scene _] mode corner
+      define_scene $scene -mode $mode -liberty [concat [set ::${corner}_libs] $::macro_libs]
     }
     set ::scenes_defined 1
   }
@@ -129,7 +132,7 @@ proc run_hook {point} {
 }
 
 proc report_scene_slacks {{channel stdout}} {
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene $::scenes {
     foreach delay {max min} {
       set worst ""
       foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {

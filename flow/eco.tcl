@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-require_stage_input 7_route
-load_stage 7_route
+set from_stage $::env(ECO_FROM)
+set to_stage $::env(ECO_TO)
+require_stage_input $from_stage
+load_stage $from_stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -13,7 +15,7 @@ run_hook eco_pre
 # routed parasitics, and estimates from the global routes for nets that the repair changes
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_spef $results_dir/7_route.spef
+read_spef $results_dir/$from_stage.spef
 puts "before the repair"
 report_scene_slacks
 
@@ -32,9 +34,13 @@ foreach net [$block getNets] {
   }
 }
 
-# hold, then setup, with the cells in place
+# hold at the fast corner, then setup and hold at the slow one, with the cells in place
+# Each corner is repaired in a session of its own. With both loaded, the port budgets take one
+# reference register for both corners, and hold at the fast corner read about 5 ps better than at sign-off.
+if {"slow" in $scene_corners} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 
 # new and resized cells legalized around the routed ones
 set held {}
@@ -86,10 +92,10 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $rewired wires removed"
 
 # routes of the touched nets
-global_route -end_incremental -congestion_report_file $results_dir/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $results_dir/reports/${to_stage}_congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $results_dir/reports/eco_drc.rpt \
+detailed_route -output_drc $results_dir/reports/${to_stage}_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-reroute_faulty_nets $results_dir/reports/eco_drc.rpt
+reroute_faulty_nets $results_dir/reports/${to_stage}_drc.rpt
 run_hook eco_post
-save_stage 8_eco
+save_stage $to_stage

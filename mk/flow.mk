@@ -64,12 +64,19 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tc
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
 	$(call run_stage,route,7_route)
 
-# post-route timing repair on extracted parasitics, each extraction in a session of its own
+# post-route timing repair on extracted parasitics, at the fast corner and then at the slow one,
+# each repair and extraction in a session of its own
 $(FLOW_DIR)/7_route.spef: $(FLOW_DIR)/7_route.odb flow/extract.tcl
 	export EXTRACT_STAGE=7_route; $(call run_stage,extract,7_extract)
 
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl
-	$(call run_stage,eco,8_eco)
+$(FLOW_DIR)/8_eco_hold.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl
+	export FLOW_CORNER=fast ECO_FROM=7_route ECO_TO=8_eco_hold; $(call run_stage,eco,8_eco_hold)
+
+$(FLOW_DIR)/8_eco_hold.spef: $(FLOW_DIR)/8_eco_hold.odb flow/extract.tcl
+	export EXTRACT_STAGE=8_eco_hold; $(call run_stage,extract,8_extract_hold)
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco_hold.odb $(FLOW_DIR)/8_eco_hold.spef flow/eco.tcl
+	export FLOW_CORNER=slow ECO_FROM=8_eco_hold ECO_TO=8_eco; $(call run_stage,eco,8_eco)
 
 $(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/8_eco.odb flow/extract.tcl
 	export EXTRACT_STAGE=8_eco; $(call run_stage,extract,8_extract)
