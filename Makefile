@@ -167,18 +167,26 @@ $(CELL_MODELS): scripts/cell_models.py
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 
-# hand-off views; the kit has one set of RC rules, so the slow corner's run writes the parasitics for all
-$(VIEW_DIR)/$(TOP).spef: $(FINAL_DEF) scripts/write_views.tcl
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=SS VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl >$(VIEW_DIR).SS.log 2>&1 \
-		|| { tail -20 $(VIEW_DIR).SS.log; exit 1; }
+# hand-off views of the routed layout in VIEW_DEF; the kit has one set of RC rules, so the slow corner's
+# functional run writes the parasitics, and every timing view is written on them
+VIEW_DEF ?= $(FINAL_DEF)
+VIEW_GDS ?= $(FINAL_GDS)
+VIEW_CORNERS = SS TT FF
+write_view = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl \
+	>$(VIEW_DIR).$(2)_$(1).log 2>&1 || { tail -20 $(VIEW_DIR).$(2)_$(1).log; exit 1; }
 
-views: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).spef
-	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+$(VIEW_DIR)/$(TOP).spef: $(VIEW_DEF) scripts/write_views.tcl
+	mkdir -p $(VIEW_DIR)
+	$(call write_view,SS,func)
+
+views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
+	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	for corner in TT FF; do \
-		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/write_views.tcl >$(VIEW_DIR).$$corner.log 2>&1 \
-			|| { tail -20 $(VIEW_DIR).$$corner.log; exit 1; }; \
+	for corner in $(filter-out SS,$(VIEW_CORNERS)); do \
+		$(call write_view,$$corner,func); \
+	done
+	for corner in $(VIEW_CORNERS); do \
+		$(call write_view,$$corner,shift); \
 	done
 	ls -l $(VIEW_DIR)
 
