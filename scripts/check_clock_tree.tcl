@@ -1,4 +1,4 @@
-foreach name {CHECK_DEF CHECK_SPEF CHECK_CORNER CHECK_SDC CHECK_MODE SKEW_LIMIT_PCT LATENCY_LIMIT_PCT MACRO_OFFSET_LIMIT_PCT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS} {
+foreach name {CHECK_DEF CHECK_SPEF CHECK_CORNER CHECK_SDC SKEW_LIMIT_PCT LATENCY_LIMIT_PCT MACRO_OFFSET_LIMIT_PCT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS} {
     if {![info exists ::env($name)]} {
         puts stderr "check_clock_tree: $name is not set"
         exit 2
@@ -15,7 +15,11 @@ foreach file [list $::env(CHECK_DEF) $::env(CHECK_SPEF) $::env(CHECK_SDC)] {
         exit 1
     }
 }
-set tag "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
+if {![regexp {_([a-z]+)\.sdc$} [file tail $::env(CHECK_SDC)] -> mode]} {
+    puts stderr "check_clock_tree: no mode in the name of $::env(CHECK_SDC)"
+    exit 2
+}
+set tag "$mode $::env(CHECK_CORNER)"
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
