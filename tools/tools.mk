@@ -32,6 +32,13 @@ equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) "$(SS_LIBS) $(MACRO_LIBS)" $(RT
 # simulator on gate netlists, four states, no delays
 SIM_NETLIST = $(SIM_BIN) sim -nospecify --threads $(THREADS)
 
+# switching activity of a netlist run as SAIF, of SCOPE from FROM_PS to the end of the run:
+# $(call sim_netlist_activity,TOP,FILES,PLUSARGS,SCOPE,FROM_PS,SAIF)
+# The registers start from a seeded random state, because from X the workload's outputs turn unknown within
+# 330 cycles in four states.
+sim_netlist_activity = $(SIM_NETLIST) -initreg random:1 --top $(1) $(2) $(3) \
+	--activity $(6) --activity-scope $(subst /,.,$(4)) --activity-from $(5)
+
 $(CHECK_DIR)/xprop/%.pass: $(CELL_MODELS)
 	mkdir -p $(@D)
 	rm -f $@
