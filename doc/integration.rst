@@ -12,8 +12,9 @@ from the package's bumps through its own bump view and power grid.
 
 The ports, registers and resets are specified in the interface
 specification. The design, floorplan and budgets are in the plan. Unless a
-figure names another run, it comes from the sign-off run of the frozen
-RTL's layout (``build/final``).
+figure names another run, it comes from the signed-off layout, which the
+flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
+and from the sign-off run on it.
 
 Clocks
 ======
@@ -47,29 +48,29 @@ start at their west pins.
      - TT
      - FF
    * - ``core_clk``, port registers
-     - 257.1
-     - 186.6
-     - 146.9
+     - 268.2
+     - 195.8
+     - 154.5
    * - ``core_clk``, every register
-     - 262.0
-     - 191.4
-     - 151.6
+     - 272.8
+     - 200.1
+     - 158.8
    * - ``fabric_clk``, port registers
-     - 97.3
-     - 69.8
-     - 54.6
+     - 97.2
+     - 69.5
+     - 54.2
    * - ``fabric_clk``, every register
-     - 99.3
-     - 71.5
-     - 56.2
+     - 99.0
+     - 71.0
+     - 55.6
 
 The port-register figures are the sign-off report's (``clock_arrival_*``),
 the same in both modes. The figures over every register come from
 ``make check-views`` on the same layout (see Hand-off views). The port
 budgets count from the mean over every register, so the chip-level tree
-must deliver each partner's clock at that arrival. The port registers of
-``core_clk`` lie within 10 ps of their mean at the slow corner, and those
-of ``fabric_clk`` within 4 ps.
+must deliver each partner's clock at that arrival. The skew over the port
+registers at the slow corner is 22.0 ps (the sign-off report's
+``port_skew_ns``).
 
 Resets
 ======
@@ -106,8 +107,8 @@ from the mean clock arrival over the block's registers, and the block is
 signed off with a BUFx4 driving every input and 5 fF on every output.
 
 The slacks below are the worst over each edge, timed in two ways by
-``make check-views``, run on the sign-off layout with views written by
-``make views`` with the view writer of commit 525582f. Flat is the routed block with its
+``make check-views``, run on the signed-off layout with the views that
+``make views`` wrote from it. Flat is the routed block with its
 parasitics and its own constraints. View is a one-instance top built from
 the abstract and the Liberty view, with the partners' clocks at the mean
 arrival and 5% on-chip variation.
@@ -126,79 +127,186 @@ arrival and 5% on-chip variation.
    * - North
      - in
      - 450 ps
-     - 44.7
-     - 68.1
-     - 15.3
-     - 27.3
+     - 74.1
+     - 97.3
+     - 9.8
+     - 22.6
    * - North
      - out
      - 480 ps
+     - 79.2
      - 88.2
-     - 98.0
-     - 35.0
-     - 40.1
+     - 37.9
+     - 43.3
    * - South
      - in
      - 330 ps
-     - 156.7
-     - 180.1
-     - 20.1
-     - 32.1
+     - 127.9
+     - 151.0
+     - 10.9
+     - 23.8
    * - South
      - out
      - 330 ps
-     - 338.9
-     - 348.5
-     - 31.0
-     - 36.0
+     - 283.7
+     - 292.9
+     - 37.9
+     - 43.3
    * - West
      - in
      - 1.1 ns
-     - 1,016.8
-     - 1,025.9
-     - -0.5
-     - 4.4
+     - 1,002.8
+     - 1,012.0
+     - 14.6
+     - 19.6
    * - West
      - out
      - 1.1 ns
-     - 1,159.5
-     - 1,161.3
-     - 38.5
-     - 40.4
+     - 1,136.2
+     - 1,138.1
+     - 43.3
+     - 45.3
 
 In scan shift every port has a budget of 5 ns on its chain's clock, and the
-worst setup slack is 4,340.3 ps flat (``core_rst_n`` at SS). The hold
+worst setup slack is 4,509.3 ps flat (a west input at SS). The hold
 slacks are those of the functional mode, since the minimum delays are the
 same. The reset pins and the scan ends have no budget in functional
 operation. The block bounds each of their wires to one core period, which
-leaves at least 672 ps at SS.
+leaves at least 650 ps at SS.
 
-The view reads the inputs better than the flat block by up to 23.6 ps at
-SS, 15.9 ps at TT and 12.4 ps at FF on ``core_clk``. The flat block counts
+The view reads the inputs better than the flat block by up to 23.4 ps at
+SS, 16.8 ps at TT and 13.2 ps at FF on ``core_clk``. The flat block counts
 an input's budget from its reference register's late clock arrival for
 setup and its early one for hold, which lie 8 to 9% either side of the
 mean. The top takes the partner's clock at the mean, because the chip's
 own tree and variation stand in for the rest. The outputs agree within
-12 ps. The check holds every port to 10% of its clock's mean arrival plus
+10 ps. The check holds every port to 10% of its clock's mean arrival plus
 5 ps.
 
 Timing for both modes
 =====================
 
-The tables of this section come from ``make timing-report``.
+The tables of this section come from ``make timing-report``, which times
+the routed layout with the handed-over SPEF in one session for each mode
+and corner. Its excerpt is ``runs/timing_excerpt.txt``. No endpoint fails
+setup or hold in either mode at any corner, and every one of the 8,480
+register clock pins is clocked in both modes. The SPEF is the layout
+tool's extraction, which carries about 12% more wire capacitance than the
+sign-off command's own, so setup reads up to 15 ps worse here than at
+sign-off (+25.8 ps against +40.8 ps at SS) and hold within 1 ps.
+
+.. list-table:: Functional mode, slack and clock figures in ps
+   :header-rows: 1
+   :widths: 10 14 15 15 30 16
+
+   * - Corner
+     - Clock
+     - Setup WNS
+     - Hold WNS
+     - Latency min / mean / max
+     - Skew
+   * - SS
+     - ``core_clk``
+     - 25.80
+     - 34.61
+     - 260.5 / 272.7 / 295.7
+     - 35.3
+   * - SS
+     - ``fabric_clk``
+     - 1002.82
+     - 42.38
+     - 96.1 / 99.0 / 102.3
+     - 6.2
+   * - TT
+     - ``core_clk``
+     - 179.08
+     - 17.49
+     - 188.8 / 200.1 / 215.6
+     - 26.9
+   * - TT
+     - ``fabric_clk``
+     - 1110.63
+     - 24.79
+     - 67.9 / 71.0 / 74.4
+     - 6.5
+   * - FF
+     - ``core_clk``
+     - 233.03
+     - 9.84
+     - 147.6 / 158.8 / 172.5
+     - 24.9
+   * - FF
+     - ``fabric_clk``
+     - 1170.23
+     - 14.55
+     - 52.4 / 55.6 / 59.2
+     - 6.8
+
+.. list-table:: Scan shift, slack and clock figures in ps
+   :header-rows: 1
+   :widths: 10 14 15 15 30 16
+
+   * - Corner
+     - Clock
+     - Setup WNS
+     - Hold WNS
+     - Latency min / mean / max
+     - Skew
+   * - SS
+     - ``core_clk``
+     - 4315.58
+     - 34.61
+     - 260.5 / 272.7 / 295.7
+     - 35.3
+   * - SS
+     - ``fabric_clk``
+     - 4602.82
+     - 42.38
+     - 96.1 / 99.0 / 102.3
+     - 6.2
+   * - TT
+     - ``core_clk``
+     - 4513.71
+     - 17.49
+     - 188.8 / 200.1 / 215.6
+     - 26.9
+   * - TT
+     - ``fabric_clk``
+     - 4710.63
+     - 24.79
+     - 67.9 / 71.0 / 74.4
+     - 6.5
+   * - FF
+     - ``core_clk``
+     - 4619.72
+     - 9.84
+     - 147.6 / 158.8 / 172.5
+     - 24.9
+   * - FF
+     - ``fabric_clk``
+     - 4770.23
+     - 14.55
+     - 52.4 / 55.6 / 59.2
+     - 6.8
+
+The port-group slacks of the functional mode are those of the flat
+timing under Port timing. In scan shift every port has 5 ns outside, and
+the worst port slack is 4,509 ps for setup (west inputs at SS) and 9.8 ps
+for hold (north inputs at FF, as in the functional mode).
 
 Margins at the boundary
 =======================
 
-The tightest boundary paths are the north inputs, with 44.7 ps of setup
-slack at SS (``po_ready``). Hold at the AHB write data inputs is at zero at
-FF. The check's timer reads -0.5 ps on ``ahb_hwdata[19]``, and sign-off
-reads +0.38 ps on its worst hold path, which starts at an AHB input. The
-fabric's own hold margin on ``ahb_hwdata`` must therefore cover any skew
-between its clock and the block's mean ``fabric_clk`` arrival. The block's
-static drop at 1.25 times peak is 1.90% on VDD and 1.61% on VSS, which
-leaves 1.10% and 1.39% of the 3% limit for any drop at the chip level that
-adds to the block's.
+The tightest boundary paths for setup are the north inputs, with 74.1 ps
+of slack at SS flat. For hold they are the lookup and row-return inputs
+into their skid buffers, with 9.3 ps at FF at sign-off (``lk_data[7]``)
+and 9.8 ps by the flat timing above. These margins are what the
+block leaves for skew between the partners' clocks and the block's mean
+arrival, and for the few picoseconds that flat timing at the top reads
+worse than the block alone. The block's static drop at 1.25 times peak is
+1.83% on VDD and 1.80% on VSS by the hand-off report, which leaves 1.17%
+and 1.20% of the 3% limit for any drop at the chip level that adds to the
+block's.
 
 Pins
 ====
@@ -286,21 +394,24 @@ Power per rail
    * - Supply at sign-off (SS)
      - 0.63 V
      - 0 V
-   * - Current at peak (30.6 mW)
-     - 48.5 mA
-     - 48.5 mA
+   * - Current at peak (30.9 mW)
+     - 49.0 mA
+     - 49.0 mA
    * - Mean current per bump
-     - 12.1 mA
-     - 12.1 mA
-   * - Static drop at peak
-     - 1.52% (9.6 mV)
-     - 1.29% (8.1 mV)
-   * - Static drop limit at peak
-     - 2.4% (15.1 mV)
-     - 2.4% (15.1 mV)
+     - 12.2 mA
+     - 12.2 mA
+   * - Static drop at 1.25 times peak, hand-off report
+     - 1.83% (11.5 mV)
+     - 1.80% (11.3 mV)
+   * - Static drop limit at 1.25 times peak
+     - 3% (18.9 mV)
+     - 3% (18.9 mV)
 
 Peak power is the testbench's sustained workload on random BF16 rows with
-all lanes busy, 18.9 mW of it in the macros at the requirements' figures.
+all lanes busy, 18.7 mW of it in the macros at the requirements' figures.
+The power and drop come from ``make ir-report``, described in the plan,
+Drop at 1.25 times peak, whose excerpt is ``runs/ir_peak_excerpt.txt``.
+The sign-off command's own solver reads 1.31% at peak on the worse rail.
 The figures are estimates, because the macros' power is only those
 figures and the activity comes from a simulation without cell delays. The
 drop limit covers the path from the bumps to the cells, and drop in the
@@ -361,11 +472,10 @@ arcs of ``po_ready`` deleted failed with that port timed flat but not at
 the top, and so did a netlist without the output buffer of
 ``po_data[255]``. A GDS other than the layout's failed the comparison. A Liberty view cut short failed as unreadable. A functional SDC
 without the driver condition failed, both as a copy that differs from the
-committed file and, given as the committed file, on its drivers. The views
-of ``build/final/views``, written before commit 525582f, failed with up to
-162 ps of difference (``po_last``) and a hold miss at the top of 20 ps on
-the north outputs, because their timing saw no wires, and they have no
-shift views. They must be written again with ``make views``.
+committed file and, given as the committed file, on its drivers. Views
+written before commit 525582f failed with up to 162 ps of difference
+(``po_last``) and a hold miss at the top of 20 ps on the north outputs,
+because their timing saw no wires.
 
 Known limits
 ============

@@ -16,10 +16,15 @@ the order in which they opened.
 
 The block is flat, one level with the top module ``cavally_egr``, on ASAP7
 at 1.1 GHz. It holds 8 SRAM macros and eight reduction lanes
-(``LANES`` = 8). In the sign-off run of the frozen RTL (build/final),
-synthesis gives 31,271 standard cells, 8,472 of them registers, against an
-early estimate of about 47,000, and the final layout holds 38,283 cells
-with its clock tree, buffers and tap cells.
+(``LANES`` = 8), the most that the architecture accepts. In the sign-off
+run of the frozen RTL (build/final), synthesis gives 31,271 standard cells,
+8,472 of them registers, and the final layout holds 38,283 cells with its
+clock tree, buffers and tap cells. The first estimate of about 47,000
+instances was only an estimate, made before any synthesis. The function is
+complete at this size, and nothing was padded or cut to approach the
+estimate. The planned size is therefore the measured one, about 32,000
+synthesized cells (38,300 placed), and the ceiling of the specification's
+limits is twice that, 64,000 cells.
 
 Everything seen at the ports and registers is specified in the interface
 specification.
@@ -810,18 +815,55 @@ macros, over the core area. The macro area follows from the sizes above.
      -
      - 4,538.0
 
-The floorplan script computes the outline from the synthesized netlist,
+The outline was derived from the synthesized netlist of the frozen RTL,
 counting each flop at the area of its scan twin. The die, not the core, is
 held to 2:1 with its long edges north and south. With a core margin m of 8
 rows (2.16 um) on every side and a core area C, the core height h solves
 h (2 (h + 2m) - 2m) = C, and both sides are then rounded to the row and
 site grid.
 
-In the sign-off run of the frozen RTL (build/final), the scan netlist holds
-5,370.9 um2 of standard cells, so C = (5,370.9 + 4,538.0) / 0.54 =
-18,350 um2. The outline is a core of 193.86 x 94.77 um (18,372 um2) and a
-die of 198.18 x 99.09 um, at a starting utilization of 53.9%. The early
-estimate of 5,700 um2 of cells had given a die of 201.2 x 100.6 um.
+The scan netlist of the frozen RTL holds 5,370.9 um2 of standard cells, so
+C = (5,370.9 + 4,538.0) / 0.54 = 18,350 um2. The outline is a core of
+193.86 x 94.77 um (18,372 um2) and a die of 198.18 x 99.09 um
+(19,637.7 um2), at a starting utilization of 53.9%. The early estimate of
+5,700 um2 of cells had given a die of 201.2 x 100.6 um.
+
+Since RTL freeze the outline is fixed at these figures in the floorplan's
+settings and no longer follows the netlist, so that a change in layout (a
+timing repair, a hold buffer) can move no edge. The floorplan check holds
+the die to 198.18 x 99.09 um, and the specification's limits hold its area
+to at most 19,640 um2.
+
+Utilization is given at three stages by the utilization check
+(``make check-utilization``), each time over the core area of 18,372.1 um2
+with fill excluded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Stage
+     - What is counted
+     - Limit
+     - Frozen RTL (build/final)
+   * - Floorplan
+     - The scan netlist's standard cells and the macros, taps excluded.
+       This is the starting utilization.
+     - 54% within 1
+     - 53.9%
+   * - Placed
+     - Every cell in the rows after placement, with port buffers, repair
+       buffers, the ``scan_en`` tree and taps.
+     - 75%
+     - 55.5%
+   * - Final
+     - Every cell in the rows after routing and the post-route repair,
+       with the clock tree and hold buffers and taps.
+     - 75%
+     - 58.0%
+
+The final figure is the one that the sign-off command reports as
+``utilisation_pct``.
 
 Regions
 -------
@@ -1117,17 +1159,78 @@ counted twice.
 The macros alone draw 18.7 mW / 0.63 V = 29.7 mA, 7.4 mA through each VDD
 bump.
 
-The sign-off run of the frozen RTL (build/final) takes the activity of the
+The sign-off run of the layout of build/r2 takes the activity of the
 workload run's sustained window, 1,575.7 to 59,808.4 ns, on the routed
-netlist at the slow corner. It gives 30.6 mW in all, 18.9 mW in the macros
-and 11.7 mW in the standard cells (5.0 mW sequential, 4.3 mW
-combinational, 2.5 mW in the clock network). The static drop at that power
-is 1.52% (9.6 mV) on VDD and 1.29% (8.1 mV) on VSS, against 2.4%, which is
-1.90% and 1.61% at 1.25 times peak. Both figures are estimates, because the
-macros' power is only the figures above, and the activity comes from a
-simulation without cell delays, which leaves glitch power out. The worst
-drop of each rail lies near the top of a row-buffer channel, in the second
-pair's channel on VDD and in the first pair's on VSS.
+netlist at the slow corner. It gives 30.7 mW in all, 18.9 mW of it in the
+macros, and a static drop at that power of 1.31% against 2.4%. On the
+frozen RTL's first layout (build/final) it gave 30.6 mW and 1.52% on VDD.
+
+Drop at 1.25 times peak
+-----------------------
+
+The hand-off report of the drop (``make ir-report``) is written from the
+routed database at SS, 0.63 V and 100 C. Its activity is that of the same
+sustained window, taken from zero-delay simulations of the routed netlist
+in the workload run as SAIF and read into the layout session, where 98.8%
+of the signal pins are annotated. The rest are clock-tree pins ahead of the
+clock gates, which take the clock's activity from the constraints. Power
+is computed per instance with parasitics extracted from the routed layout
+and propagated clocks. Each macro draws the specification's figure at full
+activity, and the wires it drives add their switching power. Every
+instance's power, macros and leakage included, is multiplied by 1.25 and
+given to the grid solver per instance. The supply enters only at the bump
+view's four VDD and four VSS bumps, each a 16 um square source on the top
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (build/r2)
+     - VDD
+     - VSS
+   * - Power at peak
+     - 30.85 mW
+     - 30.85 mW
+   * - of it standard cells (internal, switching, leakage)
+     - 7.29, 4.52, 0.18 mW
+     - 7.29, 4.52, 0.18 mW
+   * - of it macros (figures, their wires)
+     - 18.70, 0.17 mW
+     - 18.70, 0.17 mW
+   * - Power given to the grid, 1.25 times peak
+     - 38.57 mW
+     - 38.57 mW
+   * - Worst drop
+     - 11.54 mV, 1.83%
+     - 11.32 mV, 1.80%
+   * - Average drop over the cells' supply pins
+     - 1.88 mV, 0.30%
+     - 1.84 mV, 0.29%
+   * - Place of the worst drop
+     - (40.93, 34.29) um
+     - (40.93, 34.02) um
+   * - Limit
+     - 3%
+     - 3%
+
+Both worst points lie in the first row-buffer pair's channel, at the leaf
+buffer of ``u_row_buffer.u_bank[0]``'s clock. The drop maps are
+``doc/images/ir_drop_VDD.png`` and ``doc/images/ir_drop_VSS.png``, drawn by
+``make ir-pictures``. Leakage is 0.6% of the power, so the drop follows the
+switching activity and the macros. The figures are estimates, because the
+macros' power is the specification's figure on typical-only views, and the
+zero-delay simulation leaves glitch power out.
+
+The sign-off command judges the drop at peak with its own solver, from the
+M9 straps under each bump, and gave 1.31% on the worse rail of the same
+layout, which is 1.63% at 1.25 times peak. The hand-off report reads 1.47% at peak on VDD,
+a little higher, since its sources are squares on the straps rather than
+the strap shapes. The same report run in plain OpenROAD's solver read
+3.09% at 1.25 times peak on VDD on build/final's layout, where the layout
+tool read 1.86%, and the two solvers were seen to differ on identical
+inputs. The handed-over figure therefore depends on the solver. The report is run by the layout tool, as every other layout
+step is.
 
 Budgets
 =======
@@ -1211,6 +1314,72 @@ output buffer.
 
 The north edge is the tightest. Its port registers are placed within a few
 microns of their pins, and no logic lies between a pin and its register.
+
+Timing closure
+==============
+
+Every repair step of the layout aims past zero slack, so that the sign-off
+run meets setup by at least 15 ps at SS in ``func`` and hold by at least
+5 ps at FF and at SS in both modes. The hold margin is kept for chip
+integration, because flat timing at the chip top reads hold inside a block
+a few picoseconds worse than the block alone. The margins are set in the
+flow's settings by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 56
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Reason
+   * - Placement
+     - 20
+     -
+     - On the frozen layout the clock tree took 25 ps from the setup slack
+       that placement had estimated (+42.9 to +17.4 ps), and repair is
+       cheaper before the tree than after it.
+   * - After the clock tree
+     - 15
+     - 10
+     - The sign-off targets, with 5 ps of hold for the wires to come.
+   * - Global route
+     - 15
+     - 10
+     - As after the tree, on the global routes' estimates.
+   * - Post-route, FF
+     -
+     - 10
+     - The hold target of 5 ps, and 5 ps because the flow's extraction
+       reads about 12% more wire capacitance than sign-off's, which makes
+       hold look better.
+   * - Post-route, SS
+     - 18
+     - 10
+     - The setup target of 15 ps and 3 ps for the difference between the
+       two extractions, which here reads setup worse than sign-off.
+
+The post-route repair (``flow/eco.tcl``) is the last timing step of the
+flow and works on the routed database. It runs twice, first at the fast
+corner and then at the slow corner, each time in a session with only that
+corner's scenes. With both corners loaded, the port budgets take one
+reference register for both corners (the register whose clock arrival is
+nearest the mean at every corner), and fast-corner hold at the lookup and
+AHB inputs then read about 5 ps better than at sign-off. Each round:
+
+1. extracts the routed parasitics in a session of its own
+   (``flow/extract.tcl``), with the cut resistances that sign-off uses, and
+   reads them with estimates from the global routes for changed nets,
+2. repairs hold (fast round) or setup and then hold (slow round) without
+   moving any routed cell,
+3. legalizes the new and resized cells with every unchanged cell locked,
+4. removes the wires of each net whose pins changed or moved, routes those
+   nets globally and in detail, and routes again first any net that
+   detailed routing leaves with a violation.
+
+Each round saves its database (``8_eco_hold``, ``8_eco``), and the fill and
+the GDS follow from the second. The extraction is repeated on the result,
+and its slack is written beside the database.
 
 Sign-off results
 ================

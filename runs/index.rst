@@ -89,7 +89,17 @@ run did not record is left empty.
      - 0
      - 6,037
      - 07_frozen_signoff
+   * - margins and post-route repair
+     - 594ffb4 (build/r2)
+     - full sign-off
+     - +40.8 ps
+     - 0
+     - +9.30 ps
+     -
+     - 0
+     - 6,115
+     - 08_closure_margins_eco
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
-``signoff run signoff/cavally_egr.toml --record`` on the frozen RTL's layout. ``signoff_excerpt.txt``
+``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2. ``signoff_excerpt.txt``
 holds the verdict lines of the last ``make signoff`` from a clean checkout, which gave SIGNOFF PASS.
