@@ -3,16 +3,16 @@ cavally_egr,bench_latency_cycles,12
 cavally_egr,bench_row_cycles,8
 cavally_egr,bench_sustained_end_ns,59808.4
 cavally_egr,bench_sustained_start_ns,1575.7
-cavally_egr,cell_area_um2,6037.36
+cavally_egr,cell_area_um2,6115.2
 cavally_egr,core_area_um2,18372.1
 cavally_egr,die_area_um2,19637.7
 cavally_egr,excepted_endpoints,400
 cavally_egr,exceptions,16
-cavally_egr,hold_slack_ns,0.000376
+cavally_egr,hold_slack_ns,0.009304
 cavally_egr,max_delays_ns,10.909
 cavally_egr,period_ns,0.909
-cavally_egr,power_mw,30.5649
-cavally_egr,setup_slack_ns,0.020632
+cavally_egr,power_mw,30.6683
+cavally_egr,setup_slack_ns,0.040763
 cavally_egr,synth_cells,31271
 cavally_egr,timed_endpoints,36686
-cavally_egr,wire_length_um,243919
+cavally_egr,wire_length_um,253819
