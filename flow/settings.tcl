@@ -79,7 +79,6 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pad_size 16.0
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
-set ir_activity 0.2
 set ir_supply_voltage 0.63
 
 # placement
