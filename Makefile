@@ -190,11 +190,13 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 	done
 	ls -l $(VIEW_DIR)
 
-# sign-off: every result from a clean checkout to GDS, then the command and the own checks
+# sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
+# views and their read-back, and the drop report at 1.25 times peak
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	for check in check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan; do \
+	for check in check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
+		views check-views ir-report; do \
 		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
