@@ -862,7 +862,8 @@ with fill excluded:
      - 75%
      - 58.0%
 
-The final figure is the one that the sign-off command reports as
+On the release layout the three figures are 53.9%, 55.5% and 58.4%. The
+final figure is the one that the sign-off command reports as
 ``utilisation_pct``.
 
 Regions
@@ -1384,13 +1385,11 @@ and its slack is written beside the database.
 Sign-off results
 ================
 
-These figures come from the sign-off run of the frozen RTL (build/final), a
-full ``make signoff``. That run ended with only the run record open, because
-no run had been recorded for the block. With the record written, the
-command gave SIGNOFF PASS on the same layout, and so did a ``make signoff``
-from clean checkouts of commits 25237b8 and e032c32. The project's own checks passed. Every
-timing figure of a path through a macro is an estimate, since the macros'
-timing views are typical only. The worst paths below touch no macro.
+These figures come from a ``make signoff`` from a clean checkout of
+commit 16488ae, which gave SIGNOFF PASS with every own check passing. Its
+layout is the one that the flow of commit 594ffb4 builds, first signed off
+as build/r2 (the run records, closure with margins). Every timing figure of a path through a macro is an estimate,
+since the macros' timing views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1400,59 +1399,62 @@ timing views are typical only. The worst paths below touch no macro.
      - Target
      - Measured
    * - Standard cells after synthesis
-     - about 47,000 (early estimate)
+     - at most 64,000
      - 31,271, 8,472 of them registers
    * - Cells in the final layout
      -
-     - 38,283, with 6,037 um2 of standard-cell area
+     - 39,036, with 6,115 um2 of standard-cell area
    * - Die and core
-     - near 2:1, long edges north and south
-     - die 198.18 x 99.09 um, core 193.86 x 94.77 um
+     - 2:1, long edges north and south, at most 19,640 um2
+     - die 198.18 x 99.09 um (19,637.7 um2), core 193.86 x 94.77 um
    * - Utilization
      - 54% at the start
-     - 53.9% at the floorplan, 54.4% placed, 58.0% routed
+     - 53.9% at the floorplan, 55.5% placed, 58.4% final
    * - Setup slack, ``func``, SS / TT / FF
-     - at least 0
-     - 20.6 / 168.3 / 229.1 ps
+     - at least +15 ps at SS
+     - 40.8 / 181.6 / 235.1 ps
    * - Hold slack, ``func``, SS / TT / FF
-     - at least 0
-     - 11.6 / 4.8 / 0.4 ps
+     - at least +5 ps at SS and FF
+     - 33.9 / 16.9 / 9.3 ps
    * - Setup slack, ``shift``, SS / TT / FF
      - at least 0
-     - 4,357.9 / 4,542.9 / 4,645.2 ps
+     - 4,332.8 / 4,528.3 / 4,632.2 ps
    * - Hold slack, ``shift``, SS / TT / FF
-     - at least 0
-     - 7.5 / 4.8 / 0.4 ps
+     - at least +5 ps at SS and FF
+     - 33.9 / 16.9 / 9.3 ps
    * - ``core_clk`` insertion delay over the flops, SS / TT / FF
      - at most 455 ps
-     - mean 262.0 / 191.3 / 151.6 ps, at most 286.8 ps
+     - mean 272.7 / 200.0 / 158.8 ps, at most 295.6 ps
    * - ``core_clk`` skew over the flops, SS / TT / FF
      - at most 45 ps
-     - 36.5 / 26.2 / 27.4 ps
+     - 35.2 / 26.9 / 25.0 ps
    * - ``core_clk`` SRAM clock pins from the flops' mean, SS
      - within 91 ps
-     - 14.0 to 45.0 ps
+     - 12.4 to 42.7 ps
    * - ``fabric_clk`` insertion delay and skew, SS
      - at most 1,250 and 125 ps
-     - mean 99.3 ps, skew 7.4 ps
+     - mean 99.0 ps, skew 6.2 ps
    * - Skew at the port registers, ``func``, SS
      - at most 45 ps (core), 125 ps (fabric)
-     - 9.8 ps (core), 3.5 ps (fabric)
+     - 22.0 ps
    * - Slew at the clock pins of the flops, TT
      - at most 60 ps
-     - 27.9 ps
+     - 27.4 ps
    * - Power at the workload, SS
      -
-     - 30.6 mW, estimate
-   * - Static IR drop at the workload, VDD / VSS
+     - 30.7 mW, estimate
+   * - Static IR drop at the workload, worse rail
      - at most 2.4%
-     - 1.52% / 1.29%, estimate
+     - 1.31%, estimate
+   * - Static IR drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.83% / 1.80% (``make ir-report``), estimate
    * - SLVT share of cells
      - at most 35%
-     - 4.3% (1,629 of 38,283)
+     - 3.1% (1,199 of 39,036)
    * - Signal wire length
      -
-     - 243,919 um on M2 to M7, 380,672 vias
+     - 253,819 um on M2 to M7, 391,405 vias
    * - Router and DRC violations
      - 0
      - 0 and 0
@@ -1466,10 +1468,11 @@ timing views are typical only. The worst paths below touch no macro.
      - at most 16 cycles
      - 12 cycles
 
-The worst setup path at SS runs through a core-domain counter
-(``u_core_regs``), and the worst hold paths at FF start at AHB inputs. The
-wire length divides into 41,039 um on M2, 71,072 um on M3, 52,540 um on
-M4, 37,839 um on M5, 29,570 um on M6 and 11,859 um on M7.
+The worst setup paths at SS are the lanes' FP32 adders in ``u_accum`` and
+the order queue's head payload into the reorder stage. The worst hold paths
+at FF, in both modes, are the lookup and row-return inputs into their skid
+buffers. The wire length divides into 42,703 um on M2, 73,562 um on M3,
+54,681 um on M4, 38,907 um on M5, 31,611 um on M6 and 12,356 um on M7.
 
 RTL freeze
 ==========

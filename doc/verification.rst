@@ -270,19 +270,23 @@ These scripts cover what the sign-off command does not measure, and run in
        final layout
      - ``check-vt-synth``, ``check-vt``
    * - Utilization
-     - Placed utilization within 1 point of 54%
+     - The scan netlist and the macros at the floorplan within 1 point of
+       54%, and the placed and final layouts at most 75%, fill excluded
      - ``check-utilization``
    * - Macros and supplies
      - Every macro placed inside the core, on the grid, facing west or
        east, apart from the others, and every supply pin on its net
      - ``check-placed``
    * - Clock tree
-     - Skew over the flops at most 5% of the period, insertion delay at
-       most half of it, and SRAM clock pins within 10% of it from the
-       flops' mean, for each clock at every corner
+     - Every flop and SRAM clock pin measured once, in both modes. Skew
+       over the flops at most 5% of the period, insertion delay at most
+       half of it, and SRAM clock pins within 10% of it from the flops'
+       mean, for each clock at every corner and mode, and no pin of a tree
+       over a clock-path slew limit of the constraints
      - ``check-clocks``
    * - Floorplan
-     - Outline near 2:1 with long edges north and south, halos and
+     - Outline fixed at 198.18 x 99.09 um, 2:1 with long edges north and
+       south, halos and
        blocked channels, pin sides and layers, macro orientation R0 or MY,
        8 chains with 0 to 6 balanced within 1%, no signal above M7
      - ``check-floorplan``
@@ -325,6 +329,14 @@ repository.
      - Placed DEF without the northern tenth of its rows
      - Fail, 60.6%
      - Pass, 54.4%
+   * - ``check-utilization``
+     - The placed DEF given as the floorplan's layout
+     - Fail, 55.0% against 54% within 1
+     - Pass, 53.9% at the floorplan
+   * - ``check-floorplan``
+     - Placed DEF with its die enlarged to 199.26 x 99.63 um, still 2:1
+     - Fail, outline not the fixed one
+     - Pass
    * - ``check-placed``
      - Placed DEF with ``u_accum.u_bank[1]`` turned to R180
      - Fail, orientation
@@ -342,6 +354,23 @@ repository.
      - Fail at SS, skew 36.5 ps over 22.7 ps and latency 286.8 ps over
        227.2 ps
      - Pass at every corner and mode
+   * - ``check-clocks``
+     - Final DEF with the clock pin of ``u_accum.accum[0]`` disconnected
+     - Fail at SS, 8,471 of 8,472 flops measured
+     - Pass
+   * - ``check-clocks``
+     - Shift SDC with a 30 ps clock-path slew limit on ``core_clk``
+     - Fail at SS, 79.8 ps at an SRAM clock leaf buffer
+     - Pass
+   * - ``check-clocks``
+     - The check with the case analysis on ``scan_en`` kept, shift at SS
+     - Fail, 1,583 of 8,472 flops measured
+     - Pass
+   * - ``check-clocks``
+     - Final DEF with one leaf clock buffer shrunk to BUFx2
+     - Pass (a miss of the check): flop clock slew 119.5 ps at SS, skew
+       38.2 ps, and no clock-path slew limit is set
+     - Pass
    * - ``macro_power_view.py``
      - A macro view whose power was already removed
      - Fail, no internal power group
@@ -354,14 +383,30 @@ units per micron is on, so the macro moved by 1 nm passed it and
 ``check-floorplan`` alike. It now reads the floorplan's settings and holds
 each macro to that step and that track, and fails the moved macro.
 
+``check-clocks`` times the routed layout with its extracted parasitics at
+SS, TT and FF, once with each mode's constraints. In every mode the case
+analysis on ``scan_en`` is released in the check's own session, because
+the timer passes no rising edge through a clock gate whose test enable is
+held at 1, and the gate's rising clock arc does not depend on that enable.
+Before this the check saw 1,583 of the 8,472 flops in shift. It counts the
+registers of the layout by master (8,472) and the SRAM clock pins (13),
+and fails unless each is measured exactly once with a finite arrival. It
+also reads the slew at every pin of each clock tree and fails where a pin
+is over a clock-path limit of the constraints, which set none, so clock
+slew is reported and held to no limit. The shrunk leaf buffer above is
+therefore not caught by the project's check. The sign-off command's own
+limit of 60 ps at TT on the flops' clock pins was not run on that copy.
+
 Results
 =======
 
-The sign-off run of the frozen RTL (build/final), a full ``make signoff``,
-gives these results. That run ended with only its run record open, because
-no run had been recorded for the block. With the record written, the
-command gave SIGNOFF PASS on the same layout, and so did a ``make signoff``
-from clean checkouts of commits 25237b8 and e032c32. Every own check passed.
+A ``make signoff`` from a clean checkout of commit 16488ae gives these
+results, with SIGNOFF PASS and every own check passing. Its layout is that
+of build/r2 (the run records, closure with margins), on which the run
+record was written again. Earlier runs of the
+frozen RTL (build/final, and clean checkouts of 25237b8 and e032c32) gave
+the same bench, coverage, mutant and equivalence results on the first
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +424,7 @@ from clean checkouts of commits 25237b8 and e032c32. Every own check passed.
      - Lines 99.6% (679 of 682), branches 99.4% (310 of 312), against 90%.
    * - Mutants
      - 30 of 30 caught over all modules, and 19 of 20 in control logic,
-       in the clean-checkout run of e032c32. The survivor is the
+       in the clean-checkout runs of e032c32 and 16488ae. The survivor is the
        same-cycle pop term of the link write in ``egr_order_queue`` stuck
        at 0 (mutant 105). The build/final run, before the slow-clock
        descriptor reads, also left ``bridge_busy`` stuck at 0 in the
@@ -403,7 +448,10 @@ from clean checkouts of commits 25237b8 and e032c32. Every own check passed.
      - No control output unknown, on the synthesized and the final
        netlist.
    * - Vt mix, utilization, macros, clock tree, floorplan
-     - Pass. SLVT is 4.3% of cells, and placed utilization 54.4%.
+     - Pass. SLVT is 3.1% of cells. Utilization is 53.9% at the
+       floorplan, 55.5% placed and 58.4% final. The clock check measured
+       8,472 of 8,472 flops and 13 of 13 SRAM clock pins in both modes at
+       every corner.
 
 After the ``errors`` run gained the descriptor reads at a slow core clock
 (see Testbench), ``signoff run signoff/cavally_egr.toml -D

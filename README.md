@@ -16,50 +16,56 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Signed off. A `make signoff` from a clean checkout of commit e032c32 rebuilt the design to GDS and
-gave SIGNOFF PASS (29 checks passed, five not applicable), and the project's own checks passed.
-The verdict lines are in `runs/signoff_excerpt.txt`. The RTL is frozen from commit aab81fd, and
-after it an RTL change needs a reason from a report, a review or a failing test. `signoff/pending`
-is empty.
+Signed off. A `make signoff` from a clean checkout of commit 16488ae rebuilt the design to GDS and
+gave SIGNOFF PASS (28 checks passed, six not applicable), every own check passed, and it wrote the
+hand-off views, read them back and wrote the drop report at 1.25 times peak.
+`signoff run signoff/cavally_egr.toml --release` on that build also gave SIGNOFF PASS. That
+checkout stood apart from the specification's lock, so its lock check was not applicable; the lock
+check passes in CI. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from the sign-off run of the frozen RTL (`make signoff BUILD=build/final`,
-commit 4427d4a, and the same layout rebuilt from a clean checkout of e032c32), unless the row names
-another run. The SRAM views are typical only, so every figure
-that rests on a macro is an estimate. The record of each run is in `runs/`.
+Every figure below comes from that run, whose layout is the one that the flow of commit 594ffb4
+builds (`final.def` SHA-256 5ad15166442fec27, first signed off as build/r2 in
+`runs/08_closure_margins_eco.rst`), unless the row names another run. The hand-off reports are
+`runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes are
+`doc/integration.rst`. The SRAM views are typical
+only, so every figure that rests on a macro is an estimate.
 
 | target (the requirements, Targets) | required | measured |
 | --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 | +20.6 ps func, +4.36 ns shift |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift |
 | fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) |
-| hold (8 ps uncertainty) | slack >= 0 | +0.38 ps at FF, +11.6 ps at SS |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF |
 | latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`, seeds 1 to 4) |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000) |
-| starting utilization | 54% | 53.9% at the floorplan, 54.4% after placement |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 |
-| SLVT share | <= 35% of cells | 4.3% (1,629 of 38,283) |
-| static IR drop | <= 3% at 1.25 x peak (2.4% at peak) | 1.52% at peak (30.6 mW), so 1.90% at 1.25 x peak |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak |
 | full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk |
 | clock gating | register banks behind clock gates | 120 clock gates in the netlist |
 | DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes |
-| cells | about 47,000 (estimate) | 31,261 synthesized, 38,283 placed |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final |
 
-Other figures of that run: clock latency 257 ps and skew 36 ps at SS, clock slew 28 ps, port skew
-24 ps, wire length 243,919 um, power 30.6 mW (18.9 mW of it in the macros at the figures of the
+Other figures of that run: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
+22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
 requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control 95%).
 
 ## Known limits
 
-- Hold at the fast corner passes by 0.38 ps, so every change of the layout needs a new sign-off
-  timing run.
 - The SRAM views are typical only and carry no real power, so SRAM timing, power and drop are
   estimates.
 - One mutant of the lookup-order queue (a link written for an entry that leaves in the same cycle)
-  survives. A side-by-side simulation found no port-visible effect, but no proof was run
-  (doc/verification.rst, Results).
+  survives the bench. It changes no port in a side-by-side simulation, and no unbounded proof of
+  that has finished (doc/verification.rst, Results).
+- The drop of the hand-off report depends on the solver: plain OpenROAD's read 3.09% at
+  1.25 x peak on an earlier layout where the layout tool's read 1.86% (the plan, Drop at 1.25 times
+  peak).
+- The project's clock check reports clock slew but holds it to no limit, since the constraints set
+  none on clock paths, and a leaf clock buffer shrunk to the smallest size passed it.
 - Only `LANES` = 8 is supported. The sign-off DRC ran on 40 of the die's 200 windows, glitch power
   is not counted, and the crossing check does not search the shift mode.
 
@@ -73,8 +79,11 @@ It runs the sign-off command on the sources (lock, design, bench, coverage, muta
 equivalence of the synthesized and the placed netlists with the RTL, the flow through placement,
 the early sign-off on the placed layout, and the project's floorplan, scan and four-state checks.
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off command and
-the project's own checks. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-SDC) into `build/views`. `make model` runs the protocol models, outside CI.
+the project's own checks, then writes the hand-off views, reads them back and writes the drop report
+at 1.25 times peak. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
+SDC) into `build/views`, and `make check-views` reads them back. `make ir-report` and
+`make timing-report` write the hand-off drop and timing reports from the routed layout.
+`make model` runs the protocol models, outside CI.
 
 The project needs the installed sign-off command `signoff`, OpenROAD and KLayout with the ASAP7
 platform, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
