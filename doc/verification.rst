@@ -464,21 +464,74 @@ the first read's word. The mutant was also built by hand into a copy of
 the RTL, and in Verilator the ``errors`` run failed on it at the first
 slow-clock pair and passed on the RTL.
 
-Mutant 105 survives, and it changes nothing at the ports. It drops the
-condition that skips the link write of ``egr_order_queue`` when a lookup
-joins a bag in the cycle in which that bag's only queued entry leaves. The
-extra write goes to the link of the leaving entry, which is freed at the
-same edge. A link is read only when its entry leaves with a successor
-behind it, and appending that successor writes the link again first, so
-the extra value is never read. This was checked by simulation and not
-proved. The order queue and a copy with the mutant ran side by side in
-Verilator from a start of zeros, on 4 seeds of 1,000,000 cycles, with
-random pushes, pops of valid heads only, 40% of pops joined by a push to
-the same bag, and the queue full at times. Each seed reached the case
-about 54,000 times, and the two copies' links differed in about half of
-all cycles. No differing link was read, and no output differed in any
-cycle. This harness is not kept in the repository. The survivor is a known
-weakness of the mutant score, which no test can remove.
+Mutant 105 survives, and no port shows it. It drops the condition that
+skips the link write of ``egr_order_queue`` when a lookup joins a bag in
+the cycle in which that bag's only queued entry leaves. The extra write
+goes to the link of the leaving entry, which is freed at the same edge. A
+link is read only when its entry leaves with a successor behind it, and
+appending that successor writes the link again first, so the extra value
+is never read. No bench check was added. The RTL also leaves old values
+in the links of free entries and of each list's tail, so an assertion on
+the links would have to tell an old value from the extra one, and none
+was found that holds on the RTL and fails on the mutant. An earlier
+side-by-side simulation in Verilator (4 seeds of 1,000,000 cycles, the
+case reached about 54,000 times a seed) found no differing output. Its
+harness was not kept.
+
+``make prove-order-queue`` (``formal/``, outside CI) compares the two
+designs formally. A script makes the mutated copy from the RTL at run time
+and stops if the term is not found exactly once. The miter gives both
+copies the same inputs and the same arbitrary start state, resets them in
+the first cycle, and asserts that every output is equal in every cycle.
+The inputs are constrained as the intake and the reorder stage drive them.
+A push comes only after a cycle out of reset with ``queue_full`` low, a pop
+takes only a bag whose ``head_valid`` is set, and ``scan_en`` is 0.
+Resets may come at any cycle. The SRAM is the project's macro model, in
+which a read of the word being written gives free data in each copy. The
+kit's clock gate is replaced by a latch model, and the clock toggles at
+every solver step, so a cycle is two steps. The target was run at commit
+b0ca403 with ``FORMAL_TIMEOUT=1800`` (seconds a task), and it fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Task
+     - Engine
+     - Result
+   * - ``fault``: ``pop_single`` dropped from the same term
+     - abc bmc3, 40 steps
+     - FAIL as required, in 127 s. ``head_slot`` and ``head_last``
+       differ at step 16 (the eighth cycle after reset).
+   * - ``bounded``: mutant 105
+     - abc bmc3, 40 steps
+     - No result in 1,800 s. Steps 0 to 17 passed (the reset cycle and 8
+       cycles after it), the last one after 622 s.
+   * - ``prove``: mutant 105 with the invariants below
+     - smtbmc z3, k-induction, depth 4
+     - No result in 1,800 s. The base case passed to depth 4 in 4 s.
+       Induction found a counterexample in the one-step window after
+       21 minutes and in the two-step window after 8 s, and had not
+       decided the three-step window when the time ran out.
+
+The invariants for induction are asserted in every step after the first.
+Both copies agree on the free list, tails, open lists, head valid bits,
+head caches, SRAM words and the fill after a pop, and on the head of every
+open list. Links may differ only for free entries and for the tail of an
+open list. Every open list's head and tail are live and belong to that
+list, where a recorded owner per entry gives the bag of its push. The link
+of every other live entry names a live entry of the same bag that is not
+the bag's head and that recorded this entry as the tail at its push, so no
+two links name the same entry. Because induction finds counterexamples in
+windows of up to one cycle (two steps), these invariants are not yet
+inductive, and the missing one was not found. Two more runs were started
+by hand on the same miter with the depth or engine changed. At depth 1, z3
+had not decided the one-step window within 1,800 s. abc pdr, with all
+assertions joined into one output, did not converge within 1,500 s.
+
+Mutant 105 is therefore shown equal at the ports for 8 cycles after a
+reset and not proved beyond. The invariants themselves are not proved
+either. The survivor remains a known weakness of the mutant score.
 
 The bench's sustained run was also run on seeds 1 to 4 at RTL aab81fd
 with the bench of a402a3e, and gave FIGURE row_cycles 8.000 on each.
