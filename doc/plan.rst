@@ -1385,8 +1385,9 @@ and its slack is written beside the database.
 Sign-off results
 ================
 
-These figures come from a ``make signoff`` from a clean checkout of
-commit 16488ae, which gave SIGNOFF PASS with every own check passing. Its
+These figures come from the release run, a ``make signoff`` from a clean
+checkout of commit b0ca403, which gave SIGNOFF PASS with every own check
+passing. Its
 layout is the one that the flow of commit 594ffb4 builds, first signed off
 as build/r2 (the run records, closure with margins). Every timing figure of a path through a macro is an estimate,
 since the macros' timing views are typical only.

@@ -400,8 +400,9 @@ limit of 60 ps at TT on the flops' clock pins was not run on that copy.
 Results
 =======
 
-A ``make signoff`` from a clean checkout of commit 16488ae gives these
-results, with SIGNOFF PASS and every own check passing. Its layout is that
+The release run, a ``make signoff`` from a clean checkout of commit
+b0ca403, gives these results, with SIGNOFF PASS and every own check
+passing. Its layout is that
 of build/r2 (the run records, closure with margins), on which the run
 record was written again. Earlier runs of the
 frozen RTL (build/final, and clean checkouts of 25237b8 and e032c32) gave
@@ -424,7 +425,7 @@ layout.
      - Lines 99.6% (679 of 682), branches 99.4% (310 of 312), against 90%.
    * - Mutants
      - 30 of 30 caught over all modules, and 19 of 20 in control logic,
-       in the clean-checkout runs of e032c32 and 16488ae. The survivor is the
+       in the clean-checkout runs of e032c32, 16488ae and b0ca403. The survivor is the
        same-cycle pop term of the link write in ``egr_order_queue`` stuck
        at 0 (mutant 105). The build/final run, before the slow-clock
        descriptor reads, also left ``bridge_busy`` stuck at 0 in the

@@ -99,7 +99,18 @@ run did not record is left empty.
      - 0
      - 6,115
      - 08_closure_margins_eco
+   * - release 1.0, clean checkout
+     - b0ca403
+     - full sign-off, views, drop report, release bars
+     - +40.8 ps
+     - 0
+     - +9.30 ps
+     -
+     - 0
+     - 6,115
+     - 08_closure_margins_eco (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2. ``signoff_excerpt.txt``
-holds the verdict lines of the last ``make signoff`` from a clean checkout, which gave SIGNOFF PASS.
+holds the verdict lines of the release run, a ``make signoff`` from a clean checkout of b0ca403,
+which gave SIGNOFF PASS, and of ``signoff run --release`` on the same build.

@@ -1,0 +1,111 @@
+=========================
+Cavally-EGR release notes
+=========================
+
+Release 1.0
+===========
+
+Release 1.0 is the block as built from a clean checkout of commit
+b0ca403 by ``make signoff``, which also writes the views (``make views``).
+Its layout is bit for bit the one that the flow has built since commit
+594ffb4 (``final.def`` SHA-256 5ad15166442fec27). That run gave
+SIGNOFF PASS, every own check of ``make signoff`` passed, and
+``signoff run signoff/cavally_egr.toml --release`` passed with nothing
+open. The RTL is that of the freeze at commit aab81fd.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where it comes from
+   * - GDS, abstract LEF, netlist, SPEF
+     - ``make views``, from the routed and filled layout
+   * - Liberty views
+     - ``make views``, functional and scan-shift views at SS, TT and FF,
+       each written in a session of its own on the handed-over SPEF
+   * - Constraints
+     - ``constraints/cavally_egr_func.sdc`` and
+       ``constraints/cavally_egr_shift.sdc``, as committed
+   * - Static drop at 1.25 times peak
+     - ``make ir-report``, with the drop maps of ``make ir-pictures``
+   * - Timing for both modes
+     - ``make timing-report``, at SS, TT and FF
+   * - Integration notes and pin map
+     - the integration notes, with the pin map of ``make pin-map``
+
+``make check-views`` reads the views back as the chip top will and
+passed on the release layout in all 12 of its mode and corner steps.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 1.0
+   * - Setup slack, functional, SS
+     - at least +15 ps
+     - +40.8 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +9.30 ps
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +33.9 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.83% / 1.80% (hand-off report)
+   * - Power at the sustained workload, SS
+     -
+     - 30.7 mW, 18.9 mW of it in the macros
+   * - Sustained rate
+     - 8 cycles a row
+     - 8.000
+   * - Latency, last row beat to first pooled beat
+     - at most 16 cycles
+     - 12 cycles
+   * - Die
+     - at most 19,640 um2
+     - 198.18 x 99.09 um (19,637.7 um2)
+   * - Cells, synthesized and final
+     - at most 64,000
+     - 31,271 and 39,036
+   * - SLVT share
+     - at most 35%
+     - 3.1%
+
+Known limits
+------------
+
+* The SRAM timing views are typical only and the macros carry no power
+  of their own, so every timing, power and drop figure that rests on a
+  macro is an estimate.
+* The drop of the hand-off report depends on the solver. The layout
+  tool's solver reads 1.83% at 1.25 times peak, the sign-off command's
+  own 1.31% at peak, and plain OpenROAD's read 3.09% at 1.25 times peak on
+  an earlier layout.
+* The Liberty views are written at nominal delay, so the chip top must
+  apply its own on-chip variation to the block's arcs. Their reset and
+  scan pins are not timed correctly in functional operation.
+* One mutant of the lookup-order queue survives the testbench. It equals
+  the RTL at the ports for 8 cycles after reset in a bounded formal
+  comparison, and the unbounded proof ends undecided.
+* The project's clock check reports clock slew but holds it to no limit.
+* Only ``LANES`` = 8 is built and verified.
+
+Not run
+-------
+
+* DRC runs on 40 of the die's 200 windows, and the kit has no LVS deck,
+  so the layout is traced to the cells' pins without device extraction.
+* Gate-level simulations have no cell delays, so glitch power is not in
+  the power or drop figures.
+* The crossing check does not search scan shift.
+* No chip-level flat timing was run with the block.

@@ -16,12 +16,12 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Signed off. A `make signoff` from a clean checkout of commit 16488ae rebuilt the design to GDS and
-gave SIGNOFF PASS (28 checks passed, six not applicable), every own check passed, and it wrote the
-hand-off views, read them back and wrote the drop report at 1.25 times peak.
-`signoff run signoff/cavally_egr.toml --release` on that build also gave SIGNOFF PASS. That
-checkout stood apart from the specification's lock, so its lock check was not applicable; the lock
-check passes in CI. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
+Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
+rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
+check passed, and it wrote the hand-off views, read them back and wrote the drop report at 1.25
+times peak. `signoff run signoff/cavally_egr.toml --release` on the same build gave SIGNOFF PASS
+with nothing open. The verdict lines are in `runs/signoff_excerpt.txt` and the release notes in
+`doc/release.rst`. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -59,8 +59,9 @@ requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control
 - The SRAM views are typical only and carry no real power, so SRAM timing, power and drop are
   estimates.
 - One mutant of the lookup-order queue (a link written for an entry that leaves in the same cycle)
-  survives the bench. It changes no port in a side-by-side simulation, and no unbounded proof of
-  that has finished (doc/verification.rst, Results).
+  survives the bench. A formal comparison with the RTL shows equal outputs for 8 cycles after reset
+  only. The unbounded proof (`make prove-order-queue`, outside CI) ends undecided at its time-out
+  and counts as failed (doc/verification.rst, Results).
 - The drop of the hand-off report depends on the solver: plain OpenROAD's read 3.09% at
   1.25 x peak on an earlier layout where the layout tool's read 1.86% (the plan, Drop at 1.25 times
   peak).
