@@ -20,17 +20,17 @@ Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkou
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
 check passed, and it wrote the hand-off views, read them back and wrote the drop report at 1.25
 times peak. `signoff run signoff/cavally_egr.toml --release` on the same build gave SIGNOFF PASS
-with nothing open. The verdict lines are in `runs/signoff_excerpt.txt` and the release notes in
-`doc/release.rst`. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
+with nothing open. The verdict lines are in `runs/signoff_excerpt.txt`, and the release notes in `doc/`
+give the release's contents and limits. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
 
 ## Targets and results
 
 Every figure below comes from that run, whose layout is the one that the flow of commit 594ffb4
 builds (`final.def` SHA-256 5ad15166442fec27, first signed off as build/r2 in
 `runs/08_closure_margins_eco.rst`), unless the row names another run. The hand-off reports are
-`runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes are
-`doc/integration.rst`. The SRAM views are typical
-only, so every figure that rests on a macro is an estimate.
+`runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
+the figures that chip integration needs. The SRAM views are typical only, so every figure that
+rests on a macro is an estimate.
 
 | target (the requirements, Targets) | required | measured |
 | --- | --- | --- |
@@ -61,7 +61,7 @@ requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control
 - One mutant of the lookup-order queue (a link written for an entry that leaves in the same cycle)
   survives the bench. A formal comparison with the RTL shows equal outputs for 8 cycles after reset
   only. The unbounded proof (`make prove-order-queue`, outside CI) ends undecided at its time-out
-  and counts as failed (doc/verification.rst, Results).
+  and counts as failed (the verification plan, Results).
 - The drop of the hand-off report depends on the solver: plain OpenROAD's read 3.09% at
   1.25 x peak on an earlier layout where the layout tool's read 1.86% (the plan, Drop at 1.25 times
   peak).
