@@ -461,7 +461,7 @@ All 11 runs passed, in 1.9 s of simulation together, with FIGURE
 row_cycles 8.000 and latency_cycles 12. The draw was the same. 30 of 30
 mutants were caught over all modules and 19 of 20 in control logic.
 Mutant 3 is now caught by the ``errors`` run, where a second read returns
-the first read's word. The mutant was also built by hand into a copy of
+the first read's word. The mutant was also built into a copy of
 the RTL, and in Verilator the ``errors`` run failed on it at the first
 slow-clock pair and passed on the RTL.
 
@@ -525,8 +525,8 @@ of every other live entry names a live entry of the same bag that is not
 the bag's head and that recorded this entry as the tail at its push, so no
 two links name the same entry. Because induction finds counterexamples in
 windows of up to one cycle (two steps), these invariants are not yet
-inductive, and the missing one was not found. Two more runs were started
-by hand on the same miter with the depth or engine changed. At depth 1, z3
+inductive, and the missing one was not found. Two more runs on the same
+miter changed the depth or the engine. At depth 1, z3
 had not decided the one-step window within 1,800 s. abc pdr, with all
 assertions joined into one output, did not converge within 1,500 s.
 
