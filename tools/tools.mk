@@ -32,6 +32,13 @@ equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) "$(SS_LIBS) $(MACRO_LIBS)" $(RT
 # simulator on gate netlists, four states, no delays
 SIM_NETLIST = $(SIM_BIN) sim -nospecify --threads $(THREADS)
 
+# simulator on RTL, with the kit cells that the RTL instantiates:
+# $(call sim_rtl,TOP,FILE LISTS,PLUSARGS) from X in four states,
+# $(call sim_rtl_random,TOP,FILE LISTS,PLUSARGS,SEED) from a seeded random start of the registers
+sim_rtl = $(SIM_BIN) sim --threads $(THREADS) --top $(1) $(foreach list,$(2),-f $(list)) $(KIT_CELL_MODELS:%=-v %) $(3)
+sim_rtl_random = $(SIM_BIN) sim --threads $(THREADS) -initreg random:$(4) --top $(1) $(foreach list,$(2),-f $(list)) \
+	$(KIT_CELL_MODELS:%=-v %) $(3)
+
 # switching activity of a netlist run as SAIF, of SCOPE from FROM_PS to the end of the run:
 # $(call sim_netlist_activity,TOP,FILES,PLUSARGS,SCOPE,FROM_PS,SAIF)
 # The registers start from a seeded random state, because from X the workload's outputs turn unknown within
