@@ -77,6 +77,14 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) $(if $(S
 MACRO_POWER_LIBS = $(MACROS:%=$(BUILD)/macro_lib/%.lib)
 
 STAMP = scripts/content_stamp.sh
+
+# A layout stage waits on a stamp of its inputs' content and the thread count, which is renewed only when
+# these change, so that a checkout's or a copy's new file dates redo nothing.
+# $(call stage_stamp,STAMP,INPUTS)
+define stage_stamp
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ $(2) -- $$(THREADS)
+endef
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff ci views \

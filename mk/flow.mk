@@ -27,7 +27,7 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: floorplan place cts route eco final gds picture bumps check-floorplan
+.PHONY: floorplan place cts route repair final gds picture bumps check-floorplan
 
 # $(call run_stage,SCRIPT,LOG)
 run_stage = mkdir -p $(FLOW_DIR)/logs && $(FLOW_ENV) $(PNR) flow/$(1).tcl >$(FLOW_DIR)/logs/$(2).log 2>&1 \
@@ -37,55 +37,69 @@ floorplan: $(FLOW_DIR)/3_grid.odb
 place: $(PLACED_DEF)
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
-eco: $(FLOW_DIR)/8_eco.spef
+repair: $(FLOW_DIR)/8_eco.spef
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) flow/floorplan.tcl $(FLOW_COMMON)
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/1_floorplan.sha256,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) flow/floorplan.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/1_floorplan.sha256
 	$(call run_stage,floorplan,1_floorplan)
 
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/2_scan.sha256,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl))
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/stamps/2_scan.sha256
 	$(call run_stage,scan_swap,2_scan)
 
-$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_scan.odb flow/grid.tcl $(BUMP_VIEW)
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/3_grid.sha256,$(FLOW_DIR)/2_scan.odb flow/grid.tcl $(BUMP_VIEW)))
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/stamps/3_grid.sha256
 	$(call run_stage,grid,3_grid)
 
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/4_global_place.sha256,$(FLOW_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl))
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/stamps/4_global_place.sha256
 	$(call run_stage,global_place,4_global_place)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/5_place.sha256,$(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl))
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/stamps/5_place.sha256
 	$(call run_stage,detail_place,5_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/5_place.odb
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/6_cts.sha256,$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl))
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sha256
 	$(call run_stage,cts,6_cts)
 
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb flow/route.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route.sha256,$(FLOW_DIR)/6_cts.odb flow/route.tcl))
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/7_route.sha256
 	$(call run_stage,route,7_route)
 
 # post-route timing repair on extracted parasitics, at the fast corner and then at the slow one,
 # each repair and extraction in a session of its own
-$(FLOW_DIR)/7_route.spef: $(FLOW_DIR)/7_route.odb flow/extract.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route_spef.sha256,$(FLOW_DIR)/7_route.odb flow/extract.tcl))
+$(FLOW_DIR)/7_route.spef: $(FLOW_DIR)/stamps/7_route_spef.sha256
 	export EXTRACT_STAGE=7_route; $(call run_stage,extract,7_extract)
 
-$(FLOW_DIR)/8_eco_hold.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold.sha256,$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl))
+$(FLOW_DIR)/8_eco_hold.odb: $(FLOW_DIR)/stamps/8_eco_hold.sha256
 	export FLOW_CORNER=fast ECO_FROM=7_route ECO_TO=8_eco_hold; $(call run_stage,eco,8_eco_hold)
 
-$(FLOW_DIR)/8_eco_hold.spef: $(FLOW_DIR)/8_eco_hold.odb flow/extract.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold_spef.sha256,$(FLOW_DIR)/8_eco_hold.odb flow/extract.tcl))
+$(FLOW_DIR)/8_eco_hold.spef: $(FLOW_DIR)/stamps/8_eco_hold_spef.sha256
 	export EXTRACT_STAGE=8_eco_hold; $(call run_stage,extract,8_extract_hold)
 
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco_hold.odb $(FLOW_DIR)/8_eco_hold.spef flow/eco.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco.sha256,$(FLOW_DIR)/8_eco_hold.odb $(FLOW_DIR)/8_eco_hold.spef flow/eco.tcl))
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/stamps/8_eco.sha256
 	export FLOW_CORNER=slow ECO_FROM=8_eco_hold ECO_TO=8_eco; $(call run_stage,eco,8_eco)
 
-$(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/8_eco.odb flow/extract.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_spef.sha256,$(FLOW_DIR)/8_eco.odb flow/extract.tcl))
+$(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/stamps/8_eco_spef.sha256
 	export EXTRACT_STAGE=8_eco; $(call run_stage,extract,8_extract)
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef flow/finish.tcl
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/final.sha256,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef flow/finish.tcl))
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/stamps/final.sha256
 	$(call run_stage,finish,9_final)
 
 # GDS merge in KLayout, with a run-time technology file whose LEF paths count from the DEF's folder
-$(FINAL_GDS): $(FINAL_DEF)
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/final_gds.sha256,$(FINAL_DEF)))
+$(FINAL_GDS): $(FLOW_DIR)/stamps/final_gds.sha256
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(FLOW_LEFS)
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
