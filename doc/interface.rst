@@ -527,11 +527,12 @@ left on ``po_``. A lookup for the bag offered in the first cycle after that
 transfer is taken as usual, because the bag is idle before the lookup
 reaches the filter. A lookup that arrives for a closed bag waits in the
 intake, and no later lookup passes it, until the bag has left, and then
-opens the bag again at the end of the open order. The bag can leave only
+opens the bag again at the end of the open order. While it waits at the
+filter it sets ERR_REUSE (see Registers). The bag can leave only
 after every bag opened before it has closed and left. If the closing lookup
 of such an older bag comes behind the waiting lookup, no bag can leave, and
-``lk_ready`` stays low until a core reset. The engine does not detect this
-host error.
+``lk_ready`` stays low until a core reset. The engine does not resolve this
+host error, and ERR_REUSE stays set while it lasts.
 
 Registers
 =========
@@ -652,9 +653,31 @@ equals FETCH_COUNT + SHARE_COUNT + ERR_LOOKUP_COUNT.
    * - 4
      - ERR_FRAMING
      - A beat whose ``rr_last`` does not match its beat count
+   * - 5
+     - ERR_REUSE
+     - A lookup that waits at the filter because its bag is closed, in
+       every cycle of the wait
 
 Every ERR_STATUS bit stays set until software writes 1 to it or the core
 domain is reset.
+
+Release 1.1 has ERR_REUSE and release 1.0 does not. In release 1.0 bit 5
+reads 0 and ignores writes, and a lookup waits for its closed bag without
+any sign in the registers.
+
+ERR_REUSE is set by a lookup for a bag whose last lookup has been taken
+and whose fourth pooled beat has not yet left, including a lookup right
+behind the closing lookup of its own bag. The lookup is not an error
+lookup. It waits and is served as described in Bags, it is counted like
+any other lookup, and its row joins the bag that it opens again. The wait
+adds nothing to ERR_LOOKUP_COUNT. A lookup offered in the first cycle after
+the fourth pooled beat of its bag does not set the bit.
+
+A wait in core cycle n sets ERR_REUSE in cycle n + 3. When a write of 1
+would clear the bit in a cycle in which a wait sets it, the set wins. A
+write of 1 that takes effect while the lookup still waits therefore leaves
+the bit at 1, and one that takes effect three or more cycles after the wait
+has ended clears it. A write of 0, or of 1 to other bits only, leaves it.
 
 Descriptor update
 -----------------

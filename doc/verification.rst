@@ -107,6 +107,10 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
        output stalled while bags finish.
    * - ``random``
      - Everything at once with random settings and descriptor rewrites.
+   * - ``reuse``
+     - Release 1.1 only. Lookups that wait at the filter for their closed
+       bag, clears and resets of ERR_REUSE, and a bag number used again in
+       the first cycle after its last beat (see Release 1.1).
 
 Every run uses the functional clock periods, except for 12 pairs of
 back-to-back descriptor reads in the ``errors`` run, which are made with
@@ -536,6 +540,127 @@ either. The survivor remains a known weakness of the mutant score.
 
 The bench's sustained run was also run on seeds 1 to 4 at RTL aab81fd
 with the bench of a402a3e, and gave FIGURE row_cycles 8.000 on each.
+
+Release 1.1
+===========
+
+Release 1.1 adds ERR_REUSE, bit 5 of ERR_STATUS (the interface
+specification, Registers). The RTL, bench and model of release 1.0 stay
+frozen. The change is three patches in ``eco/``, for the RTL, the model and
+the bench, which ``make eco-source`` applies to a copy of the sources in
+``build/eco/src``. The copy has its own ``design.json`` and file lists, and
+its bench has a twelfth run, ``+test=reuse +seed=1``. ``make eco-model``,
+``make eco-bench`` and ``make eco-bench-on-1.0`` run the model's self-test,
+the patched bench on the patched RTL, and the patched bench on the frozen
+RTL.
+
+The scoreboard compares six bits of ERR_STATUS. It sees a lookup taken for
+a bag that is closed and has not left, but not whether that lookup reached
+the filter before the bag left. After such a lookup it therefore leaves bit
+5 out of the comparison until the bench has read the bit in a directed
+case. The ``order`` and ``fabric_reset`` runs take such lookups, and a copy
+of the bench that compared bit 5 in every case failed both on the patched
+RTL with ERR_STATUS at 0x21 where 0x01 was expected. Bit 5 is checked
+exactly in the ``reuse`` run, in which the bench controls when each bag
+leaves. The scoreboard checks every pooled beat and every counter in that
+run as in the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case of the ``reuse`` run, in order
+     - Check
+   * - After reset
+     - ERR_STATUS reads 0
+   * - A lookup for bag 3 after its last lookup, with ``po_ready`` held
+       low, read 40 cycles later
+     - ERR_REUSE reads 1, and bag 3 has not left
+   * - A write of 1 to bit 5 during that wait
+     - ERR_REUSE still reads 1
+   * - ``po_ready`` released, both instances of bag 3 leave
+     - ERR_REUSE reads 1. Sums, LOOKUP_COUNT and ERR_LOOKUP_COUNT are as
+       the scoreboard counts them, so the wait is no error lookup
+   * - A DESC_LO write of all ones, then a write of 0 to ERR_STATUS
+     - ERR_REUSE reads 1, so bit 5 of the staged word does not clear it
+   * - A write of 1 to bits 4 to 0
+     - ERR_REUSE reads 1
+   * - A write of 1 to bit 5 after the wait
+     - ERR_STATUS reads 0
+   * - Two lookups of bag 5 on consecutive cycles, both with last set,
+       the first one's row held
+     - ERR_REUSE reads 1. After the row and both bags have left, a write
+       of 1 clears it
+   * - A fabric reset after a wait has ended
+     - ERR_REUSE reads 1 after the reset
+   * - A core reset while a lookup for bag 7 waits
+     - Once STATUS bit 0 is clear, ERR_STATUS reads 0
+   * - Bag 9 used again in the first cycle after its fourth pooled beat,
+       four times, with the new lookup last or not
+     - Each new lookup is taken one cycle after the beat, and ERR_REUSE
+       reads 0 at the end
+
+The model sets ERR_REUSE for a lookup that its caller marks as offered
+before the bag left, and for the lookup that stalls the engine for good.
+It has no cycles, so the clears that meet a wait are left to the bench.
+Its self-test checks the bit, the writes of 0 and of 1, the counters, and
+the sum of a bag opened by such a lookup.
+
+Each new check was run once on a damaged input. The damaged copies of the
+patched RTL were built in Verilator outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Damaged copy
+     - Result of the ``reuse`` run
+   * - Frozen RTL of release 1.0 (``make eco-bench-on-1.0``)
+     - Fail at cycle 274, ``ERR_STATUS is 00000000, expected 00000020 with
+       ERR_REUSE 1, after a lookup waiting for its closed bag``. The other
+       11 runs pass
+   * - ERR_REUSE set by any lookup at the filter
+     - Fail at cycle 1974, ERR_STATUS 0x20 where 0 was expected after the
+       bag numbers used again in the first cycle after their last beat
+   * - Bit 5 of the clear taken from the staged DESC_LO word on every write
+     - Fail at cycle 595, ERR_REUSE 0 after the write of 0
+   * - Bit 5 of the clear taken from bit 4 of the write data
+     - Fail at cycle 639, ERR_REUSE 0 after the write of 1 to bits 4 to 0
+   * - Patched RTL given to ``make eco-bench-on-1.0`` as the frozen RTL
+     - The target fails, since the ``reuse`` run passes
+
+Results on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make eco-bench``
+     - All 12 runs pass in Verilator (103 s with the build), with FIGURE
+       row_cycles 8.000 and latency_cycles 12, and in the simulator in
+       four states (7.0 s for all)
+   * - ``make eco-bench-on-1.0``
+     - Passes. The ``reuse`` run fails on ERR_REUSE as above and the other
+       11 pass
+   * - ``make eco-model``
+     - The self-test and both scenarios pass
+   * - ``signoff run signoff/cavally_egr_eco.toml --only lock,design,bench``
+     - PASS for lock, design and bench, 12 of 12 runs in 1.9 s of
+       simulation, 49 s in all
+   * - The same with ``--only coverage,mutants``
+     - PASS. Lines 99.6% (681 of 684), branches 99.4% (310 of 312).
+       Mutants 30 of 30 over all modules and 19 of 20 in control logic,
+       where the survivor is mutant 105 of release 1.0. 177 s
+
+The lookup right behind the closing lookup of its bag is seen closed one
+cycle earlier than the bag state shows it, but later cycles of the same
+wait set the bit as well, so the case checks the bit and not that first
+cycle. The delay of three cycles and a clear within three cycles of the
+end of a wait are not checked, since every access is made at least 10
+cycles after a wait begins or ends. Gate-level runs of the patched copy
+were not part of this work.
 
 Not covered
 ===========
