@@ -1223,15 +1223,52 @@ switching activity and the macros. The figures are estimates, because the
 macros' power is the specification's figure on typical-only views, and the
 zero-delay simulation leaves glitch power out.
 
-The sign-off command judges the drop at peak with its own solver, from the
-M9 straps under each bump, and gave 1.31% on the worse rail of the same
-layout, which is 1.63% at 1.25 times peak. The hand-off report reads 1.47% at peak on VDD,
-a little higher, since its sources are squares on the straps rather than
-the strap shapes. The same report run in plain OpenROAD's solver read
-3.09% at 1.25 times peak on VDD on build/final's layout, where the layout
-tool read 1.86%, and the two solvers were seen to differ on identical
-inputs. The handed-over figure therefore depends on the solver. The report is run by the layout tool, as every other layout
-step is.
+Each bump lands on a 16 um pad, and the grid's supply pins are the parts
+of the M9 straps inside that square, a 4 um and a 2.5 um strap piece under
+each bump. The report's source is the pad square, so the solver feeds every
+M9 node of the net inside it. This is the physical model, because the
+bump's current enters the die over the whole pad and spreads along the
+straps under it. A source at the bump centre would force a bump's whole
+current (15.3 mA on VDD at 1.25 times peak) into the one M9 node nearest
+the centre, which adds a constriction drop that the layout does not have.
+
+``make ir-compare`` gives the same per-instance power and resistances to
+the layout tool and to plain OpenROAD on one layout, and solves both rails
+with each source model. At 1.25 times peak on the layout of build/r2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sources
+     - Layout tool, VDD / VSS
+     - Plain OpenROAD, VDD / VSS
+   * - 16 um pad at each bump (physical, hand-off)
+     - 1.83% / 1.80%
+     - 1.59% / 1.55%
+   * - One point at each bump centre
+     - 2.20% / 2.23%
+     - 2.07% / 1.90%
+
+The two solvers agree on the average drop (1.88 mV on VDD) but not at the
+worst pin, where the layout tool reads up to 0.25 points higher. Its
+network holds about a third of OpenROAD's resistors, and it meshes the
+rails more coarsely. The sign-off command judges the drop at peak with
+OpenROAD's solver, from the same M9 strap pieces, and gave 1.31% on VDD
+and 1.27% on VSS at its own 30.7 mW, which scales to about 1.64% and
+1.60% at the report's power. The hand-off report keeps the layout tool's reading, the
+higher one.
+
+A plain OpenROAD session that has read the libraries adds the power of
+its own timer to every cell on top of the figures that
+``set_pdnsim_inst_power`` gives, and its report counts only the figures.
+The report script reads the libraries to compute those figures, so in
+plain OpenROAD it fed the cells 2.25 times their peak power and read 3.09%
+on build/final's layout, where the layout tool read 1.86%. The layout tool
+takes the figures alone. A check of the drop in plain OpenROAD must
+therefore give the figures in a session that has read no library, as
+``make ir-compare`` does. The comparison is kept in the run record Drop
+report in two solvers.
 
 Budgets
 =======

@@ -14,7 +14,7 @@ ir_macro_mw = $(shell python3 -c 'import tomllib; \
 	figures = tomllib.load(open("$(IR_LIMITS)", "rb"))["power"]["macro_mw"]; \
 	print(" ".join(f"{name} {value}" for name, value in figures.items()))')
 
-.PHONY: ir-report ir-pictures
+.PHONY: ir-report ir-pictures ir-compare
 
 sim_netlist_activity ?= $(error sim_netlist_activity, the simulator's activity command, comes from tools/tools.mk)
 
@@ -78,3 +78,34 @@ ir-pictures: $(IR_DIR)/ir_peak.rpt scripts/draw_drop_map.py
 			--def $(IR_DEF) --lef $(MACRO_LEFS) --bumps $(BUMP_VIEW) --out doc/images/ir_drop_$$net.png \
 			--title "$$net drop at $(IR_PEAK_FACTOR) x peak power, SS $(call ir_setting,ir_supply_voltage) V" || exit 1; \
 	done
+
+# the same drop in the router and in plain OpenROAD, from the per-instance power of the last make ir-report
+IR_COMPARE_DIR ?= $(BUILD)/ir_compare
+IR_COMPARE_ODB ?= $(patsubst %.def,%.odb,$(IR_DEF))
+IR_COMPARE_INPUTS = $(IR_DIR)/instance_power.tsv $(IR_DIR)/ir.spef $(IR_DIR)/window.saif $(IR_DEF) $(IR_COMPARE_ODB)
+
+# $(call ir_compare,NAME,COMMAND,LAYOUT)
+ir_compare = FLOW_ROOT=$(CURDIR) COMPARE_SOLVER=$(1) COMPARE_LAYOUT=$(3) COMPARE_DIR=$(IR_COMPARE_DIR)/$(1) \
+	COMPARE_POWER=$(IR_DIR)/instance_power.tsv COMPARE_SPEF=$(IR_DIR)/ir.spef COMPARE_SAIF=$(IR_DIR)/window.saif \
+	IR_SCOPE=$(IR_SCOPE) IR_MACRO_LIBS="$(MACRO_POWER_LIBS)" $(2) scripts/compare_ir_solvers.tcl >$(IR_COMPARE_DIR)/$(1).log 2>&1
+
+# The report's outputs are read as they stand and are not prerequisites, so that a comparison never rebuilds the
+# layout that it is asked about. The routed database is read by the router alone, since plain OpenROAD refuses
+# its newer schema, and the DEF written with it is the layout of both solvers.
+ir-compare: scripts/compare_ir_solvers.tcl
+	for input in $(IR_COMPARE_INPUTS) $(MACRO_POWER_LIBS); do \
+		test -f $$input || { echo "ir-compare: $$input is missing, make ir-report first"; exit 1; }; \
+	done
+	mkdir -p $(IR_COMPARE_DIR)
+	$(call ir_compare,router,$(PNR),$(IR_DEF)) & router=$$!; \
+	$(call ir_compare,openroad,$(OPENROAD),$(IR_DEF)) & openroad=$$!; \
+	status=0; \
+	wait $$router || { tail -5 $(IR_COMPARE_DIR)/router.log; status=1; }; \
+	wait $$openroad || { tail -5 $(IR_COMPARE_DIR)/openroad.log; status=1; }; \
+	$(call ir_compare,router_database,$(PNR),$(IR_COMPARE_ODB)) || { tail -5 $(IR_COMPARE_DIR)/router_database.log; status=1; }; \
+	for name in router openroad router_database; do \
+		echo "== $$name"; \
+		grep -iE "warn.*resistance|resistance.*(guess|zero)" $(IR_COMPARE_DIR)/$$name.log | sort | uniq -c; \
+		test -f $(IR_COMPARE_DIR)/$$name/compare.rpt && sed -n '/^case/,$$p' $(IR_COMPARE_DIR)/$$name/compare.rpt; \
+	done; \
+	exit $$status

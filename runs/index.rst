@@ -109,6 +109,16 @@ run did not record is left empty.
      - 0
      - 6,115
      - 08_closure_margins_eco (same layout)
+   * - drop report in two solvers
+     - b0ca403 layout
+     - drop report only
+     -
+     -
+     -
+     -
+     -
+     -
+     - 09_drop_solvers
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2. ``signoff_excerpt.txt``

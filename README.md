@@ -62,9 +62,10 @@ requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control
   survives the bench. A formal comparison with the RTL shows equal outputs for 8 cycles after reset
   only. The unbounded proof (`make prove-order-queue`, outside CI) ends undecided at its time-out
   and counts as failed (the verification plan, Results).
-- The drop of the hand-off report depends on the solver: plain OpenROAD's read 3.09% at
-  1.25 x peak on an earlier layout where the layout tool's read 1.86% (the plan, Drop at 1.25 times
-  peak).
+- The two drop solvers agree on the average drop but differ by up to 0.25 points at the worst pin
+  on the same inputs (the layout tool 1.83%, plain OpenROAD 1.59% on VDD at 1.25 x peak). The
+  layout tool's coarser mesh is the likely cause, which was not shown. The hand-off report keeps
+  the higher reading (the plan, Drop at 1.25 times peak).
 - The project's clock check reports clock slew but holds it to no limit, since the constraints set
   none on clock paths, and a leaf clock buffer shrunk to the smallest size passed it.
 - Only `LANES` = 8 is supported. The sign-off DRC ran on 40 of the die's 200 windows, glitch power
