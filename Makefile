@@ -85,6 +85,7 @@ define stage_stamp
 $(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $$(THREADS)
 endef
+
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff ci views \
@@ -199,18 +200,19 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 	ls -l $(VIEW_DIR)
 
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
-# views and their read-back, and the drop report at 1.25 times peak
+# views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
+# change on the release 1.0 layout
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	for check in check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
-		views check-views ir-report; do \
+		views check-views ir-report eco-signoff eco-checks; do \
 		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # what CI runs on every landing; steps on the placed layout are counted failed, not retried, once placement fails
-CI_STEPS = ci-front synth check-vt-synth equiv-synth
+CI_STEPS = ci-front eco-front eco-bench-on-1.0 synth check-vt-synth equiv-synth
 CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop
 
 ci:
