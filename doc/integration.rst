@@ -16,6 +16,12 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
+These notes serve release 1.0 and release 1.1 alike. Release 1.1 adds
+ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
+budgets of release 1.0. Its views come from ``make eco-checks``, and its
+figures differ from those here by the amounts that the release notes give
+(hold at FF +10.16 ps in place of +9.30 ps, 17 more cells).
+
 Clocks
 ======
 

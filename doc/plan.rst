@@ -1419,6 +1419,50 @@ Each round saves its database (``8_eco_hold``, ``8_eco``), and the fill and
 the GDS follow from the second. The extraction is repeated on the result,
 and its slack is written beside the database.
 
+Functional change on the routed layout
+======================================
+
+Release 1.1 adds ERR_REUSE to the routed release 1.0 database rather than
+building the layout again, so that every released cell, wire and clock
+buffer that the change does not need stays as signed off. The change is a
+list of cells and connections (``eco/err_reuse.tcl``) written against the
+released database's names. It reuses the release's own nets where the
+patched RTL needs a signal that already exists: the two halves of the
+closed-bag term inside ``go``, the buffered copies of the core reset, the
+ERR_STATUS write decode and the descriptor select. Only three registers
+are new, and two released registers get a new D input. ERR_STATUS bit 5
+read 0 in release 1.0, so the read data takes the new bit by an OR on
+that address and no released gate loses a load. Synthesis of the patched
+RTL gives the reference netlist for equivalence, and its register names
+are the names of the new registers.
+
+The stage runs in three steps, each saving its database
+(``10_change``, ``11_repair_hold``, ``11_repair``), then fill and GDS:
+
+1. The fill comes out. Each new cell is placed at the centre of the
+   released pins that its nets reach (nets of more than 16 pins, such as
+   the reset tree, pull no cell) and legalized with every released cell
+   locked. Each new register is clocked from the nearest leaf buffer of
+   the ungated core clock, so the clock tree gains sinks and no buffer,
+   and enters the scan chain ahead of the nearest released flop of its
+   clock that does not belong to a synchronizer. The nets whose pins
+   changed lose their wires and are routed again, globally and in detail.
+2. Timing is repaired at FF and then at SS, each on extracted parasitics in
+   a session of its own, with the margins of the post-route repair above.
+   The released cells are locked and marked do-not-touch, so the repair can
+   only add buffers and size the new cells. It takes up only the ends that
+   miss the hold margin, because by default it also pads ends that meet the
+   margin narrowly, and on this layout that reached 50 released paths at
+   10.0 ps.
+3. The released fill goes back wherever no new cell stands, and new fill
+   closes the gaps, so the frozen placement holds the fill as well.
+
+The sign-off configuration of release 1.1 freezes the ports, pins, pin
+order, outline, placement and clock tree against the release 1.0 layout
+and bounds the cells added, moved, removed and resized and the nets routed
+again by goals that were derived from the change list before the first run
+(the run records, release 1.1).
+
 Sign-off results
 ================
 

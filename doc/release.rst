@@ -2,6 +2,92 @@
 Cavally-EGR release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ERR_STATUS bit 5, ERR_REUSE, which is set
+in every cycle in which the lookup at the intake's decision stage waits
+because its bag is closed (the interface specification, Registers). Release
+1.0 does not have the bit. Nothing else changes: no port, register offset,
+reset behaviour or timing budget moves, and the waiting lookup is served as
+before.
+
+The sign-off command on the changed layout of commit 81c7bda gave
+SIGNOFF PASS (29 passed, four not applicable, the record written), and
+every own check of ``make eco-checks`` passed.
+
+The change was made on the routed release 1.0 database by ``make eco``, a
+scripted stage that adds 13 cells from a change list and 4 hold buffers,
+moves, removes and resizes no released cell, and routes 52 nets again. The
+sign-off configuration ``signoff/cavally_egr_eco.toml`` freezes the ports,
+pins, pin order, outline, placement and clock tree of release 1.0, with the
+three new registers as the tree's only new sinks, and proves the final
+netlist equal to the resynthesized patched RTL and to the patched RTL
+itself.
+
+Contents
+--------
+
+The same items as release 1.0, written by ``make eco-checks`` from the
+changed layout into ``build/eco``: GDS, abstract LEF, netlist, SPEF,
+functional and scan-shift Liberty views at SS, TT and FF, and the drop
+report at 1.25 times peak. The constraints are those of release 1.0. The
+patched RTL, model and bench are the patches in ``eco/``, which
+``make eco-source`` applies to a copy of the release 1.0 sources.
+``make check-views`` passed on the release 1.1 views in all 12 steps.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 1.1
+   * - Setup slack, functional, SS
+     - at least +15 ps
+     - +40.8 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +10.16 ps
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +37.2 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.83% / 1.80% (hand-off report)
+   * - Power at the sustained workload, SS
+     -
+     - 30.7 mW, 18.9 mW of it in the macros
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 8.000 and 12 cycles
+   * - Cells, resynthesized and final
+     - at most 64,000
+     - 31,767 and 39,053
+   * - Cells added, moved, removed, resized
+     - at most 245, 0, 140 (fill), 0
+     - 17, 0, 0, 0
+   * - Nets routed again
+     - at most 150
+     - 52
+
+Known limits
+------------
+
+The limits of release 1.0 hold, except that the drop report's dependence
+on the solver is explained (the plan, Drop at 1.25 times peak). In addition:
+
+* The bench checks ERR_REUSE exactly in its ``reuse`` run only. Elsewhere
+  it leaves bit 5 out of the comparison after a lookup that may have waited
+  (the verification plan, Release 1.1).
+* The reference model has no cycles, so it sets the bit only for lookups
+  that its caller marks as early.
+* The delay of three cycles from a wait to the bit, and a clear within
+  three cycles of the end of a wait, are not checked by the bench.
+
 Release 1.0
 ===========
 

@@ -100,6 +100,7 @@ eco-checks: eco-layout eco-synth
 ECO_PATHS_DIR = $(ECO_DIR)/paths
 RELEASE_SIGNOFF_DIR ?= $(BUILD)/signoff/cavally_egr
 ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/cavally_egr-eco
+ECO_PATHS_EXCERPT ?= runs/eco_paths_excerpt.txt
 eco_paths = PATHS_DEF=$(2) PATHS_SPEF=$(3)/parasitics/$(5).spef PATHS_MODE=$(4) PATHS_CORNER=$(5) \
 	PATHS_SDC=$(if $(filter func,$(4)),$(SDC_FUNC),$(SDC_SHIFT)) PATHS_ENDS=$(ECO_PATHS_DIR)/ends.txt \
 	PATHS_MACRO_LIBS="$(MACRO_POWER_LIBS)" PATHS_OUT=$(ECO_PATHS_DIR)/$(1).$(4).$(5).txt \
@@ -114,6 +115,9 @@ eco-paths: $(MACRO_POWER_LIBS)
 	$(foreach mode,func shift,$(foreach corner,SS FF, \
 		$(call eco_paths,release,$(FINAL_DEF),$(RELEASE_SIGNOFF_DIR),$(mode),$(corner)); \
 		$(call eco_paths,change,$(ECO_FINAL_DEF),$(ECO_SIGNOFF_DIR),$(mode),$(corner));))
-	cat $(ECO_PATHS_DIR)/release.*.txt >$(ECO_PATHS_DIR)/release.txt
-	cat $(ECO_PATHS_DIR)/change.*.txt >$(ECO_PATHS_DIR)/change.txt
+	cat $(ECO_PATHS_DIR)/release.*.*.txt >$(ECO_PATHS_DIR)/release.txt
+	cat $(ECO_PATHS_DIR)/change.*.*.txt >$(ECO_PATHS_DIR)/change.txt
 	grep -h "^report_change_paths" $(ECO_PATHS_DIR)/*.log
+	python3 scripts/change_paths_excerpt.py --release $(ECO_PATHS_DIR)/release.txt --change $(ECO_PATHS_DIR)/change.txt \
+		--title "Paths of release 1.1 beside the ERR_REUSE change, commit $$(git rev-parse --short HEAD)" >$(ECO_PATHS_EXCERPT)
+	cat $(ECO_PATHS_EXCERPT)

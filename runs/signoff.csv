@@ -16,3 +16,20 @@ cavally_egr,setup_slack_ns,0.040763
 cavally_egr,synth_cells,31271
 cavally_egr,timed_endpoints,36686
 cavally_egr,wire_length_um,253819
+cavally_egr-eco,bench_latency_cycles,12
+cavally_egr-eco,bench_row_cycles,8
+cavally_egr-eco,bench_sustained_end_ns,59808.4
+cavally_egr-eco,bench_sustained_start_ns,1575.7
+cavally_egr-eco,cell_area_um2,6117.56
+cavally_egr-eco,core_area_um2,18372.1
+cavally_egr-eco,die_area_um2,19637.7
+cavally_egr-eco,excepted_endpoints,400
+cavally_egr-eco,exceptions,16
+cavally_egr-eco,hold_slack_ns,0.010163
+cavally_egr-eco,max_delays_ns,10.909
+cavally_egr-eco,period_ns,0.909
+cavally_egr-eco,power_mw,30.6723
+cavally_egr-eco,setup_slack_ns,0.040763
+cavally_egr-eco,synth_cells,31767
+cavally_egr-eco,timed_endpoints,36698
+cavally_egr-eco,wire_length_um,254124

@@ -44,20 +44,17 @@ if {[llength $ends] == 0} {
   exit 1
 }
 
-# the worst path to each endpoint, five of each kind
+# the worst path to each endpoint
 set out [open $::env(PATHS_OUT) w]
 foreach delay {max min} {
   set rows {}
-  foreach path [find_timing_paths -to $ends -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to $ends -path_delay $delay -group_path_count [llength $ends] -endpoint_path_count 1] {
     set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
     lappend rows [list [get_property $path slack] [dict get $kinds $end] $start $end]
   }
-  set shown [dict create]
   foreach row [lsort -real -index 0 $rows] {
     lassign $row slack kind start end
-    if {[dict exists $shown $kind] && [dict get $shown $kind] >= 5} continue
-    dict incr shown $kind
     puts $out [format "%s %s %s %-7s %8.2f %s -> %s" $mode $corner $delay $kind $slack $start $end]
   }
 }

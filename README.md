@@ -16,43 +16,60 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
+Two releases stand side by side, and `make signoff` builds and signs off both.
+
 Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
 check passed, and it wrote the hand-off views, read them back and wrote the drop report at 1.25
 times peak. `signoff run signoff/cavally_egr.toml --release` on the same build gave SIGNOFF PASS
-with nothing open. The verdict lines are in `runs/signoff_excerpt.txt`, and the release notes in `doc/`
-give the release's contents and limits. The RTL is frozen from commit aab81fd. `signoff/pending` is empty.
+with nothing open. The RTL is frozen from commit aab81fd. Later commits leave its layout bit for bit
+the same (`final.def` SHA-256 5ad15166442fec27).
+
+Release 1.1 adds ERR_STATUS bit 5, ERR_REUSE, which flags a lookup that waits for its closed bag
+(the interface specification, Registers). The RTL, model and bench changes are patches in `eco/`
+that make applies to a copy of the frozen sources, and `make eco` adds the change to the routed
+release 1.0 database as a scripted stage: 17 cells added, none moved, removed or resized, 52 nets
+routed again. Its own configuration, `signoff/cavally_egr_eco.toml`, freezes the ports, pins, pin
+order, outline, placement and clock tree of release 1.0 and proves the changed netlist equal to
+the patched RTL. Its sign-off on the layout of commit 81c7bda gave SIGNOFF PASS (29 passed,
+four not applicable, the record written), and every own check passed on the changed layout.
+
+The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
+release's contents and limits, and the run records in `runs/` give the way there.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from that run, whose layout is the one that the flow of commit 594ffb4
-builds (`final.def` SHA-256 5ad15166442fec27, first signed off as build/r2 in
-`runs/08_closure_margins_eco.rst`), unless the row names another run. The hand-off reports are
+Every release 1.0 figure below comes from its release run, whose layout is the one that the flow of
+commit 594ffb4 builds (first signed off as build/r2 in `runs/08_closure_margins_eco.rst`), and
+every release 1.1 figure from the sign-off of commit 81c7bda (`runs/10_release_1_1_eco.rst`),
+unless the row names another run. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
 rests on a macro is an estimate.
 
-| target (the requirements, Targets) | required | measured |
-| --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift |
-| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) |
-| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF |
-| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 |
-| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) |
-| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak |
-| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk |
-| clock gating | register banks behind clock gates | 120 clock gates in the netlist |
-| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes |
-| cells | at most 64,000 | 31,271 synthesized, 39,036 final |
+| target (the requirements, Targets) | required | release 1.0 | release 1.1 |
+| --- | --- | --- | --- |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift |
+| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass |
+| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% |
+| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 |
+| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same |
+| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final |
 
-Other figures of that run: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
+Other figures of release 1.0: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
 22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
-requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control 95%).
+requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control 95%). Release 1.1
+moves none of them by more than 0.2% (power 30.672 mW, wire length 254,124 um).
 
 ## Known limits
 
@@ -80,9 +97,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the sources (lock, design, bench, coverage, mutants), synthesis,
 equivalence of the synthesized and the placed netlists with the RTL, the flow through placement,
 the early sign-off on the placed layout, and the project's floorplan, scan and four-state checks.
-`make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off command and
-the project's own checks, then writes the hand-off views, reads them back and writes the drop report
-at 1.25 times peak. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
+For release 1.1 it also runs the sign-off command on the patched sources (lock, design, bench) and
+checks that the patched bench fails on the release 1.0 RTL at its first ERR_REUSE read
+(`make eco-bench-on-1.0`). `make signoff` rebuilds every result from a clean checkout to GDS and
+runs the sign-off command and the project's own checks, then writes the hand-off views, reads them
+back and writes the drop report at 1.25 times peak. It then does the same for release 1.1:
+`make eco` (the change on the routed release 1.0 database, with the resynthesized patched RTL),
+the sign-off command on `signoff/cavally_egr_eco.toml`, and `make eco-checks`, the own checks,
+views and drop report on the changed layout. `make eco-paths` reports the paths that the change
+touches or sits beside in both layouts, and `make ir-compare` solves the drop in two solvers. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
 SDC) into `build/views`, and `make check-views` reads them back. `make ir-report` and
 `make timing-report` write the hand-off drop and timing reports from the routed layout.
 `make model` runs the protocol models, outside CI.
@@ -100,7 +123,8 @@ which also says which tool runs each step.
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model, its vector generator and the protocol models |
 | `constraints/` | the functional and shift-mode constraints |
-| `flow/` | the layout stages, the bump view and its generator |
+| `eco/` | release 1.1: the RTL, model and bench patches and the change list for the routed database |
+| `flow/` | the layout stages, the release 1.1 change stages, the bump view and its generator |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
