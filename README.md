@@ -85,6 +85,10 @@ moves none of them by more than 0.2% (power 30.672 mW, wire length 254,124 um).
   the higher reading (the plan, Drop at 1.25 times peak).
 - The project's clock check reports clock slew but holds it to no limit, since the constraints set
   none on clock paths, and a leaf clock buffer shrunk to the smallest size passed it.
+- Release 1.1: the bench checks ERR_REUSE exactly in its `reuse` run only, and elsewhere leaves
+  bit 5 out of the comparison after a lookup that may have waited. The reference model has no
+  cycles, and the three-cycle delay from a wait to the bit is not checked (the verification plan,
+  Release 1.1).
 - Only `LANES` = 8 is supported. The sign-off DRC ran on 40 of the die's 200 windows, glitch power
   is not counted, and the crossing check does not search the shift mode.
 
