@@ -12,9 +12,15 @@ because its bag is closed (the interface specification, Registers). Release
 reset behaviour or timing budget moves, and the waiting lookup is served as
 before.
 
-The sign-off command on the changed layout of commit 81c7bda gave
-SIGNOFF PASS (29 passed, four not applicable, the record written), and
-every own check of ``make eco-checks`` passed.
+Release 1.1 is commit b18e530. A ``make signoff`` from a clean checkout
+of that commit rebuilt the release 1.0 layout bit for bit (``final.def``
+SHA-256 5ad15166442fec27) and gave SIGNOFF PASS for it, then made the
+change and gave SIGNOFF PASS for ``signoff/cavally_egr_eco.toml`` (30
+checks passed, four not applicable), and every own check passed on both
+layouts. The release 1.1 layout is bit for bit the one of commit 81c7bda
+(``final.def`` SHA-256 817c65d951a24a0a).
+``signoff run signoff/cavally_egr_eco.toml --release`` on the same build
+passed with nothing open.
 
 The change was made on the routed release 1.0 database by ``make eco``, a
 scripted stage that adds 13 cells from a change list and 4 hold buffers,

@@ -193,6 +193,17 @@ most. The worst hold path that it touches is the new scan link into error_status
 and the neighbours' hold moved by 0.6 ps at most. The project's constraints read the ``lk_data``
 input paths up to 0.8 ps lower than the sign-off command's port model.
 
+Release run
+-----------
+
+A ``make signoff THREADS=4`` from a clean checkout of commit b18e530 took 65 minutes. It rebuilt
+the release 1.0 layout bit for bit (``final.def`` SHA-256 5ad15166442fec27), which gave SIGNOFF PASS
+with 29 checks passed, and the release 1.1 layout bit for bit as above (SHA-256 817c65d951a24a0a),
+which gave SIGNOFF PASS with 30 passed, the record included. Every own check of both passed.
+``signoff run signoff/cavally_egr_eco.toml --release`` on the same build gave SIGNOFF PASS with
+nothing open. The verdict lines are in ``runs/signoff_excerpt.txt``. CI (``.ci/run`` from a clean
+clone with an empty HOME) passed 14 steps with none failed in 8 min 14 s at commit 81c7bda.
+
 Not checked
 -----------
 

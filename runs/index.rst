@@ -129,11 +129,22 @@ run did not record is left empty.
      - 0
      - 6,118
      - 10_release_1_1_eco
+   * - release 1.1, clean checkout
+     - b18e530
+     - full sign-off of both releases, own checks, release bars
+     - +40.8 ps
+     - 0
+     - +10.16 ps
+     -
+     - 0
+     - 6,118
+     - 10_release_1_1_eco (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
 by ``signoff run signoff/cavally_egr_eco.toml --record`` on the layout of commit 81c7bda for
 release 1.1 (rows ``cavally_egr-eco``). ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
-holds the verdict lines of the release run, a ``make signoff`` from a clean checkout of b0ca403,
-which gave SIGNOFF PASS, and of ``signoff run --release`` on the same build.
+holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
+(release 1.0) and of b18e530 (release 1.1), each of which gave SIGNOFF PASS, and of
+``signoff run --release`` on each build.

@@ -31,8 +31,11 @@ that make applies to a copy of the frozen sources, and `make eco` adds the chang
 release 1.0 database as a scripted stage: 17 cells added, none moved, removed or resized, 52 nets
 routed again. Its own configuration, `signoff/cavally_egr_eco.toml`, freezes the ports, pins, pin
 order, outline, placement and clock tree of release 1.0 and proves the changed netlist equal to
-the patched RTL. Its sign-off on the layout of commit 81c7bda gave SIGNOFF PASS (29 passed,
-four not applicable, the record written), and every own check passed on the changed layout.
+the patched RTL. Release 1.1 is commit b18e530. A `make signoff` from a clean checkout of that
+commit (65 min at 4 threads) rebuilt release 1.0 bit for bit, gave SIGNOFF PASS for both
+configurations (29 and 30 checks passed), and every own check passed on both layouts (release 1.1's
+`final.def` SHA-256 817c65d951a24a0a). `signoff run signoff/cavally_egr_eco.toml --release` on the
+same build gave SIGNOFF PASS with nothing open.
 
 The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
 release's contents and limits, and the run records in `runs/` give the way there.
@@ -42,7 +45,8 @@ release's contents and limits, and the run records in `runs/` give the way there
 
 Every release 1.0 figure below comes from its release run, whose layout is the one that the flow of
 commit 594ffb4 builds (first signed off as build/r2 in `runs/08_closure_margins_eco.rst`), and
-every release 1.1 figure from the sign-off of commit 81c7bda (`runs/10_release_1_1_eco.rst`),
+every release 1.1 figure from its release run, whose layout equals that of commit 81c7bda
+(`runs/10_release_1_1_eco.rst`),
 unless the row names another run. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
