@@ -121,3 +121,10 @@ eco-paths: $(MACRO_POWER_LIBS)
 	python3 scripts/change_paths_excerpt.py --release $(ECO_PATHS_DIR)/release.txt --change $(ECO_PATHS_DIR)/change.txt \
 		--title "Paths of release 1.1 beside the ERR_REUSE change, commit $$(git rev-parse --short HEAD)" >$(ECO_PATHS_EXCERPT)
 	cat $(ECO_PATHS_EXCERPT)
+
+# where the change put its cells, for the run record
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p doc/images
+	python3 scripts/draw_change_map.py --def $(ECO_FINAL_DEF) --lef $(MACRO_LEFS) --released $(ECO_FLOW_DIR)/released_cells.txt \
+		--title "Release 1.1: cells of the ERR_REUSE change on the release 1.0 layout" --out doc/images/eco_change.png

@@ -92,6 +92,12 @@ eco_reuse_pair_outx has 1 drivers and 0 loads``), and the repair stopped once on
 inverter that hold repair had shifted by one site to make room, before the released cells were
 locked in it too.
 
+.. image:: ../doc/images/eco_change.png
+
+The picture (``make eco-picture``) marks the 13 cells of the list in red and the 4 hold buffers
+in blue on the die, with the macros in grey. The intake's cells sit between the order-queue and
+accumulator macros, and the register cells in the west third beside the bridge.
+
 Two findings on the way:
 
 * Hold repair by default also pads ends that meet the margin narrowly. With the released cells
