@@ -95,8 +95,8 @@ locked in it too.
 .. image:: ../doc/images/eco_change.png
 
 The picture (``make eco-picture``) marks the 13 cells of the list in red and the 4 hold buffers
-in blue on the die, with the macros in grey. The intake's cells sit between the order-queue and
-accumulator macros, and the register cells in the west third beside the bridge.
+in blue on the die, with the macros in grey. The intake's cells sit above the row buffer macros
+near the middle of the die, and the cells of the core registers and the bridge in the west third.
 
 Two findings on the way:
 
