@@ -42,8 +42,8 @@ over the cells' supply pins (1.880 and 1.879 mV on VDD), but the router reads 1.
 OpenROAD reads 1.59%, at the same place next to the first row-buffer pair. The router's network has
 about a third of the resistors, and the same count on both layouts although their cells differ, so
 it meshes the rails more coarsely than OpenROAD, whose count follows the cells.
-Changing one resistance at a time on VDD (by hand, on the released layout, figures and pads as
-above) agrees with this. The router is three times as sensitive to M1 and far less to V1:
+Changing one resistance at a time on VDD (single probe runs outside ``make ir-compare``, on the
+released layout, figures and pads as above) agrees with this. The router is three times as sensitive to M1 and far less to V1:
 
 .. list-table::
    :header-rows: 1
