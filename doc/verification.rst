@@ -494,8 +494,57 @@ takes only a bag whose ``head_valid`` is set, and ``scan_en`` is 0.
 Resets may come at any cycle. The SRAM is the project's macro model, in
 which a read of the word being written gives free data in each copy. The
 kit's clock gate is replaced by a latch model, and the clock toggles at
-every solver step, so a cycle is two steps. The target was run at commit
-b0ca403 with ``FORMAL_TIMEOUT=1800`` (seconds a task), and it fails:
+every solver step, so a cycle is two steps.
+
+The invariants for induction are asserted in every step after the first.
+Both copies agree on the free list, tails, open lists, head valid bits,
+head caches, SRAM words and the fill after a pop, and on the head of every
+open list. Links may differ only for free entries and for the tail of an
+open list. Every open list's head and tail are live and belong to that
+list, where a recorded owner per entry gives the bag of its push. The link
+of every other live entry names a live entry of the same bag that recorded
+this entry as the tail at its push, so no two links name the same entry.
+While the bag's list is open, the named entry is not the bag's head.
+
+That last invariant was first stated for every bag, open or not, and it
+kept induction from closing. It is true in every reachable state but is
+not inductive. To find the counterexample quickly, the prove task was run
+at depth 1 with Yices. A failure is read from its trace, so it does not
+rest on the solver's passes. The one-step window fails on that assertion.
+In the trace, bag 6 holds one entry, 60, as head and tail, and the old
+link of entry 60 names entry 20. Entry 20 is live with owner 6 but is not
+in the list, and its link names itself, which the other invariants allow.
+The pop of bag 6 frees entry 60 and empties the list, and
+``head_entry[6]`` loads the old link. The head of the empty bag then
+equals the successor of entry 20. The RTL leaves the head of an empty bag
+at whatever link its last pop read, so no invariant can bound it. A pop
+reads ``head_entry`` only for a bag with ``head_valid`` set, which implies
+an open list, so the comparison is now made for open lists only. The links
+of the two copies were not the gap. The mutant's extra write goes to an
+entry that is freed at the same edge, which the comparison of links
+already leaves out, and the counterexample involves the reference copy
+alone.
+
+Each assertion of the changed set was then checked alone for one step,
+with the whole set assumed in the step before, by the SAT solver built
+into Yosys. These checks ran on copies of the miter and RTL reduced to 8
+entries and 4 bags, once with the latch model and two steps a cycle and
+once with one step a cycle. Every assertion holds in both, and the first
+form of the head comparison fails in both. On the full-size copy with one
+step a cycle, the checks of the link comparison between the copies and of
+the live successor, its owner and the head comparison had no result in 10
+to 20 minutes each, and of the other checks only two were run there
+(both hold). The four had no result in 15 minutes either when two more
+invariants were assumed (distinct successors for every pair of entries,
+and no successor equal to any open list's head), so these were not added.
+The reduced copies and their scripts are not kept, and they prove nothing
+about the full-size block. They indicate that the changed set is
+inductive and that the solver, not a missing invariant, now limits the
+proof.
+
+``make prove-order-queue FORMAL_DIR=build/formal_h3 FORMAL_TIMEOUT=1800
+FORMAL_JOBS=2`` was run on the RTL of release 1.0 with the changed miter.
+The target fails because two tasks end without a result:
 
 .. list-table::
    :header-rows: 1
@@ -506,37 +555,34 @@ b0ca403 with ``FORMAL_TIMEOUT=1800`` (seconds a task), and it fails:
      - Result
    * - ``fault``: ``pop_single`` dropped from the same term
      - abc bmc3, 40 steps
-     - FAIL as required, in 127 s. ``head_slot`` and ``head_last``
+     - FAIL as required, in 81 s. ``head_slot`` and ``head_last``
        differ at step 16 (the eighth cycle after reset).
    * - ``bounded``: mutant 105
      - abc bmc3, 40 steps
      - No result in 1,800 s. Steps 0 to 17 passed (the reset cycle and 8
-       cycles after it), the last one after 622 s.
-   * - ``prove``: mutant 105 with the invariants below
+       cycles after it), the last one after 390 s.
+   * - ``prove``: mutant 105 with the invariants above
      - smtbmc z3, k-induction, depth 4
-     - No result in 1,800 s. The base case passed to depth 4 in 4 s.
-       Induction found a counterexample in the one-step window after
-       21 minutes and in the two-step window after 8 s, and had not
-       decided the three-step window when the time ran out.
+     - No result in 1,800 s. The base case passed to depth 4 in 2 s.
+       Induction had not decided the one-step window when the time ran
+       out.
 
-The invariants for induction are asserted in every step after the first.
-Both copies agree on the free list, tails, open lists, head valid bits,
-head caches, SRAM words and the fill after a pop, and on the head of every
-open list. Links may differ only for free entries and for the tail of an
-open list. Every open list's head and tail are live and belong to that
-list, where a recorded owner per entry gives the bag of its push. The link
-of every other live entry names a live entry of the same bag that is not
-the bag's head and that recorded this entry as the tail at its push, so no
-two links name the same entry. Because induction finds counterexamples in
-windows of up to one cycle (two steps), these invariants are not yet
-inductive, and the missing one was not found. Two more runs on the same
-miter changed the depth or the engine. At depth 1, z3
-had not decided the one-step window within 1,800 s. abc pdr, with all
-assertions joined into one output, did not converge within 1,500 s.
+The same target at commit b0ca403, with the first form of the head
+comparison, gave the same results for ``fault`` (in 127 s) and
+``bounded`` (step 17 after 622 s). Its induction found a counterexample in
+the one-step window after 21 minutes and in the two-step window after 8 s,
+and had not decided the three-step window in 1,800 s. Two more runs on
+that miter changed the depth or the engine. At depth 1, z3 had not decided
+the one-step window within 1,800 s. abc pdr, with all assertions joined
+into one output, did not converge within 1,500 s. On the changed miter,
+abc pdr with one output per assertion was stopped after 5 minutes without
+a result, and the induction command of ABC, with all assertions joined
+into one output, had no result in 25 minutes.
 
 Mutant 105 is therefore shown equal at the ports for 8 cycles after a
-reset and not proved beyond. The invariants themselves are not proved
-either. The survivor remains a known weakness of the mutant score.
+reset and not proved beyond, and it still counts as failed. The invariants
+are not proved either. The survivor remains a known weakness of the
+mutant score.
 
 The bench's sustained run was also run on seeds 1 to 4 at RTL aab81fd
 with the bench of a402a3e, and gave FIGURE row_cycles 8.000 on each.

@@ -209,7 +209,7 @@ module order_queue_miter (
     end
   end
 
-  // links of entries with a successor agree, and name a live entry of the same bag that is not its head;
+  // links of entries with a successor agree and name a live entry of the same bag;
   // the successor's recorded tail points back, so no two entries share a successor
   for (genvar e = 0; e < 64; e++) begin : g_link
     always_comb begin
@@ -217,7 +217,8 @@ module order_queue_miter (
         assert (u_mutant.next_entry[e] == u_reference.next_entry[e]);
         assert (live[u_reference.next_entry[e]]);
         assert (owner[u_reference.next_entry[e]] == owner[e]);
-        assert (u_reference.next_entry[e] != u_reference.head_entry[owner[e]]);
+        // a successor is not the head of its bag while that bag's list is open
+        assert (!u_reference.list_valid[owner[e]] || u_reference.next_entry[e] != u_reference.head_entry[owner[e]]);
         assert (previous[u_reference.next_entry[e]] == 6'(e));
       end
     end
