@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A variant of the layout, such as a speed grade, gives its own settings for each stage over these, in the
+# files that FLOW_SETTINGS names.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    puts "settings $settings_file"
+    source $settings_file
+  }
+}
+
 set results_dir $::env(FLOW_OUT)
 file mkdir $results_dir $results_dir/reports
 set_thread_count $thread_count

@@ -28,7 +28,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # macro clock pins onto the register tree
 # Each macro gets a leaf buffer of its own, a sibling of the nearest ungated leaf of its clock, so that
-# its clock arrives with the registers' and not ahead of them. A gated leaf would gate the macro.
+# its clock arrives with the registers' and not ahead of them. A gated leaf would gate the macro. Where
+# macro_clock_branch_length is set, repeaters split a longer way to the macro into stages of at most that.
 proc tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
@@ -81,7 +82,26 @@ dict for {macro pairs} $macro_pins {
   set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set input [[$nearest findITerm A] getNet]
+
+  # repeaters on a long way from the leaf to the macro
+  set stages 1
+  if {$macro_clock_branch_length > 0} {
+    set stages [expr {max(1, int(ceil([microns $best_distance] / $macro_clock_branch_length)))}]
+  }
+  lassign [$nearest getLocation] leaf_x leaf_y
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set repeater [odb::dbInst_create $block [$nearest getMaster] "${name}_repeater_$stage"]
+    set repeated [odb::dbNet_create $block "${name}_$stage"]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $repeated
+    set share [expr {double($stage) / $stages}]
+    $repeater setLocation [expr {int($leaf_x + ($x - $leaf_x) * $share)}] [expr {int($leaf_y + ($y - $leaf_y) * $share)}]
+    $repeater setPlacementStatus PLACED
+    set input $repeated
+  }
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   foreach pair $pairs {
     [lindex $pair 0] connect $net

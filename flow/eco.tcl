@@ -42,6 +42,26 @@ if {"slow" in $scene_corners} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
+# clock buffers whose output edge is slower than clock_slew_target at the slow corner, one size up
+if {"slow" in $scene_corners && $clock_slew_target > 0} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $clock_buffers $master]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [[$output getNet] getName]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_slew_target} {
+      set bigger [lindex $clock_buffers [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      puts [format "eco: %s from %s to %s, %.1f ps on its net" [$inst getName] $master $bigger $worst]
+    }
+  }
+}
+
 # new and resized cells legalized around the routed ones
 set held {}
 foreach inst [$block getInsts] {

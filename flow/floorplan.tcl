@@ -219,7 +219,42 @@ set_io_pin_constraint -pin_names $request_ports -region [format "bottom:%.3f-%.3
 set_io_pin_constraint -pin_names $row_low -region [format "bottom:%.3f-%.3f" {*}[lindex $rb_channels 0]]
 set_io_pin_constraint -pin_names $row_high -region [format "bottom:%.3f-%.3f" {*}[lindex $rb_channels 1]]
 set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 -min_distance 0.1
+if {$pin_view eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 -min_distance 0.1
+} else {
+  # pins of an earlier release, so that the layout fits its slot
+  set view [open $pin_view]
+  set units [$block getDbUnitsPerMicron]
+  set kept 0
+  foreach line [split [read $view] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    switch [lindex $line 0] {
+      units {
+        if {[lindex $line 1] != $units} { fail "$pin_view is in [lindex $line 1] units a micron, the layout in $units" }
+      }
+      die {
+        set die_box [$block getDieArea]
+        if {[lrange $line 1 2] ne [list [$die_box xMax] [$die_box yMax]]} { fail "$pin_view is for a die of [lrange $line 1 2]" }
+      }
+      default {
+        lassign $line name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} { fail "$pin_view: no port $name or layer $layer_name" }
+        foreach bpin [$bterm getBPins] {
+          odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+        incr kept
+      }
+    }
+  }
+  close $view
+  if {$kept != [llength $placed]} { fail "$pin_view places $kept of [llength $placed] ports" }
+  puts "floorplan: $kept pins from $pin_view"
+}
 
 # report
 set report [open $results_dir/reports/floorplan.rpt w]

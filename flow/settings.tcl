@@ -45,6 +45,7 @@ set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_pooled {M5 M7}
 set west_port_patterns {ahb_* core_clk fabric_clk core_rst_n fabric_rst_n scan_* test_mode}
+set pin_view ""
 
 # scan
 set scan_flop_map {
@@ -98,6 +99,7 @@ set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set macro_clock_pins {clk rclk wclk}
 set extra_cts_args {}
+set macro_clock_branch_length 0
 set tree_setup_margin 15
 set tree_hold_margin 10
 
@@ -115,6 +117,7 @@ set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # post-route timing repair
 set eco_setup_margin 18
 set eco_hold_margin 10
+set clock_slew_target 0
 
 # fill
 set fill_cells {}

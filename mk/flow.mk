@@ -27,10 +27,21 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: floorplan place cts route repair final gds picture bumps check-floorplan
+.PHONY: floorplan place cts route repair final gds picture bumps pins check-floorplan
 
-# $(call run_stage,SCRIPT,LOG)
-run_stage = mkdir -p $(FLOW_DIR)/logs && $(FLOW_ENV) $(PNR) flow/$(1).tcl >$(FLOW_DIR)/logs/$(2).log 2>&1 \
+# files that a variant's floorplan settings read, such as an earlier release's pin view
+FLOW_FLOORPLAN_INPUTS ?=
+
+# A variant's settings over flow/settings.tcl, for the stages from the floorplan to the grid, for placement,
+# for the clock tree and for routing to the end; each list holds those of the stages before it too.
+FLOW_SETTINGS_FLOORPLAN ?=
+FLOW_SETTINGS_PLACE ?= $(FLOW_SETTINGS_FLOORPLAN)
+FLOW_SETTINGS_CTS ?= $(FLOW_SETTINGS_PLACE)
+FLOW_SETTINGS_ROUTE ?= $(FLOW_SETTINGS_CTS)
+
+# $(call run_stage,SCRIPT,LOG,SETTINGS)
+run_stage = mkdir -p $(FLOW_DIR)/logs && $(FLOW_ENV) $(if $(3),FLOW_SETTINGS="$(abspath $(3))") $(PNR) flow/$(1).tcl \
+	>$(FLOW_DIR)/logs/$(2).log 2>&1 \
 	|| { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 
 floorplan: $(FLOW_DIR)/3_grid.odb
@@ -41,61 +52,61 @@ repair: $(FLOW_DIR)/8_eco.spef
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/1_floorplan.sha256,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/1_floorplan.sha256,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SETTINGS_FLOORPLAN) $(FLOW_FLOORPLAN_INPUTS)))
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/1_floorplan.sha256
-	$(call run_stage,floorplan,1_floorplan)
+	$(call run_stage,floorplan,1_floorplan,$(FLOW_SETTINGS_FLOORPLAN))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/2_scan.sha256,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/2_scan.sha256,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS_FLOORPLAN)))
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/stamps/2_scan.sha256
-	$(call run_stage,scan_swap,2_scan)
+	$(call run_stage,scan_swap,2_scan,$(FLOW_SETTINGS_FLOORPLAN))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/3_grid.sha256,$(FLOW_DIR)/2_scan.odb flow/grid.tcl $(BUMP_VIEW)))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/3_grid.sha256,$(FLOW_DIR)/2_scan.odb flow/grid.tcl $(BUMP_VIEW) $(FLOW_SETTINGS_FLOORPLAN)))
 $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/stamps/3_grid.sha256
-	$(call run_stage,grid,3_grid)
+	$(call run_stage,grid,3_grid,$(FLOW_SETTINGS_FLOORPLAN))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/4_global_place.sha256,$(FLOW_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/4_global_place.sha256,$(FLOW_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS_PLACE)))
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/stamps/4_global_place.sha256
-	$(call run_stage,global_place,4_global_place)
+	$(call run_stage,global_place,4_global_place,$(FLOW_SETTINGS_PLACE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/5_place.sha256,$(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/5_place.sha256,$(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl $(FLOW_SETTINGS_PLACE)))
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/stamps/5_place.sha256
-	$(call run_stage,detail_place,5_place)
+	$(call run_stage,detail_place,5_place,$(FLOW_SETTINGS_PLACE))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/5_place.odb
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/6_cts.sha256,$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/6_cts.sha256,$(FLOW_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_SETTINGS_CTS)))
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sha256
-	$(call run_stage,cts,6_cts)
+	$(call run_stage,cts,6_cts,$(FLOW_SETTINGS_CTS))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route.sha256,$(FLOW_DIR)/6_cts.odb flow/route.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route.sha256,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/7_route.sha256
-	$(call run_stage,route,7_route)
+	$(call run_stage,route,7_route,$(FLOW_SETTINGS_ROUTE))
 
 # post-route timing repair on extracted parasitics, at the fast corner and then at the slow one,
 # each repair and extraction in a session of its own
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route_spef.sha256,$(FLOW_DIR)/7_route.odb flow/extract.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route_spef.sha256,$(FLOW_DIR)/7_route.odb flow/extract.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/7_route.spef: $(FLOW_DIR)/stamps/7_route_spef.sha256
-	export EXTRACT_STAGE=7_route; $(call run_stage,extract,7_extract)
+	export EXTRACT_STAGE=7_route; $(call run_stage,extract,7_extract,$(FLOW_SETTINGS_ROUTE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold.sha256,$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold.sha256,$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/eco.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/8_eco_hold.odb: $(FLOW_DIR)/stamps/8_eco_hold.sha256
-	export FLOW_CORNER=fast ECO_FROM=7_route ECO_TO=8_eco_hold; $(call run_stage,eco,8_eco_hold)
+	export FLOW_CORNER=fast ECO_FROM=7_route ECO_TO=8_eco_hold; $(call run_stage,eco,8_eco_hold,$(FLOW_SETTINGS_ROUTE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold_spef.sha256,$(FLOW_DIR)/8_eco_hold.odb flow/extract.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_hold_spef.sha256,$(FLOW_DIR)/8_eco_hold.odb flow/extract.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/8_eco_hold.spef: $(FLOW_DIR)/stamps/8_eco_hold_spef.sha256
-	export EXTRACT_STAGE=8_eco_hold; $(call run_stage,extract,8_extract_hold)
+	export EXTRACT_STAGE=8_eco_hold; $(call run_stage,extract,8_extract_hold,$(FLOW_SETTINGS_ROUTE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco.sha256,$(FLOW_DIR)/8_eco_hold.odb $(FLOW_DIR)/8_eco_hold.spef flow/eco.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco.sha256,$(FLOW_DIR)/8_eco_hold.odb $(FLOW_DIR)/8_eco_hold.spef flow/eco.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/stamps/8_eco.sha256
-	export FLOW_CORNER=slow ECO_FROM=8_eco_hold ECO_TO=8_eco; $(call run_stage,eco,8_eco)
+	export FLOW_CORNER=slow ECO_FROM=8_eco_hold ECO_TO=8_eco; $(call run_stage,eco,8_eco,$(FLOW_SETTINGS_ROUTE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_spef.sha256,$(FLOW_DIR)/8_eco.odb flow/extract.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/8_eco_spef.sha256,$(FLOW_DIR)/8_eco.odb flow/extract.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/stamps/8_eco_spef.sha256
-	export EXTRACT_STAGE=8_eco; $(call run_stage,extract,8_extract)
+	export EXTRACT_STAGE=8_eco; $(call run_stage,extract,8_extract,$(FLOW_SETTINGS_ROUTE))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/final.sha256,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef flow/finish.tcl))
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/final.sha256,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef flow/finish.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/stamps/final.sha256
-	$(call run_stage,finish,9_final)
+	$(call run_stage,finish,9_final,$(FLOW_SETTINGS_ROUTE))
 
 # GDS merge in KLayout, with a run-time technology file whose LEF paths count from the DEF's folder
 $(eval $(call stage_stamp,$(FLOW_DIR)/stamps/final_gds.sha256,$(FINAL_DEF)))
@@ -113,6 +124,12 @@ picture: $(FLOW_DIR)/reports/layout.png
 $(FLOW_DIR)/reports/layout.png: $(FINAL_DEF) flow/picture.tcl
 	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl
+
+# pin view of release 1.1's routed layout, which later layouts of the block keep
+PIN_VIEW = flow/pins/cavally_egr.pins
+
+pins: $(BUILD)/eco/flow/final.def
+	python3 flow/pins/make_pins.py $< "release 1.1" >$(PIN_VIEW)
 
 # bump view from the die of the last floorplan
 bumps: $(FLOW_DIR)/1_floorplan.odb
