@@ -68,6 +68,8 @@ UTILIZATION_LIMIT_PCT = 75
 CLOCK_SKEW_LIMIT_PCT = 5
 CLOCK_LATENCY_LIMIT_PCT = 50
 MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
+# a layout whose constraints must limit the clock-path slew, which the check then holds at every pin of the tree
+REQUIRE_CLOCK_SLEW_LIMIT ?= 0
 
 # sign-off command with a pinned core count; SIGNOFF_OUT moves its reports from build/signoff
 SIGNOFF_OUT ?=
@@ -88,7 +90,7 @@ endef
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff ci views \
+.PHONY: all rtl-lint synth equiv-synth equiv-place early bench model signoff signoff-run signoff-release ci views \
 	check-vt check-vt-synth check-utilization check-clocks check-scan check-xprop check-placed check-floorplan clean FORCE
 FORCE:
 
@@ -152,13 +154,13 @@ check-utilization-final:
 check-placed: $(PLACED_DEF)
 	FLOW_ROOT=$(CURDIR) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
-# skew and insertion delay of every clock, at every corner and mode, on the routed layout
+# skew, insertion delay and slew of every clock, at every corner and mode, on the routed layout
 check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef
 	for corner in SS TT FF; do \
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
-			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) \
+			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) REQUIRE_CLOCK_SLEW_LIMIT=$(REQUIRE_CLOCK_SLEW_LIMIT) \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
 		done; \
 	done
@@ -190,7 +192,8 @@ $(VIEW_DIR)/$(TOP).spef: $(VIEW_DEF) scripts/write_views.tcl
 
 views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	cp $(SDC_FUNC) $(VIEW_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEW_DIR)/$(TOP)_shift.sdc
 	for corner in $(filter-out SS,$(VIEW_CORNERS)); do \
 		$(call write_view,$$corner,func); \
 	done
@@ -201,40 +204,61 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
 # views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
-# change on the release 1.0 layout
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
+# change on the release 1.0 layout, and for release 2.0, the 1.2 GHz speed grade
+LAYOUT_CHECKS = check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
+	views check-views ir-report
+
+signoff:
 	status=0; \
-	$(SIGNOFF) || status=1; \
-	for check in check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
-		views check-views ir-report eco-signoff eco-checks; do \
+	for target in signoff-release eco-signoff eco-checks grade-signoff grade-checks; do \
+		$(MAKE) $$target || { echo "FAILED: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
+	$(SIGNOFF)
+
+signoff-release:
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
 		$(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# what CI runs on every landing; steps on the placed layout are counted failed, not retried, once placement fails
+# what CI runs on every landing, for release 1.0, the release 1.1 sources and the speed grade; steps on a
+# placed layout are counted failed, not retried, once its placement fails
 CI_STEPS = ci-front eco-front eco-bench-on-1.0 synth check-vt-synth equiv-synth
-CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop
+CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop ci-pins-selftest
+CI_GRADE_STEPS = grade-front grade-synth grade-check-vt-synth grade-equiv-synth
+CI_GRADE_PLACED_STEPS = grade-equiv-place grade-early grade-check-floorplan grade-check-utilization grade-ci-pins
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# $(call ci_group,STEPS,PLACEMENT,PLACED STEPS)
+define ci_group
+	for step in $(1); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "=== ci-place"; \
-	if $(MAKE) --no-print-directory ci-place; then passed=$$((passed + 1)); placed=1; \
-	else failed=$$((failed + 1)); placed=0; echo "FAILED: ci-place"; fi; \
-	for step in $(CI_PLACED_STEPS); do \
+	echo "=== $(2)"; \
+	if $(MAKE) --no-print-directory $(2); then passed=$$((passed + 1)); placed=1; \
+	else failed=$$((failed + 1)); placed=0; echo "FAILED: $(2)"; fi; \
+	for step in $(3); do \
 		echo "=== $$step"; \
 		if [ $$placed = 0 ]; then failed=$$((failed + 1)); echo "FAILED: $$step (no placed layout)"; \
 		elif $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
+	done
+endef
+
+ci:
+	@passed=0; failed=0; \
+	$(call ci_group,$(CI_STEPS),ci-place,$(CI_PLACED_STEPS)); \
+	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-front ci-place ci-scan ci-xprop
+.PHONY: ci-front ci-place ci-scan ci-xprop ci-pins-selftest
 ci-front: $(MACRO_POWER_LIBS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
@@ -243,6 +267,10 @@ ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 # the stitched chains and the reset of the placed netlist
 ci-scan: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory $(CHECK_DIR)/placed/scan/pass SCAN_NETLIST=$(PLACED_NETLIST) CHECK_DIR=$(CHECK_DIR)/placed
+
+# the pin comparison failing on a moved pin and a wider die, with the placed layout as reference
+ci-pins-selftest: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-pins-selftest PINS_REFERENCE_DEF=$(PLACED_DEF)
 
 XPROP_NETLIST_placed = $(PLACED_NETLIST)
 $(CHECK_DIR)/xprop/placed.pass: $(PLACED_NETLIST)

@@ -26,7 +26,7 @@ eco-synth: eco-source
 
 eco-layout: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 
-$(eval $(call stage_stamp,$(ECO_FLOW_DIR)/stamps/10_change.sha256,$(ECO_START) $(ECO_CHANGE_LIST) flow/change.tcl $(FLOW_COMMON)))
+$(eval $(call stage_stamp,$(ECO_FLOW_DIR)/stamps/10_change.sha256,$(ECO_START) $(ECO_CHANGE_LIST) flow/change.tcl flow/settings.tcl flow/common.tcl))
 $(ECO_FLOW_DIR)/10_change.odb: $(ECO_FLOW_DIR)/stamps/10_change.sha256
 	export CHANGE_LIST=$(abspath $(ECO_CHANGE_LIST)) CHANGE_TO=10_change; $(call eco_stage,change,10_change)
 

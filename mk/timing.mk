@@ -36,3 +36,18 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_REPORTS)
+
+# every endpoint's setup slack at SS in the functional mode, and their histogram, for a closure record:
+# make endpoint-histogram SLACKS_DEF=... [SLACKS_SPEF=...] [SLACKS_SDC=...]
+SLACKS_DEF ?= $(PLACED_DEF)
+SLACKS_SPEF ?=
+SLACKS_SDC ?= $(SDC_FUNC)
+SLACKS_OUT ?= $(BUILD)/slacks/$(notdir $(basename $(SLACKS_DEF))).txt
+
+.PHONY: endpoint-histogram
+endpoint-histogram: $(TIMING_MACRO_LIBS)
+	mkdir -p $(dir $(SLACKS_OUT))
+	SLACKS_DEF=$(SLACKS_DEF) SLACKS_SPEF=$(SLACKS_SPEF) SLACKS_SDC=$(SLACKS_SDC) SLACKS_OUT=$(SLACKS_OUT) \
+		SLACKS_MACRO_LIBS="$(TIMING_MACRO_LIBS)" $(PNR) scripts/endpoint_slacks.tcl >$(SLACKS_OUT).log 2>&1 \
+		|| { tail -5 $(SLACKS_OUT).log; exit 1; }
+	python3 scripts/slack_histogram.py $(SLACKS_OUT)

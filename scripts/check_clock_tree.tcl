@@ -160,6 +160,10 @@ foreach clock [all_clocks] {
 
     set tree_worst [dict get $tree_slew $name]
     set limit_text "no clock-path limit in the constraints"
+    if {[info exists ::env(REQUIRE_CLOCK_SLEW_LIMIT)] && $::env(REQUIRE_CLOCK_SLEW_LIMIT) && ![dict exists $clock_slew_limits $name]} {
+        set limit_text "no clock-path limit in the constraints, where one is required"
+        incr faults
+    }
     if {[dict exists $clock_slew_limits $name]} {
         set slew_limit [sta::time_sta_ui [dict get $clock_slew_limits $name]]
         set limit_text [format "limit %.1f" $slew_limit]

@@ -306,8 +306,9 @@ link_design ${top}_top
 
 # The block's clock latency is inside the view's arcs, so the partners' clocks arrive at the block's
 # mean register arrival: inputs get the budget plus that latency, outputs the budget less it.
+set core_period [expr {[info exists ::env(CHECK_CORE_PERIOD_PS)] ? $::env(CHECK_CORE_PERIOD_PS) : 909}]
 if {$mode eq "func"} {
-    set periods {core_clk 909 fabric_clk 2500}
+    set periods [list core_clk $core_period fabric_clk 2500]
     set budgets {
         north {core_clk 450 480}
         south {core_clk 330 330}
@@ -368,8 +369,8 @@ dict for {group budget} $budgets {
 if {$mode eq "func"} {
     # Functional mode only bounds these wires. The view turns the bound into a clocked arc, so they
     # are reported and not compared.
-    set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n scan_in[*]}]
-    set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n scan_in[*]}]
+    set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
     set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 } else {
     set core_inputs [get_ports {core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
