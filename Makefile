@@ -278,9 +278,11 @@ ci-xprop: $(CHECK_DIR)/xprop/placed.pass
 
 # the README's picture of the routed layout, at 0.22 um a pixel
 .PHONY: doc-picture
+DOC_PICTURE ?= doc/images/layout.png
+
 doc-picture: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p doc/images
-	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/images/layout.png \
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(DOC_PICTURE) \
 		PICTURE_RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 clean:

@@ -16,6 +16,23 @@ cavally_egr,setup_slack_ns,0.040763
 cavally_egr,synth_cells,31271
 cavally_egr,timed_endpoints,36686
 cavally_egr,wire_length_um,253819
+cavally_egr-1200,bench_latency_cycles,12
+cavally_egr-1200,bench_row_cycles,7.999
+cavally_egr-1200,bench_sustained_end_ns,54840.1
+cavally_egr-1200,bench_sustained_start_ns,1477.4
+cavally_egr-1200,cell_area_um2,6140.37
+cavally_egr-1200,core_area_um2,18372.1
+cavally_egr-1200,die_area_um2,19637.7
+cavally_egr-1200,excepted_endpoints,400
+cavally_egr-1200,exceptions,16
+cavally_egr-1200,hold_slack_ns,0.013229
+cavally_egr-1200,max_delays_ns,10.833
+cavally_egr-1200,period_ns,0.833
+cavally_egr-1200,power_mw,33.4308
+cavally_egr-1200,setup_slack_ns,0.035309
+cavally_egr-1200,synth_cells,31859
+cavally_egr-1200,timed_endpoints,36698
+cavally_egr-1200,wire_length_um,253344
 cavally_egr-eco,bench_latency_cycles,12
 cavally_egr-eco,bench_row_cycles,8
 cavally_egr-eco,bench_sustained_end_ns,59808.4

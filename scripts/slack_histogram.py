@@ -19,13 +19,42 @@ def read_slacks(path):
             rows.append((float(fields[0]), fields[1], fields[2]))
     if not rows:
         sys.exit(f"slack_histogram: {path} holds no endpoint")
-    return title, rows
+
+    # an endpoint timed in several path groups counts once, at its worst
+    worst = {}
+    for row in rows:
+        if row[1] not in worst or row[0] < worst[row[1]][0]:
+            worst[row[1]] = row
+    return title, list(worst.values())
 
 
 def unit_of(pin):
     name = pin.replace("\\", "")
     match = re.match(r"(u_[a-z_]+)", name)
     return match.group(1) if match else "ports"
+
+
+def compare(path, other_path):
+    title, rows = read_slacks(path)
+    other_title, other_rows = read_slacks(other_path)
+    other = {end: slack for slack, end, _ in other_rows}
+    missing = [end for _, end, _ in rows if end not in other]
+    if missing:
+        sys.exit(f"slack_histogram: {len(missing)} endpoints of {path} are not in {other_path}, such as {missing[0]}")
+    print(f"{title}\nagainst {other_title}")
+    differences = sorted((slack - other[end], end) for slack, end, _ in rows)
+    mean = sum(difference for difference, _ in differences) / len(differences)
+    print(f"{len(differences)} endpoints, slack difference mean {mean:+.1f} ps, "
+          f"from {differences[0][0]:+.1f} to {differences[-1][0]:+.1f} ps")
+    units = collections.defaultdict(list)
+    for difference, end in differences:
+        units[unit_of(end)].append(difference)
+    for unit, values in sorted(units.items(), key=lambda item: sum(item[1]) / len(item[1])):
+        print(f"  {unit:18} {len(values):6d}  mean {sum(values) / len(values):+6.1f} ps, most {min(values):+6.1f} ps")
+    worst = sorted(rows)[:10]
+    print("worst endpoints here, and their slack on the other parasitics:")
+    for slack, end, start in worst:
+        print(f"  {slack:7.1f} {other[end]:7.1f}  {end}")
 
 
 def main():
@@ -35,7 +64,11 @@ def main():
     parser.add_argument("--low", type=float, default=-60.0)
     parser.add_argument("--high", type=float, default=100.0)
     parser.add_argument("--target", type=float, default=0.0, help="slack that an endpoint must reach")
+    parser.add_argument("--against", help="slacks of the same layout on other parasitics, compared endpoint by endpoint")
     args = parser.parse_args()
+    if args.against:
+        compare(args.slacks, args.against)
+        return
 
     title, rows = read_slacks(args.slacks)
     print(title)
