@@ -9,7 +9,9 @@ the design's own hazards. Each finding below has a failing case, and the
 plan and the interface specification carry each fix. Rows DR-1 to DR-10
 come from the first reading. Rows R2-1 to R2-4 come from a second reading,
 which looked at descriptor updates, AHB transfers across a reset and row
-staleness.
+staleness. Rows DR-11 to DR-16 come from a reading of the plan's section on
+the 1.2 GHz speed grade (release 2.0), against release 1.1's sign-off and
+hand-off reports.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,72 @@ staleness.
        read by a fetch already outstanding when it was accepted.
      - ``+test=sharing``, a shared row updated in DRAM after it returned,
        then looked up again.
+   * - DR-11
+     - With the pins kept where release 1.1 has them, the ``lk_`` inputs
+       read -1.9 ps and the ``po_`` outputs +3.2 ps of setup at SS on
+       833 ps. The ``lk_`` paths are also the worst hold paths at FF
+       (+9.3 ps), so making them faster costs hold.
+     - serious
+     - The ``lk_`` skid registers and the ``po_`` output registers are
+       placed at their pins, and both groups are closure items with the
+       plan's margins (setup +15 ps at SS, hold +5 ps at FF).
+     - Sign-off port budgets at SS and FF on the grade, and the grade's
+       hand-off timing report per port group (north inputs +33.9 ps setup
+       at SS and +17.3 ps hold at FF, north outputs +59.8 ps and +43.9 ps,
+       run record Speed grade sign-off).
+   * - DR-12
+     - The plan named five paths at +41 to +47 ps and a miss of 35 ps, but
+       the hand-off parasitics read the worst core endpoint at +25.8 ps,
+       so -50 ps at 833 ps, and every endpoint under +76 ps at 909 ps
+       fails. The stage budget left out the 34 ps of skew.
+     - serious
+     - Budget redone with skew (about 680 ps of logic and wire). Closure
+       sized from the full list of failing endpoints, and judged on both
+       the sign-off and the hand-off parasitics.
+     - Release 1.1 timed at 833 ps (344 failing endpoints, worst
+       -41.8 ps) and the grade's first placement, each with its endpoint
+       histogram (run record Speed grade trial). The grade's hand-off
+       timing report with no negative slack (+22.4 ps at SS).
+   * - DR-13
+     - The three stages of the accumulator loop miss by 30 to 35 ps each at
+       833 ps, so moving logic between them recovers nothing. The plan
+       forbade the one RTL fallback that works, on the false ground that
+       the loop has forwarding. At 8 lanes it has none, and a 7-cycle loop
+       still writes a word before its next read in cycle 8.
+     - serious
+     - Fallback after Vt and placement: the loop goes from 5 to 7 cycles,
+       with the parity scheme unchanged and a latency of about 14 of 16.
+     - The locked bench (bit-exact sums, bank-parity assertions, gap
+       patterns), FIGURE latency_cycles at most 16, a review of any RTL
+       patch. The fallback was not needed: the loop stages closed by Vt
+       and placement, and the grade keeps release 1.1's RTL (latency 12).
+   * - DR-14
+     - The outline is kept while the starting utilization is still held to
+       54% within 1. The release's scan netlist stands at 53.9%, so the
+       grade's netlist may grow by only about 195 um2 (3.6%). Closing
+       50 ps by upsizing would exceed that.
+     - serious
+     - Vt first, since an ASAP7 SLVT cell has the footprint of its
+       twins, then placement, and upsizing last. The 54% within 1 check
+       stays as it is.
+     - The project's utilization check at the floorplan, placed and final
+       stages of the grade (54.2%, 55.7% and 58.5%).
+   * - DR-15
+     - The plan counted the latency as 10 cycles, where release 1.1
+       measured 12. A 7-cycle loop gives 14, not 12.
+     - minor
+     - Baseline 12 in the plan.
+     - FIGURE latency_cycles on the grade (12 at 833 ps).
+   * - DR-16
+     - The macros' fixed figures are full-activity rates at 1.1 GHz.
+       Unchanged at 1.2 GHz they understate the grade's peak by about
+       1.7 mW (5%). The release also reports 18.9 mW in the macros where
+       the fixed figures add up to 18.7 mW.
+     - minor
+     - The grade's limits scale the figures by 12/11 (2.18, 4.91, 1.31
+       and 0.55 mW), and the grade's power record reconciles the macro
+       total.
+     - Sign-off power and drop on the grade (macros 20.57 mW, of which
+       20.40 mW are the fixed figures and 0.17 mW the switching of the
+       nets that the macros drive), and ``make ir-report`` at 1.25 times
+       the grade's peak.

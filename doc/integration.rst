@@ -16,7 +16,8 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
-These notes serve release 1.0 and release 1.1 alike. Release 1.1 adds
+These notes serve release 1.0, release 1.1 and release 2.0. Release 2.0,
+the 1.2 GHz speed grade, has a section of its own below. Release 1.1 adds
 ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
 budgets of release 1.0. Its views come from ``make eco-checks``, and its
 figures differ from those here by the amounts that the release notes give
@@ -482,6 +483,60 @@ committed file and, given as the committed file, on its drivers. Views
 written before commit 525582f failed with up to 162 ps of difference
 (``po_last``) and a hold miss at the top of 20 ps on the north outputs,
 because their timing saw no wires.
+
+Speed grade 1.2 GHz (release 2.0)
+=================================
+
+Release 2.0 has release 1.1's function and drops into the same slot. Its
+outline (198.18 x 99.09 um), bump view and pins are release 1.1's, shape for
+shape: ``make check-pins`` compares the routed DEF and the abstract LEF of
+the grade with release 1.1's and finds no difference in the outline, the
+778 pins or the block view. The ports, budgets at the ports, register map,
+resets and scan chains are release 1.1's, and so is the pin map.
+
+What differs is below. The grade's views come from ``make grade-checks``
+into ``build/g1200/views``, with the same names as release 1.x's, and
+``make grade-check-views`` read them back in all 12 steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - Core clock
+     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz)
+   * - Liberty views
+     - written at 909 ps
+     - written at 833 ps, from ``constraints/cavally_egr_1200_*.sdc``
+   * - Clock-path slew
+     - no limit in the constraints
+     - 80 ps on every clock path, both modes (``set_max_transition
+       -clock_path``); worst 68.6 ps at SS, 55.1 ps at TT, 51.3 ps at FF
+   * - Clock latency at the flops, SS (mean), skew
+     - 272.7 ps, 35.3 ps
+     - 282.6 ps, 31.9 ps
+   * - Tightest boundary paths, setup at SS
+     - north inputs +74.1 ps
+     - north inputs +33.9 ps, north outputs +59.8 ps
+   * - Tightest boundary paths, hold at FF
+     - north inputs +9.8 ps
+     - fabric inputs +13.6 ps, north inputs +17.3 ps
+   * - Power at the workload
+     - 30.67 mW
+     - 33.43 mW, 20.57 mW of it in the macros at the grade's figures
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 1.83% and 1.80%
+     - 2.31% and 2.23% (``runs/ir_peak_excerpt_1200.txt``)
+
+The boundary figures come from the grade's hand-off timing report
+(``runs/timing_excerpt_1200.txt``). A top that drives the block's north
+inputs at 833 ps keeps the budget of 450 ps, since the grade's inputs are
+timed to it. The clock slews inside the block were read with each clock
+port driven as the constraints model it (BUFx4), so a top that drives the
+clock ports with a slower edge must time the tree again.
 
 Known limits
 ============

@@ -1556,6 +1556,191 @@ at FF, in both modes, are the lookup and row-return inputs into their skid
 buffers. The wire length divides into 42,703 um on M2, 73,562 um on M3,
 54,681 um on M4, 38,907 um on M5, 31,611 um on M6 and 12,356 um on M7.
 
+Speed grade 1.2 GHz
+===================
+
+Release 2.0 is a faster speed grade of release 1.1: the same function,
+ERR_REUSE included, with the core clock at 1.2 GHz (833 ps), so that eight
+lanes reduce 19.2 GB/s instead of 17.6 GB/s. It is built from the sources
+that ``make eco-source`` patches, synthesized again at 833 ps and laid out
+from the floorplan to GDS in ``build/g1200`` by ``make grade-<target>``
+(``grade-synth``, ``grade-final``, ``grade-signoff``, ``grade-checks``),
+which runs the release's own rules with the grade's constraints, settings
+and folders. The fabric clock (400 MHz), the shift clock (100 MHz), the
+ports, register map, reset behaviour, scan structure and clock gating are
+release 1.1's. The testbench is release 1.1's, run at 833 ps.
+
+Budgets
+-------
+
+The limits of the grade (``signoff/cavally_egr_1200.limits.toml``) are
+release 1.x's with the core clock at 833 ps and the macros' power figures
+scaled by 12/11 (2.18, 4.91, 1.31 and 0.55 mW). The neighbours do not get
+faster, so the port budgets keep their absolute delays: 450 ps in and
+480 ps out on the north edge, 330 ps on the south edge and 1.1 ns on the
+fabric clock. That leaves 356 ps inside the block for the ``lk_`` inputs
+and 326 ps for the ``po_`` outputs after uncertainty, against 432 and
+402 ps at 1.1 GHz.
+
+A core stage loses 76 ps of the period. The 27 ps of uncertainty, about
+65 ps of clock to output and 25 ps of setup of a scan flop, about 34 ps of
+late derate and the tree's skew of about 34 ps leave about 680 ps of logic
+and wire, against about 750 ps at 909 ps. Timed at 833 ps on its sign-off
+parasitics, the release 1.1 layout has 344 failing endpoints, the worst at
+-41.8 ps: 255 in the accumulator's read-add-write loop, 65 in the filter,
+11 in the reorder stage's head choice and 13 elsewhere. The margins are
+those of release 1.x (setup +15 ps at SS in ``func``, hold +5 ps at FF and
+at SS in both modes), and closure is judged on the sign-off parasitics and
+on the hand-off parasitics alike.
+
+Clock edges
+-----------
+
+The grade's constraints limit the transition on every clock path to 80 ps
+(``set_max_transition -clock_path``), in both modes. A clock edge is held
+to a tenth of the period, 83 ps, so that the registers see edges of the
+order at which their timing is characterized and the high and low phases
+stay near half the period each. The figure is rounded down to 80 ps. The
+sign-off command holds clock pins to 60 ps at typical, and the tree's
+buffers are about 1.25 times slower at SS than at TT, so the two limits
+agree at SS within 5 ps. The clock check (``make check-clocks``) reads the
+slew at every pin of each tree (buffers, gates, muxes and register and
+macro clock pins) at SS, TT and FF in both modes and fails where one is
+over the limit, or where a layout that must have a limit has none.
+Release 1.x's constraints stay without one.
+
+Slot
+----
+
+The grade keeps release 1.x's outline (198.18 x 99.09 um), bump view and
+pins, so that chip integration drops it into the same slot and package.
+The floorplan places each signal pin from ``flow/pins/cavally_egr.pins``,
+the pin view of release 1.1's routed layout (written by ``make pins``),
+instead of placing pins itself. Left to the pin placer, the first trial
+put 723 of the 778 pins elsewhere. ``make check-pins`` compares the
+outline, the pins of the routed DEF and the abstract LEF with release
+1.1's and fails on any difference. The macros stay where release 1.x has
+them, since the loop stages that bind are inside the accumulator channel
+and the lanes and no macro move shortens them, and the grid stays as it
+is, because the drop leaves room at the grade's power.
+
+Settings by stage
+-----------------
+
+The grade's settings stand in ``flow/settings_1200/`` over
+``flow/settings.tcl``, one file per stage. A stage reads its own and those
+of the stages before it, and is redone when one of them changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Floorplan
+     - ``pin_view``, release 1.1's pins
+     - The slot and package are release 1.x's.
+   * - Clock tree
+     - ``-max_skew 35``
+     - The tree builder spends skew on timing unless bounded. Unbounded,
+       the skew at the flops was 49.4 ps at SS, over the clock check's 5%
+       of 833 ps (41.6 ps). Bounded, it is 31.9 ps.
+   * - Clock tree
+     - ``macro_clock_branch_length 60``
+     - Each SRAM hangs on a leaf buffer of its own, a sibling of the
+       nearest ungated register leaf. For the accumulator banks that leaf
+       lies 86 and 110 um away, and the branch slowed the leaf's input
+       edge to 91.5 ps. A repeater now splits each branch longer than
+       60 um.
+   * - Post-route repair
+     - ``clock_slew_target 72``
+     - A leaf's BUFx12 drives a row buffer bank's two 25 fF clock pins at
+       78 to 80 ps at SS. The slow round of the repair gives a clock
+       buffer whose net is over 72 ps the next size (BUFx16f), which moved
+       the worst clock edge to 68.6 ps. Sizing these buffers in the tree
+       instead left 19 router violations at the row buffer's edge pins.
+
+Placement, global routing and the rest keep release 1.x's settings. Vt
+comes first without a setting of its own, because every repair step
+already swaps Vt by slack, and an ASAP7 SLVT cell has the footprint of its
+twins. At 833 ps the placement repair swapped the Vt of 13,269 cells
+(7,600 at 909 ps), and the grade ends with 4.6% SLVT against the limit of
+35%. No stage needed upsizing beyond what the repairs did, and the loop
+needed no RTL change, so the fallback of a 7-cycle loop (design review
+DR-13) was not taken.
+
+Results
+-------
+
+The figures come from the sign-off command on the grade's layout
+(``signoff run signoff/cavally_egr_1200.toml``), and the hand-off figures
+from ``make grade-timing-report`` on the hand-off parasitics (run record
+Speed grade sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Sign-off
+     - Own checks, hand-off
+   * - Setup, ``func`` at SS
+     - at least +15 ps
+     - +35.3 ps
+     - +22.4 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +13.2 ps
+     - +13.6 ps
+   * - Hold at SS, both modes
+     - at least +5 ps
+     - +29.7 ps
+     - +30.3 ps
+   * - North inputs, setup at SS / hold at FF
+     - +15 / +5 ps
+     -
+     - +33.9 / +17.3 ps
+   * - North outputs, setup at SS / hold at FF
+     - +15 / +5 ps
+     -
+     - +59.8 / +43.9 ps
+   * - Clock skew at SS, worst clock edge
+     - 41.6 ps, 80 ps
+     -
+     - 31.9 ps, 68.6 ps
+   * - Utilization, floorplan / placed / final
+     - 54% within 1 / at most 75%
+     - 58.5% final
+     - 54.2%, 55.7%, 58.7%
+   * - SLVT share
+     - at most 35%
+     -
+     - 4.6%
+   * - Power at the workload
+     -
+     - 33.43 mW
+     -
+   * - Drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     -
+     - 2.31% / 2.23%
+   * - Cycles per lookup, latency
+     - 8.0, 16 cycles
+     - 7.999, 12 cycles
+     -
+
+The ``lk_`` registers lie within 5.3 um of their pins at the median and
+17.9 um at worst (``scripts/port_registers.py``). The ``po_`` pins stand
+over the accumulator channel and banks, so their registers stand in the
+channel, 26.3 um from the pins at the median. The worst setup path at SS
+on the hand-off parasitics is the order queue's head entry into the SRAM's
+read address (+22.4 ps), followed by the accumulator's loop stages. The
+two extractions differ most on these long nets: sign-off reads the worst
+core endpoint 13 ps better than the hand-off parasitics, about as in
+release 1.1 (15 ps).
+
 RTL freeze
 ==========
 

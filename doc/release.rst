@@ -2,6 +2,93 @@
 Cavally-EGR release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1: the same function,
+ERR_REUSE included, with the core clock at 833 ps, so that eight lanes
+reduce 19.2 GB/s instead of 17.6 GB/s. It keeps release 1.1's ports,
+register map, reset behaviour, scan structure, clock gating, outline, bump
+view and pins, and drops into the same slot. It was synthesized again at
+833 ps from the sources that ``make eco-source`` patches, and laid out anew
+in ``build/g1200`` with the project's stages and the grade's settings
+(``flow/settings_1200/``). The RTL and the testbench are release 1.1's.
+
+The sign-off command gave SIGNOFF PASS on the grade's layout of commit
+30340af (28 checks passed, five not applicable), and every own check of
+``make grade-checks`` passed on it.
+
+Contents
+--------
+
+The same items as release 1.x, written by ``make grade-checks`` from the
+grade's layout into ``build/g1200``: GDS, abstract LEF, netlist, SPEF,
+functional and scan-shift Liberty views at SS, TT and FF, the timing
+report of both modes at SS, TT and FF (``runs/timing_excerpt_1200.txt``),
+and the drop report at 1.25 times the grade's peak
+(``runs/ir_peak_excerpt_1200.txt``). The constraints are
+``constraints/cavally_egr_1200_func.sdc`` and
+``constraints/cavally_egr_1200_shift.sdc``, which limit the transition on
+every clock path to 80 ps. ``make grade-check-views`` read the views back
+in all 12 steps, and ``make check-pins`` found the outline, pins and block
+view equal to release 1.1's.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 2.0
+   * - Setup slack, functional, SS, sign-off
+     - at least +15 ps
+     - +35.3 ps
+   * - Setup slack, functional, SS, hand-off parasitics
+     - no negative slack
+     - +22.4 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +13.2 ps
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +29.7 ps
+   * - Clock skew and worst clock slew, SS
+     - 41.6 ps, 80 ps
+     - 31.9 ps, 68.6 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 2.31% / 2.23% (hand-off report)
+   * - Power at the sustained workload, SS
+     -
+     - 33.4 mW, 20.6 mW of it in the macros
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 7.999 and 12 cycles
+   * - SLVT share
+     - at most 35%
+     - 4.6%
+   * - Utilization at the floorplan, final
+     - 54% within 1, at most 75%
+     - 54.2%, 58.7%
+   * - Cells, synthesized and final
+     - at most 64,000
+     - 31,859 and 39,387
+
+Known limits
+------------
+
+The limits of release 1.1 hold. In addition:
+
+* The hand-off parasitics read 11.6% more wire capacitance than the
+  sign-off command's and the worst core endpoint 12.9 ps lower. Both
+  readings meet the targets (run record Speed grade sign-off).
+* The drop at 1.25 times peak rose to 2.31%, with its worst point at a row
+  buffer SRAM clock buffer that the post-route repair sized up. Why the
+  drop rose 26% for 9% more power was not shown.
+
 Release 1.1
 ===========
 

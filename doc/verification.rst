@@ -708,6 +708,30 @@ end of a wait are not checked, since every access is made at least 10
 cycles after a wait begins or ends. Gate-level runs of the patched copy
 were not part of this work.
 
+Release 2.0
+===========
+
+Release 2.0, the 1.2 GHz speed grade, runs release 1.1's RTL and bench
+unchanged. Its design description (``build/g1200/design.json``, made by
+``make grade-source``) is release 1.1's with the core clock at 0.833 ns, so
+the sign-off command runs every bench run with ``+period_ns=0.833``. The
+fabric clock stays at 2.5 ns, so the interleaving of AHB transfers with
+core cycles differs from release 1.1's runs.
+
+On the grade's sign-off run, all 12 runs passed (FIGURE row_cycles 7.999,
+latency_cycles 12), coverage was 99.6% of lines and 99.4% of branches, and
+the gate-level runs passed. Mutants: 29 of 30 over all modules and 19 of
+20 in control logic. The survivor in control logic is mutant 105 of release
+1.0. The other survivor is new at 833 ps:
+
+  ``egr_lane.sv:132``, bit 5 of ``big_extended`` stuck at 0 in
+  ``big_extended - small_extended``, lane 4.
+
+Release 1.1's run at 909 ps killed all 30 mutants of its draw. At 833 ps
+no run of the bench shows this fault at the outputs. The bench is locked,
+so the unit bench of the lane (``make lane-test``) covers that
+subtraction.
+
 Not covered
 ===========
 

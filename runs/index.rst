@@ -139,11 +139,44 @@ run did not record is left empty.
      - 0
      - 6,118
      - 10_release_1_1_eco (same layout)
+   * - release 1.1 at 833 ps, grade trial synthesis and first placement
+     - 30340af and before
+     - endpoint histograms, synthesis, placement
+     - -41.8 ps (release 1.1 layout at 833 ps, 344 failing endpoints)
+     -
+     -
+     -
+     -
+     - 5,421 (scan netlist)
+     - 11_grade_trial
+   * - grade clock tree, seven trial runs
+     - before 30340af
+     - clock check, detailed route
+     -
+     -
+     -
+     -
+     - 3 to 26 router violations in runs 5 to 7
+     -
+     - 12_grade_clock_tree
+   * - release 2.0, the 1.2 GHz grade
+     - 30340af
+     - full sign-off, own checks, hand-off views
+     - +35.3 ps (+22.4 ps on the hand-off parasitics)
+     - 0
+     - +13.2 ps
+     -
+     - 0
+     - 6,140
+     - 13_grade_signoff
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
 by ``signoff run signoff/cavally_egr_eco.toml --record`` on the layout of commit 81c7bda for
-release 1.1 (rows ``cavally_egr-eco``). ``eco_paths_excerpt.txt`` holds the paths that the change
+release 1.1 (rows ``cavally_egr-eco``), and by ``signoff run signoff/cavally_egr_1200.toml --record``
+on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200``).
+``timing_excerpt_1200.txt`` and ``ir_peak_excerpt_1200.txt`` are the grade's hand-off timing and
+drop reports. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
 (release 1.0) and of b18e530 (release 1.1), each of which gave SIGNOFF PASS, and of

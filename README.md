@@ -6,7 +6,8 @@ descriptor, shares fetches that are already in flight through a 32-entry duplica
 issues tagged 48-bit read requests. Rows return out of order on a 256-bit port, are drained per
 bag in lookup order into eight BF16-to-FP32 reduction lanes and a banked FP32 accumulator, and
 finished bags leave as BF16 in the order they opened. The block is flat on ASAP7 at 1.1 GHz, with
-eight SRAM macros, and is fed from its own bump array.
+eight SRAM macros, and is fed from its own bump array. Release 2.0 is its 1.2 GHz speed grade in
+the same slot.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -16,7 +17,7 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Two releases stand side by side, and `make signoff` builds and signs off both.
+Three releases stand side by side, and `make signoff` builds and signs off all three.
 
 Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
@@ -37,43 +38,62 @@ configurations (29 and 30 checks passed), and every own check passed on both lay
 `final.def` SHA-256 817c65d951a24a0a). `signoff run signoff/cavally_egr_eco.toml --release` on the
 same build gave SIGNOFF PASS with nothing open.
 
+Release 2.0 is the 1.2 GHz speed grade of release 1.1 (833 ps), with its function, ports, register
+map, scan structure, outline, bump view and pins, so that it drops into the same slot. It is
+synthesized again at 833 ps from the sources that `make eco-source` patches and laid out anew in
+`build/g1200` by `make grade-<target>`, which runs the project's stages with the grade's
+constraints (`constraints/cavally_egr_1200_*.sdc`, with an 80 ps limit on every clock path) and
+settings (`flow/settings_1200/`). Its configuration is `signoff/cavally_egr_1200.toml`. The sign-off command gave SIGNOFF PASS on the grade's layout of commit 30340af (28 checks
+passed), and every own check passed on it.
+`make check-pins` finds its outline, 778 pins and block view equal to release 1.1's.
+
+![Release 2.0 layout](doc/images/layout_1200.png)
+
+The routed release 2.0 layout, drawn by `make grade-doc-picture`: the macros stand where release
+1.x has them.
+
 The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
 release's contents and limits, and the run records in `runs/` give the way there.
-`signoff/pending` is empty.
+The list of open items is `tb/pending`, and it is empty.
 
 ## Targets and results
 
 Every release 1.0 figure below comes from its release run, whose layout is the one that the flow of
 commit 594ffb4 builds (first signed off as build/r2 in `runs/08_closure_margins_eco.rst`), and
 every release 1.1 figure from its release run, whose layout equals that of commit 81c7bda
-(`runs/10_release_1_1_eco.rst`),
-unless the row names another run. The hand-off reports of release 1.0 are
+(`runs/10_release_1_1_eco.rst`), and every release 2.0 figure from the sign-off of the grade's
+layout at commit 30340af (`runs/13_grade_signoff.rst`), which its release run rebuilt bit for bit,
+unless the row names another run. The grade's hand-off reports are `runs/timing_excerpt_1200.txt`
+and `runs/ir_peak_excerpt_1200.txt`. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
 rests on a macro is an estimate.
 
-| target (the requirements, Targets) | required | release 1.0 | release 1.1 |
-| --- | --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift |
-| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 |
-| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass |
-| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same |
-| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) |
-| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% |
-| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 |
-| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same |
-| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same |
-| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final |
+| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift |
+| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF |
+| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.7% final) |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% |
+| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 |
+| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same |
+| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final |
 
 Other figures of release 1.0: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
 22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
 requirements), line coverage 99.6%, branch coverage 99.4%, mutants 100% (control 95%). Release 1.1
-moves none of them by more than 0.2% (power 30.672 mW, wire length 254,124 um).
+moves none of them by more than 0.2% (power 30.672 mW, wire length 254,124 um). Release 2.0: clock
+latency 282.6 ps and skew 31.9 ps at SS, worst clock slew 68.6 ps at SS against the limit of 80 ps,
+wire length 253,344 um, power 33.4 mW (20.6 mW in the macros at the grade's figures), line coverage
+99.6%, branch coverage 99.4%, mutants 96.7% (29 of 30, control 95%).
 
 ## Known limits
 
@@ -87,8 +107,15 @@ moves none of them by more than 0.2% (power 30.672 mW, wire length 254,124 um).
   on the same inputs (the layout tool 1.83%, plain OpenROAD 1.59% on VDD at 1.25 x peak). The
   layout tool's coarser mesh is the likely cause, which was not shown. The hand-off report keeps
   the higher reading (the plan, Drop at 1.25 times peak).
-- The project's clock check reports clock slew but holds it to no limit, since the constraints set
-  none on clock paths, and a leaf clock buffer shrunk to the smallest size passed it.
+- Release 1.x's constraints set no limit on clock paths, so the clock check holds their trees to
+  none. Release 2.0's constraints limit every clock path to 80 ps, and the check holds its tree to
+  that at every corner in both modes.
+- Release 2.0: a mutant of the lane's alignment subtraction (`egr_lane.sv:132`) survives the bench
+  at 833 ps, which release 1.1's run at 909 ps killed. The bench is locked, and the lane's unit bench
+  (`make lane-test`) covers the case (the verification plan, Release 2.0).
+- Release 2.0: the hand-off parasitics read 11.6% more wire capacitance than sign-off's, and the
+  worst core endpoint 12.9 ps lower (+22.4 against +35.3 ps). The drop at 1.25 x peak rose to 2.31%,
+  26% above release 1.1 for 9% more power, and why was not shown.
 - Release 1.1: the bench checks ERR_REUSE exactly in its `reuse` run only, and elsewhere leaves
   bit 5 out of the comparison after a lookup that may have waited. The reference model has no
   cycles, and the three-cycle delay from a wait to the bit is not checked (the verification plan,
@@ -118,6 +145,15 @@ SDC) into `build/views`, and `make check-views` reads them back. `make ir-report
 `make timing-report` write the hand-off drop and timing reports from the routed layout.
 `make model` runs the protocol models, outside CI.
 
+For release 2.0, CI also runs the sign-off command on the grade's sources (lock, design, bench at
+833 ps), its synthesis, equivalence of its synthesized and placed netlists with the RTL, its flow
+through placement, the early sign-off on its placed layout, its floorplan and utilization checks
+and the comparison of its pins with release 1.0's placed layout. `make grade-<target>` makes any
+target of the release's rules for the grade (`grade-final`, `grade-signoff`, `grade-checks`,
+`grade-timing-report`, `grade-ir-report`), in `build/g1200` and always with 4 threads, since the
+layout differs with the thread count. `make grade-checks` runs the own checks on the grade, with
+the clock-path slew limit required and its pins compared with release 1.1's.
+
 The project needs the installed sign-off command `signoff`, OpenROAD and KLayout with the ASAP7
 platform, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
 which also says which tool runs each step.
@@ -128,12 +164,12 @@ which also says which tool runs each step.
 | --- | --- |
 | `doc/` | the plan (specification, floorplan, clocking), interface, integration notes, design review, verification plan |
 | `rtl/` | the RTL, one module per file, and the macros' simulation models |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, locked since release 1.1, and the list of open items (`tb/pending`) |
 | `model/` | the reference model, its vector generator and the protocol models |
-| `constraints/` | the functional and shift-mode constraints |
+| `constraints/` | the functional and shift-mode constraints, of release 1.x and of the 1.2 GHz grade |
 | `eco/` | release 1.1: the RTL, model and bench patches and the change list for the routed database |
-| `flow/` | the layout stages, the release 1.1 change stages, the bump view and its generator |
+| `flow/` | the layout stages, the release 1.1 change stages, the grade's settings by stage, the bump and pin views and their generators |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
+| `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools: synthesis script, make include, versions |
