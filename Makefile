@@ -228,7 +228,7 @@ signoff-release:
 
 # what CI runs on every landing, for release 1.0, the release 1.1 sources and the speed grade; steps on a
 # placed layout are counted failed, not retried, once its placement fails
-CI_STEPS = ci-front eco-front eco-bench-on-1.0 synth check-vt-synth equiv-synth
+CI_STEPS = ci-front eco-front eco-bench-on-1.0 lane-test-mutant synth check-vt-synth equiv-synth
 CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop ci-pins-selftest
 CI_GRADE_STEPS = grade-front grade-synth grade-check-vt-synth grade-equiv-synth
 CI_GRADE_PLACED_STEPS = grade-equiv-place grade-early grade-check-floorplan grade-check-utilization grade-ci-pins

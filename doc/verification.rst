@@ -729,8 +729,19 @@ the gate-level runs passed. Mutants: 29 of 30 over all modules and 19 of
 
 Release 1.1's run at 909 ps killed all 30 mutants of its draw. At 833 ps
 no run of the bench shows this fault at the outputs. The bench is locked,
-so the unit bench of the lane (``make lane-test``) covers that
-subtraction.
+so a unit bench of the lane (``tests/unit/lane_tb.sv``, ``make
+lane-test``) drives ``egr_lane`` directly with 17,995 operand pairs from
+the reference model's arithmetic (``tests/unit/make_lane_vectors.py``):
+every alignment shift for addition and subtraction, carry and borrow runs
+ending at each bit, near-cancellation, rounding ties, special values and
+random pairs, back to back, with gaps and with random stage enables. It
+checks every sum bit for bit and fails on a hole in its coverage of shifts,
+operand bits, carries and the position of the leading one. ``make
+lane-test-mutant``, which CI runs, applies the surviving mutant and a
+second one (the sticky bit of the addition) to a copy of the lane and
+passes only if the bench fails on each. It kills both (3,834 and 237
+mismatches). The sign-off command's mutation figure counts the system
+bench alone, so it still lists the survivor.
 
 Not covered
 ===========

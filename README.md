@@ -111,8 +111,9 @@ wire length 253,344 um, power 33.4 mW (20.6 mW in the macros at the grade's figu
   none. Release 2.0's constraints limit every clock path to 80 ps, and the check holds its tree to
   that at every corner in both modes.
 - Release 2.0: a mutant of the lane's alignment subtraction (`egr_lane.sv:132`) survives the bench
-  at 833 ps, which release 1.1's run at 909 ps killed. The bench is locked, and the lane's unit bench
-  (`make lane-test`) covers the case (the verification plan, Release 2.0).
+  at 833 ps, which release 1.1's run at 909 ps killed. The bench is locked. A unit bench of the lane
+  kills it (`make lane-test-mutant`, in CI), but the sign-off command's figure counts the system
+  bench alone (the verification plan, Release 2.0).
 - Release 2.0: the hand-off parasitics read 11.6% more wire capacitance than sign-off's, and the
   worst core endpoint 12.9 ps lower (+22.4 against +35.3 ps). The drop at 1.25 x peak rose to 2.31%,
   26% above release 1.1 for 9% more power, and why was not shown.
@@ -129,7 +130,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command on the sources (lock, design, bench, coverage, mutants), synthesis,
+It runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the lane's
+unit bench on the RTL and on two mutants (`make lane-test-mutant`), synthesis,
 equivalence of the synthesized and the placed netlists with the RTL, the flow through placement,
 the early sign-off on the placed layout, and the project's floorplan, scan and four-state checks.
 For release 1.1 it also runs the sign-off command on the patched sources (lock, design, bench) and
