@@ -1713,7 +1713,7 @@ Speed grade sign-off).
    * - Utilization, floorplan / placed / final
      - 54% within 1 / at most 75%
      - 58.5% final
-     - 54.2%, 55.7%, 58.7%
+     - 54.2%, 55.7%, 58.5%
    * - SLVT share
      - at most 35%
      -

@@ -14,9 +14,16 @@ view and pins, and drops into the same slot. It was synthesized again at
 in ``build/g1200`` with the project's stages and the grade's settings
 (``flow/settings_1200/``). The RTL and the testbench are release 1.1's.
 
-The sign-off command gave SIGNOFF PASS on the grade's layout of commit
-30340af (28 checks passed, five not applicable), and every own check of
-``make grade-checks`` passed on it.
+Release 2.0 is commit 0645f1a. A ``make signoff`` from a clean checkout
+of that commit (76 minutes at 4 threads) rebuilt release 1.0 and release
+1.1 bit for bit (``final.def`` SHA-256 5ad15166442fec27 and
+817c65d951a24a0a) with SIGNOFF PASS for both, then built the grade to GDS
+and gave SIGNOFF PASS for ``signoff/cavally_egr_1200.toml`` (29 checks
+passed, five not applicable), and every own check passed on all three
+layouts. The grade's layout is bit for bit the one of commit 30340af
+(``final.def`` SHA-256 71d701070b9f5b4b). ``signoff run
+signoff/cavally_egr_1200.toml --release`` on the same build passed with
+nothing open.
 
 Contents
 --------
@@ -72,7 +79,7 @@ Figures
      - 4.6%
    * - Utilization at the floorplan, final
      - 54% within 1, at most 75%
-     - 54.2%, 58.7%
+     - 54.2%, 58.5%
    * - Cells, synthesized and final
      - at most 64,000
      - 31,859 and 39,387

@@ -72,7 +72,7 @@ on the same layout, and the hand-off figures from ``make grade-checks``.
    * - utilization, floorplan, placed, final
      - 54% within 1, at most 75%
      - 53.9%, 55.5%, 58.4%
-     - 54.2%, 55.7%, 58.7%
+     - 54.2%, 55.7%, 58.5%
    * - power at the workload (leakage)
      -
      - 30.67 mW (0.184 mW)

@@ -169,6 +169,16 @@ run did not record is left empty.
      - 0
      - 6,140
      - 13_grade_signoff
+   * - release 2.0, clean checkout
+     - 0645f1a
+     - full sign-off of the three releases, own checks, release bars of the grade
+     - +35.3 ps
+     - 0
+     - +13.2 ps
+     -
+     - 0
+     - 6,140
+     - 13_grade_signoff (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -179,5 +189,5 @@ on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200
 drop reports. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
-(release 1.0) and of b18e530 (release 1.1), each of which gave SIGNOFF PASS, and of
-``signoff run --release`` on each build.
+(release 1.0), of b18e530 (release 1.1) and of 0645f1a (release 2.0), each of which gave SIGNOFF
+PASS, and of ``signoff run --release`` on each build.

@@ -43,8 +43,13 @@ map, scan structure, outline, bump view and pins, so that it drops into the same
 synthesized again at 833 ps from the sources that `make eco-source` patches and laid out anew in
 `build/g1200` by `make grade-<target>`, which runs the project's stages with the grade's
 constraints (`constraints/cavally_egr_1200_*.sdc`, with an 80 ps limit on every clock path) and
-settings (`flow/settings_1200/`). Its configuration is `signoff/cavally_egr_1200.toml`. The sign-off command gave SIGNOFF PASS on the grade's layout of commit 30340af (28 checks
-passed), and every own check passed on it.
+settings (`flow/settings_1200/`). Its configuration is `signoff/cavally_egr_1200.toml`. Release 2.0 is commit 0645f1a. A `make signoff` from a clean checkout of that commit (76 min at
+4 threads) rebuilt releases 1.0 and 1.1 bit for bit with SIGNOFF PASS for both, built the grade to
+GDS (`final.def` SHA-256 71d701070b9f5b4b, the layout of commit 30340af) and gave SIGNOFF PASS for
+`signoff/cavally_egr_1200.toml` (29 checks passed, five not applicable), and every own check passed
+on all three layouts, the grade's clock check with the slew limit among them.
+`signoff run signoff/cavally_egr_1200.toml --release` on the same build gave SIGNOFF PASS with
+nothing open.
 `make check-pins` finds its outline, 778 pins and block view equal to release 1.1's.
 
 ![Release 2.0 layout](doc/images/layout_1200.png)
@@ -78,7 +83,7 @@ rests on a macro is an estimate.
 | latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 |
 | sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 |
 | outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.7% final) |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same |
 | SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) |
 | static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% |
