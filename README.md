@@ -43,14 +43,15 @@ map, scan structure, outline, bump view and pins, so that it drops into the same
 synthesized again at 833 ps from the sources that `make eco-source` patches and laid out anew in
 `build/g1200` by `make grade-<target>`, which runs the project's stages with the grade's
 constraints (`constraints/cavally_egr_1200_*.sdc`, with an 80 ps limit on every clock path) and
-settings (`flow/settings_1200/`). Its configuration is `signoff/cavally_egr_1200.toml`. Release 2.0 is commit 0645f1a. A `make signoff` from a clean checkout of that commit (76 min at
+settings (`flow/settings_1200/`). Its configuration is `signoff/cavally_egr_1200.toml`.
+
+Release 2.0 is commit 0645f1a. A `make signoff` from a clean checkout of that commit (76 min at
 4 threads) rebuilt releases 1.0 and 1.1 bit for bit with SIGNOFF PASS for both, built the grade to
 GDS (`final.def` SHA-256 71d701070b9f5b4b, the layout of commit 30340af) and gave SIGNOFF PASS for
 `signoff/cavally_egr_1200.toml` (29 checks passed, five not applicable), and every own check passed
 on all three layouts, the grade's clock check with the slew limit among them.
 `signoff run signoff/cavally_egr_1200.toml --release` on the same build gave SIGNOFF PASS with
-nothing open.
-`make check-pins` finds its outline, 778 pins and block view equal to release 1.1's.
+nothing open. `make check-pins` finds its outline, 778 pins and block view equal to release 1.1's.
 
 ![Release 2.0 layout](doc/images/layout_1200.png)
 
