@@ -79,7 +79,11 @@ dict for {macro pairs} $macro_pins {
     fail "no ungated leaf of [$root getName] for $macro"
   }
   set name "sram_clock_[string map {. _ \\ "" \[ _ \] _} $macro]"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
+  set macro_master [$nearest getMaster]
+  if {$macro_clock_buffer ne ""} {
+    set macro_master [[ord::get_db] findMaster $macro_clock_buffer]
+  }
+  set buffer [odb::dbInst_create $block $macro_master "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set input [[$nearest findITerm A] getNet]
@@ -91,7 +95,7 @@ dict for {macro pairs} $macro_pins {
   }
   lassign [$nearest getLocation] leaf_x leaf_y
   for {set stage 1} {$stage < $stages} {incr stage} {
-    set repeater [odb::dbInst_create $block [$nearest getMaster] "${name}_repeater_$stage"]
+    set repeater [odb::dbInst_create $block $macro_master "${name}_repeater_$stage"]
     set repeated [odb::dbNet_create $block "${name}_$stage"]
     $repeated setSigType CLOCK
     [$repeater findITerm A] connect $input

@@ -100,6 +100,7 @@ set clock_sink_cluster_diameter 40
 set macro_clock_pins {clk rclk wclk}
 set extra_cts_args {}
 set macro_clock_branch_length 0
+set macro_clock_buffer ""
 set tree_setup_margin 15
 set tree_hold_margin 10
 
