@@ -29,6 +29,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # equivalence with the RTL: $(call equivalence,FOLDER,NETLIST,STAGES,SCAN)
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_LIST) $(TOP) $(THREADS) $(EQUIV_BIN) $(SYNTH_BIN)
 
+# equivalence of an RTL with added clock gates, also given as generic gates, with the RTL before them:
+# $(call rtl_equivalence,FOLDER,BASE_LIST,GATED_LIST,GATED_GATES)
+rtl_equivalence = tools/equiv_rtl.sh $(1) $(2) $(3) $(4) "$(SS_LIBS) $(MACRO_LIBS)" $(TOP) $(THREADS) $(EQUIV_BIN) $(SYNTH_BIN)
+
 # simulator on gate netlists, four states, no delays
 SIM_NETLIST = $(SIM_BIN) sim -nospecify --threads $(THREADS)
 
