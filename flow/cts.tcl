@@ -88,6 +88,21 @@ dict for {macro pairs} $macro_pins {
   $net setSigType CLOCK
   set input [[$nearest findITerm A] getNet]
 
+  # a macro named in macro_clock_tap_levels takes its clock that many tree buffers above the leaf
+  foreach {pattern levels} $macro_clock_tap_levels {
+    if {![string match $pattern $macro]} continue
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+    }
+    puts "macro clock $macro: tapped $level tree buffers above the leaf"
+    break
+  }
+
   # repeaters on a long way from the leaf to the macro
   set stages 1
   if {$macro_clock_branch_length > 0} {

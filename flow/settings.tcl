@@ -101,6 +101,7 @@ set macro_clock_pins {clk rclk wclk}
 set extra_cts_args {}
 set macro_clock_branch_length 0
 set macro_clock_buffer ""
+set macro_clock_tap_levels {}
 set tree_setup_margin 15
 set tree_hold_margin 10
 
