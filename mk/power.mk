@@ -23,3 +23,21 @@ check-power-breakdown-selftest:
 		echo "check-power-breakdown-selftest: FAIL, the script should stop at line 10 of $(POWER_BAD_TSV) (exit $$code)"; \
 		exit 1; \
 	fi
+
+# setup slack at the D pins of the registers that release 2.1 gates, on both extractions of a routed layout,
+# as make endpoint-histogram writes them
+GATED_GROUPS = u_order_queue.next_entry u_order_queue.head_entry u_order_queue.tail_entry u_order_queue.free_map \
+	u_dup_filter.count u_row_buffer.beat_count u_row_buffer.row_complete u_row_buffer.waiting u_bag_tracker.order \
+	u_intake.table_valid
+GROUP_SLACK_LISTS ?= sign-off=$(GRADE_DIR)/slacks/grade_final_signoff.txt hand-off=$(GRADE_DIR)/slacks/grade_final_handoff.txt
+
+.PHONY: register-group-slacks
+register-group-slacks:
+	python3 scripts/register_group_slacks.py $(foreach list,$(GROUP_SLACK_LISTS),--slacks $(list)) $(GATED_GROUPS)
+
+# power of the gated register groups in two per-instance tables
+GROUP_POWER_TABLES ?= before=$(POWER_DIR)/rel20_instances.tsv after=$(POWER_DIR)/rel21_instances.tsv
+
+.PHONY: register-group-power
+register-group-power:
+	python3 scripts/group_power.py $(foreach table,$(GROUP_POWER_TABLES),--table $(table)) $(GATED_GROUPS)
