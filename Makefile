@@ -204,13 +204,14 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
 # views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
-# change on the release 1.0 layout, and for release 2.0, the 1.2 GHz speed grade
+# change on the release 1.0 layout, for release 2.0, the 1.2 GHz speed grade, and for release 2.1, the grade
+# with clock gates
 LAYOUT_CHECKS = check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
 	views check-views ir-report
 
 signoff:
 	status=0; \
-	for target in signoff-release eco-signoff eco-checks grade-signoff grade-checks; do \
+	for target in signoff-release eco-signoff eco-checks grade-signoff grade-checks low-power-signoff low-power-checks; do \
 		$(MAKE) $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -226,12 +227,15 @@ signoff-release:
 	done; \
 	exit $$status
 
-# what CI runs on every landing, for release 1.0, the release 1.1 sources and the speed grade; steps on a
+# what CI runs on every landing, for release 1.0, the release 1.1 sources, the speed grade and release 2.1; steps on a
 # placed layout are counted failed, not retried, once its placement fails
 CI_STEPS = ci-front eco-front eco-bench-on-1.0 lane-test-mutant synth check-vt-synth equiv-synth
 CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop ci-pins-selftest
 CI_GRADE_STEPS = grade-front grade-synth grade-check-vt-synth grade-equiv-synth
 CI_GRADE_PLACED_STEPS = grade-equiv-place grade-early grade-check-floorplan grade-check-utilization grade-ci-pins
+CI_LOW_POWER_STEPS = low-power-front low-power-prove-rtl low-power-synth low-power-check-vt-synth low-power-equiv-synth
+CI_LOW_POWER_PLACED_STEPS = low-power-equiv-place low-power-early low-power-check-floorplan low-power-check-utilization \
+	low-power-ci-pins
 
 # $(call ci_group,STEPS,PLACEMENT,PLACED STEPS)
 define ci_group
@@ -255,6 +259,7 @@ ci:
 	@passed=0; failed=0; \
 	$(call ci_group,$(CI_STEPS),ci-place,$(CI_PLACED_STEPS)); \
 	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
+	$(call ci_group,$(CI_LOW_POWER_STEPS),low-power-ci-place,$(CI_LOW_POWER_PLACED_STEPS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
