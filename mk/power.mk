@@ -41,3 +41,12 @@ GROUP_POWER_TABLES ?= before=$(POWER_DIR)/rel20_instances.tsv after=$(POWER_DIR)
 .PHONY: register-group-power
 register-group-power:
 	python3 scripts/group_power.py $(foreach table,$(GROUP_POWER_TABLES),--table $(table)) $(GATED_GROUPS)
+
+# hold at FF at the SRAMs' inputs and their clock arrival, on a routed layout and its fast-corner parasitics
+MACRO_HOLD_DEF ?= $(FINAL_DEF)
+MACRO_HOLD_SPEF ?= $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/parasitics/FF.spef
+
+.PHONY: macro-hold
+macro-hold:
+	MACRO_HOLD_DEF=$(MACRO_HOLD_DEF) MACRO_HOLD_SPEF=$(MACRO_HOLD_SPEF) MACRO_HOLD_SDC=$(SDC_FUNC) \
+		$(OPENROAD) scripts/report_macro_hold.tcl 2>&1 | grep -v "^\[\|^read\|generated-by"
