@@ -179,14 +179,107 @@ run did not record is left empty.
      - 0
      - 6,140
      - 13_grade_signoff (same layout)
+   * - grade's power by kind, unit, clock and register group
+     - 8010796
+     - sign-off power tables of releases 1.0 and 2.0, no layout run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14_grade_power_breakdown
+   * - rise of the grade's drop
+     - de9b5f5
+     - drop reports of releases 1.1 and 2.0 compared, no layout run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15_grade_drop_rise
+   * - enable slacks of the registers to gate
+     - 78568a2
+     - endpoint slacks of release 2.0 on both parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16_low_power_enable_slacks
+   * - release 2.1, clock gates (counts on any lookup)
+     - 33426d3
+     - full sign-off but record, 32.76 mW (goal missed)
+     - +31.8 ps
+     - 0
+     - +12.2 ps
+     -
+     - 0
+     - 6,221
+     - 17_low_power_gating
+   * - release 2.1, BUFx6f leaves
+     - 31f4773
+     - full sign-off but record, 32.39 mW
+     - +33.5 ps
+     - 0
+     - +13.3 ps
+     -
+     - 0
+     - 6,180
+     - 18_low_power_tree
+   * - release 2.1, row buffer and descriptor SRAMs one tree level up (t2a)
+     - fa87bf6
+     - full sign-off but record, 32.15 mW
+     - +26.4 ps
+     - 0
+     - +11.6 ps
+     -
+     - 0
+     - 6,115
+     - 19_low_power_sram_clock
+   * - release 2.1, accumulator SRAMs too (t2b)
+     - fa87bf6
+     - full sign-off but record, 31.80 mW
+     - +32.7 ps
+     - 0
+     - +11.4 ps
+     -
+     - 0
+     - 6,034
+     - 19_low_power_sram_clock
+   * - release 2.1, drive strength after routing (t4, t4p50, t4p20, t4m15, t4m10)
+     - fa87bf6
+     - post-route repair only, every recovery taken back
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20_low_power_drive_strength
+   * - release 2.1, counts gated on offer or match
+     - 32ebdbe
+     - full sign-off, record, own checks, hand-off views, 31.55 mW
+     - +35.9 ps (+25.4 ps on the hand-off parasitics)
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,086
+     - 21_low_power_signoff
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
 by ``signoff run signoff/cavally_egr_eco.toml --record`` on the layout of commit 81c7bda for
 release 1.1 (rows ``cavally_egr-eco``), and by ``signoff run signoff/cavally_egr_1200.toml --record``
-on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200``).
+on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200``), and by
+``signoff run signoff/cavally_egr_1200_low_power.toml --record`` on the layout of commit 32ebdbe for
+release 2.1 (rows ``cavally_egr-1200-low-power``).
 ``timing_excerpt_1200.txt`` and ``ir_peak_excerpt_1200.txt`` are the grade's hand-off timing and
-drop reports. ``eco_paths_excerpt.txt`` holds the paths that the change
+drop reports, and ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
+those of release 2.1. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
 (release 1.0), of b18e530 (release 1.1) and of 0645f1a (release 2.0), each of which gave SIGNOFF

@@ -33,6 +33,23 @@ cavally_egr-1200,setup_slack_ns,0.035309
 cavally_egr-1200,synth_cells,31859
 cavally_egr-1200,timed_endpoints,36698
 cavally_egr-1200,wire_length_um,253344
+cavally_egr-1200-low-power,bench_latency_cycles,12
+cavally_egr-1200-low-power,bench_row_cycles,7.999
+cavally_egr-1200-low-power,bench_sustained_end_ns,54840.1
+cavally_egr-1200-low-power,bench_sustained_start_ns,1477.4
+cavally_egr-1200-low-power,cell_area_um2,6085.87
+cavally_egr-1200-low-power,core_area_um2,18372.1
+cavally_egr-1200-low-power,die_area_um2,19637.7
+cavally_egr-1200-low-power,excepted_endpoints,400
+cavally_egr-1200-low-power,exceptions,16
+cavally_egr-1200-low-power,hold_slack_ns,0.0125
+cavally_egr-1200-low-power,max_delays_ns,10.833
+cavally_egr-1200-low-power,period_ns,0.833
+cavally_egr-1200-low-power,power_mw,31.5503
+cavally_egr-1200-low-power,setup_slack_ns,0.035917
+cavally_egr-1200-low-power,synth_cells,32196
+cavally_egr-1200-low-power,timed_endpoints,37004
+cavally_egr-1200-low-power,wire_length_um,251147
 cavally_egr-eco,bench_latency_cycles,12
 cavally_egr-eco,bench_row_cycles,8
 cavally_egr-eco,bench_sustained_end_ns,59808.4
