@@ -11,7 +11,10 @@ come from the first reading. Rows R2-1 to R2-4 come from a second reading,
 which looked at descriptor updates, AHB transfers across a reset and row
 staleness. Rows DR-11 to DR-16 come from a reading of the plan's section on
 the 1.2 GHz speed grade (release 2.0), against release 1.1's sign-off and
-hand-off reports.
+hand-off reports. Rows DR-17 to DR-21 come from a reading of the plan's
+section on the power recovery of the grade (release 2.1), against release
+2.0's per-instance sign-off power. The clock-gating patch of release 2.1
+has a review of its own, in the last section.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +242,152 @@ hand-off reports.
        20.40 mW are the fixed figures and 0.17 mW the switching of the
        nets that the macros drive), and ``make ir-report`` at 1.25 times
        the grade's peak.
+   * - DR-17
+     - Clock tree sizing was put at -0.6 to -0.9 mW. Of the tree's
+       2.31 mW, 1.34 mW is the switching of the clock nets, which the
+       buffers' size does not change. Every BUFx12 made a BUFx4 saves at
+       most 0.59 mW at 833 ps and breaks the 80 ps limit (87 ps at 22 fF),
+       so BUFx6f gives about 0.4 mW. Without clock gating the other levers
+       give 0.71 mW at their low ends, so the goal does not survive any
+       one lever falling short.
+     - serious
+     - Tree sizing re-estimated at about -0.4 mW with BUFx6f as the
+       smallest leaf. Clock gating is the first lever and the one that the
+       goal needs.
+     - Run record Power recovery: clock tree leaves by load (tree
+       internal power 0.827 to 0.691 mW, switching 1.249 to 1.242 mW,
+       sign-off power -0.37 mW). The clock check of release 2.1 with the
+       80 ps limit at every tree pin (74.4 ps at SS), and the port slacks
+       of its timing report.
+   * - DR-18
+     - The hold-buffer lever aimed at scan chains and flop D pins. Traced
+       to their ends, about 2,650 of the 4,638 buffers (0.81 mW) lie
+       before SRAM write-data pins, whose views ask 50 ps of hold. Scan-in
+       pins take 518 buffers and 0.013 mW, and the tree stage already
+       orders the chains by clock leaf.
+     - serious
+     - The lever works on the SRAMs' clock arrival against the registers
+       that write them, keeping the SRAM inputs' setup, the 80 ps limit and
+       hold at FF of at least +5 ps in both modes.
+     - Run record Speed grade 1.2 GHz: where the cells' power goes (hold
+       chains by end). Run record Power recovery: SRAM clocks against the
+       registers that write them (2,010 to 239 buffers before SRAM write
+       data). Hold at FF and SS in both modes at the sign-off of release
+       2.1.
+   * - DR-19
+     - A gate's enable is timed at the gate. An ICGx2 asks 62 to 71 ps of
+       enable setup at SS and adds 41 ps to its flops, against about 35 ps
+       of AO cell and 21 to 41 ps of D setup today, so an enable loses
+       about 40 ps. The filter's counts load on slot allocation, from the
+       match-and-insert path, and the order queue's pointers on push and
+       pop. They carry 0.82 mW of the 1.22 mW that can be gated, and an
+       enable under about +55 ps today falls under the +15 ps margin.
+     - serious
+     - Each enable's slack measured on release 2.0 on both parasitics
+       before the patch. An enable under about +55 ps is replaced at the
+       gate by a wider one from registers, and the exact update stays in
+       the D logic.
+     - Run record Power recovery: enable slacks before the clock gates.
+       The new gates' enable slacks on both parasitics of release 2.1
+       (run record Power recovery: sign-off of release 2.1), the locked
+       testbench, and equivalence of the netlists to the patched RTL.
+   * - DR-20
+     - The gating list counted the row buffer's return skid and group data
+       (422 flops, 0.52 mW), which are gated already and load on four
+       cycles of eight, and the filter's key copies, which have no load
+       enable. The base is 1.22 mW, not 1.74 mW.
+     - minor
+     - List corrected. The smallest worthwhile group width derived from a
+       gate's 0.35 to 0.56 uW at 8 flops and about 0.2 uW of leaf
+       switching per gated flop.
+     - Power by unit and by register group before and after the patch
+       (``make power-breakdown``, ``make register-group-power``: 1,219 uW
+       on release 2.0, 26 uW on release 2.1).
+   * - DR-21
+     - Levers judged before detailed routing miss what routing changes.
+       The post-route repair added 685 hold buffers on release 1.0, and the
+       router's extraction reads 11.6% more capacitance than sign-off.
+     - minor
+     - Placement and tree runs give trends, and each lever is judged by
+       the sign-off power check on the routed layout.
+     - Sign-off power of each lever's run in the run table. At placement
+       the clock gates showed -0.80 mW and at sign-off -0.67 mW.
+
+Review of the clock-gating patch
+================================
+
+The patch of release 2.1 (``low_power/rtl.patch``) was read against
+release 1.1's RTL, register group by register group, for the coverage of
+each enable, resets, scan, timing and what it leaves out. Rows LP-1 to LP-7
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - An enable narrower than its group's exact load drops an update,
+       and nothing in the D logic would show it.
+     - serious
+     - Every enable contains the exact load term of its registers, and
+       every register keeps its exact update in its D logic, so a wider
+       enable only costs power.
+     - ``make low-power-prove-rtl``: release 2.1's RTL against release
+       1.1's, flop by flop with each gate as a load enable, and with the
+       gates as latch cells. It fails on a copy whose link gates close
+       during any pop (``make low-power-prove-rtl-selftest``). The locked
+       testbench, twelve runs at 833 ps.
+   * - LP-2
+     - A register with a synchronous reset behind a gate that stays shut
+       during reset keeps its old value.
+     - serious
+     - The free map, the row buffer's slot flags and the table valid bits
+       open their gates while the synchronized reset is low. The other
+       gated registers have no reset, as in release 1.1.
+     - The proof of LP-1, and the four-state check of the synthesized and
+       routed netlists.
+   * - LP-3
+     - A gate without a test enable stops its flops in scan shift.
+     - serious
+     - All 153 new gates take ``scan_en`` on their test enable.
+     - The scan shift simulation through all 8 chains of the routed
+       netlist (``make check-scan``).
+   * - LP-4
+     - The filter count's gate opened on any lookup. Under the sustained
+       workload stage d holds a lookup while it waits for a free slot, and
+       ``lookup_valid`` stays high, so the gate was open 98% of the time
+       and the counts kept 253 of their 258 uW.
+     - serious
+     - The gate opens on a lookup that offers or matches its slot, or on
+       the slot's release. The 32-way hit stays in the D logic.
+     - Run record Power recovery: clock gates on the registers that load
+       rarely, and the group power of release 2.1 (counts 3.3 uW).
+   * - LP-5
+     - The count gate's new enable takes the slot's match, a compare of
+       two registers, which DR-19 asked to keep out of an enable.
+     - minor
+     - The match comes before the 32-way hit and the allocation that the
+       D pins wait for, so the enable has more slack than those D pins.
+     - The count gates' enable slacks on both parasitics of release 2.1.
+   * - LP-6
+     - The filter's key copies (148 flops, 0.19 mW on release 2.0) load
+       every cycle. They change only when stage d loads, but a gate on that
+       load holds only while the copies equal stage d's key, an invariant
+       that the flop-by-flop proof cannot use.
+     - minor
+     - Not gated in release 2.1.
+     - A known limit of the release.
+   * - LP-7
+     - The bag tracker's order moves onto the age gate, so that gate now
+       drives 320 flops, and a new port (``slot_offer``) joins the filter
+       and the row buffer.
+     - minor
+     - The age gate's enable (a bag opens) is exactly the order's load.
+       The port is inside the block, and the block's ports are unchanged.
+     - The clock check (slew at every tree pin), the pin check against
+       release 1.1, and the proof of LP-1.

@@ -16,8 +16,9 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
-These notes serve release 1.0, release 1.1 and release 2.0. Release 2.0,
-the 1.2 GHz speed grade, has a section of its own below. Release 1.1 adds
+These notes serve release 1.0, release 1.1, release 2.0 and release 2.1.
+Release 2.0, the 1.2 GHz speed grade, and release 2.1, the grade with its
+power recovered, have sections of their own below. Release 1.1 adds
 ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
 budgets of release 1.0. Its views come from ``make eco-checks``, and its
 figures differ from those here by the amounts that the release notes give
@@ -537,6 +538,64 @@ inputs at 833 ps keeps the budget of 450 ps, since the grade's inputs are
 timed to it. The clock slews inside the block were read with each clock
 port driven as the constraints model it (BUFx4), so a top that drives the
 clock ports with a slower edge must time the tree again.
+
+Power recovery of the grade (release 2.1)
+=========================================
+
+Release 2.1 is release 2.0 with 153 more clock gates, smaller clock tree
+leaves and its SRAMs clocked earlier, and draws 31.55 mW at the workload
+against 33.43 mW. It has release 1.1's function and drops into release
+2.0's slot: ``make check-pins`` finds no difference from release 1.1 in
+the outline, the 778 pins or the block view. The ports, budgets at the
+ports, register map, resets, scan chains (8, with 8,475 flops), clocks and
+clock-path limit are release 2.0's. Its views come from ``make
+low-power-checks`` into ``build/g1200_low_power/views``, with the same
+names, and read back in all 12 steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Power at the workload
+     - 33.43 mW, 12.86 mW in the cells
+     - 31.55 mW, 10.98 mW in the cells
+   * - Clock gates
+     - 120
+     - 273 (the order queue's links, pointers and free map, the filter's
+       counts, the row buffer's slot flags and the intake's table valid
+       bits), each with ``scan_en`` on its test enable
+   * - Clock tree
+     - 417 BUFx12 and 73 BUFx16f
+     - 550 BUFx6f, 47 BUFx12 and 34 BUFx16f
+   * - SRAM clocks from the flops' mean at SS
+     - the SRAMs on leaves beside the registers
+     - -61.6 to +5.4 ps, the row buffer, descriptor and accumulator SRAMs
+       one tree level earlier
+   * - Clock latency at the flops, SS (mean), skew
+     - 282.6 ps, 31.9 ps
+     - 275.1 ps, 38.7 ps
+   * - Worst clock edge at SS
+     - 68.6 ps
+     - 74.4 ps (limit 80 ps)
+   * - Tightest boundary paths, setup at SS
+     - north inputs +33.9 ps, north outputs +59.8 ps
+     - north inputs +31.7 ps, north outputs +41.8 ps
+   * - Tightest boundary paths, hold at FF
+     - north inputs +17.3 ps
+     - fabric inputs +19.2 ps, north inputs +20.6 ps
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 2.31% and 2.23%
+     - 1.91% and 1.92% (``runs/ir_peak_excerpt_1200_low_power.txt``)
+
+The boundary figures come from release 2.1's hand-off timing report
+(``runs/timing_excerpt_1200_low_power.txt``). The north outputs lost 18 ps
+of setup against release 2.0 and keep 26.8 ps over the margin. A top that
+balances its tree to the block's clock latency must use release 2.1's
+(275.1 ps at SS, 200.5 ps at TT and 159.0 ps at FF), about 7 ps less than
+release 2.0's at SS.
 
 Known limits
 ============

@@ -1741,6 +1741,264 @@ two extractions differ most on these long nets: sign-off reads the worst
 core endpoint 13 ps better than the hand-off parasitics, about as in
 release 1.1 (15 ps).
 
+Power recovery of the 1.2 GHz grade
+===================================
+
+Release 2.1 is release 2.0 with its cells' power brought back to what
+release 1.1's cells draw at 909 ps, because the buffer chip's power plan
+gives the faster grade only the macros' scaling. Release 2.0 draws 33.43 mW
+on the sustained workload at SS, 20.57 mW in the macros and 12.86 mW in the
+cells, against 11.81 mW in release 1.1's cells. The goal is therefore
+``power_mw`` at most 32.4 mW, about 1.05 mW less in the cells. Function,
+testbench, ports, pins, outline, bumps, margins, the 80 ps clock-path
+limit, Vt and the 3% drop at 1.25 times the new peak stay as in release
+2.0. Release 2.1 is built from ``low_power/rtl.patch`` over release 1.1's
+sources (``make low-power-source``) and laid out in
+``build/g1200_low_power`` by ``make low-power-<target>``, with the grade's
+constraints and settings and those of ``flow/settings_1200_low_power/``.
+Its configuration is ``signoff/cavally_egr_1200_low_power.toml``.
+
+Where the power goes
+--------------------
+
+The sign-off power check's per-instance figures, grouped by kind (``make
+power-breakdown``, run record Speed grade 1.2 GHz: where the cells' power
+goes), are in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.0 (909 ps)
+     - release 2.0 (833 ps)
+     - release 2.1 (833 ps)
+   * - scan flops
+     - 4.98
+     - 5.43
+     - 4.24
+   * - clock tree buffers
+     - 2.31
+     - 2.25
+     - 1.87
+   * - clock gates
+     - 0.19
+     - 0.35
+     - 0.42
+   * - hold buffers
+     - 1.01
+     - 1.11
+     - 0.72
+   * - other logic
+     - 3.33
+     - 3.73
+     - 3.74
+   * - cells
+     - 11.81
+     - 12.86
+     - 10.98
+
+On release 2.0, 1,586 flops run on a free clock and draw 1.83 mW. The
+registers that load rarely take 1.22 mW of it: the order queue's links
+(384 flops), head and tail pointers (96 each) and free map (64), the
+filter's counts (224), the row buffer's beat counts, completion and
+waiting flags (128), the bag tracker's order (64) and the intake's table
+valid bits (32). An entry changes about once per lookup or row, at most
+once in 8 cycles at peak. The accumulator's lanes load every cycle at peak
+and the row buffer's return skid and group data are gated already. Of the
+hold buffers, 2,350 (0.83 mW) end at SRAM write-data pins, whose views ask
+50 ps of hold.
+
+Clock gates
+-----------
+
+A flop on a free clock draws about 1.1 uW in these groups (the order
+queue's links, 425 uW for 384 flops), and its clock pin adds about 0.29 uW
+of leaf switching and 0.2 uW of the leaf buffer's own power. A gate of 5
+to 8 flops draws 0.42 uW on release 2.0, and its own clock pin costs as
+much as a flop's. A group of w flops whose gate is rarely open therefore
+saves about 1.6 w uW for about 0.9 uW, which pays from one flop on. Each
+group that shares a load enable gets a gate of its own. The free map takes
+one gate per 8 entries, so that each enable is one OR over the group's
+lowest-free bits and a compare of the pop's entry number.
+
+The gate's enable is timed at the gate, about 40 ps ahead of the D pin
+that the same term reaches today (design review DR-19). The slack at the D
+pins of each group on release 2.0 (run record Power recovery: enable
+slacks before the clock gates) put the order queue's head pointers and the
+filter's counts under 55 ps. Each gate therefore opens on a term from
+registers, or on one whose timing is known, and the exact update stays in
+the D logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - registers
+     - the gate opens on
+   * - order queue links, one gate per entry
+     - a push at that entry as the tail
+   * - head and tail pointers, one gate per bag
+     - a push or a pop of the bag
+   * - free map, one gate per 8 entries
+     - reset, a push to the group's lowest free entry, or a pop of one of
+       its entries
+   * - filter counts, one gate per slot
+     - a lookup that offers or matches the slot, or the slot's release
+   * - row buffer flags and beat counts, one gate per slot
+     - reset, the filter's offer of the slot, or a beat for it
+   * - bag tracker order
+     - a bag's opening, on the age gate that exists
+   * - intake table valid bits, one gate
+     - reset, or a descriptor write
+
+Every gate takes ``scan_en`` on its test enable, so the scan chains shift
+through it. The patch has a review of its own (design review, Review of
+the clock-gating patch). ``make low-power-prove-rtl`` proves the patched
+RTL equal to release 1.1's, flop by flop with each gate as a load enable,
+and with the gates as latch cells.
+
+Levers
+------
+
+The levers were taken in this order. Each was estimated before its run and
+judged by the sign-off power check on the routed layout, since routing adds
+hold buffers and the router's extraction differs from sign-off's (DR-21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - lever
+     - estimate (mW)
+     - sign-off (mW)
+     - run record and result
+   * - Clock gates
+     - -1.0 to -1.2
+     - -0.67
+     - Clock gates on the registers that load rarely: 33.43 to 32.76 mW.
+       The counts' gates opened on any lookup and stayed open 98% of the
+       time, since a lookup waits in stage d for a free slot. They now open
+       on a lookup that offers or matches their slot.
+   * - Tree leaves by load
+     - -0.4
+     - -0.37
+     - Clock tree leaves by load: BUFx6f leaves under a BUFx12 trunk,
+       32.76 to 32.39 mW. The clock nets' switching stayed.
+   * - SRAM clocks
+     - -0.3 to -0.5
+     - -0.59
+     - SRAM clocks against the registers that write them: the row buffer,
+       descriptor and accumulator SRAMs one tree level above their leaf,
+       32.39 to 31.80 mW, hold buffers before SRAM write data 2,010 to 239.
+   * - Drive strength
+     - -0.1 to -0.3
+     - 0
+     - Drive strength after routing: the router's power recovery took back
+       its step in each of three trials.
+
+The release layout, with the counts' new enable and the settings of the
+levers that gave, signs off at 31.55 mW.
+
+Settings by stage
+-----------------
+
+Release 2.1 reads the grade's settings and then its own, one file per
+stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Clock tree
+     - ``clock_buffers`` with BUFx6f, ``-sink_clustering_buffer
+       BUFx6f``, ``-tree_buf BUFx12``
+     - A leaf drives at most 24 sinks within 40 um, about 20 fF, which a
+       BUFx6f drives within 80 ps. Only the buffers' own power follows
+       their size.
+   * - Clock tree
+     - ``macro_clock_buffer BUFx16f``
+     - Each SRAM's clock buffer drives a row buffer bank's two 25 fF clock
+       pins within 72 ps, so that the post-route repair sizes no SRAM
+       clock after the hold buffers are in.
+   * - Clock tree
+     - ``macro_clock_tap_levels``, one level for the row buffer,
+       descriptor and accumulator SRAMs
+     - Their clocks arrive about as early as the registers that write
+       them, so their 50 ps of write-data hold comes from the clock and
+       not from buffers. Their inputs lose the same time in setup: the
+       accumulator's address keeps about 43 ps at SS. The order queue's
+       read address had 54 ps and keeps the leaf.
+
+Results
+-------
+
+The figures come from the sign-off command on release 2.1's layout and the
+hand-off figures from ``make low-power-checks`` (run record Power recovery:
+sign-off of release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Sign-off
+     - Own checks, hand-off
+   * - Power at the workload
+     - at most 32.4 mW
+     - 31.55 mW
+     -
+   * - Setup, ``func`` at SS
+     - at least +15 ps
+     - +35.9 ps
+     - +25.4 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +12.5 ps
+     - +12.6 ps
+   * - Hold at SS, both modes
+     - at least +5 ps
+     - +27.8 ps
+     - +28.0 ps
+   * - North inputs, setup at SS / hold at FF
+     - +15 / +5 ps
+     -
+     - +31.7 / +20.6 ps
+   * - North outputs, setup at SS / hold at FF
+     - +15 / +5 ps
+     -
+     - +41.8 / +33.1 ps
+   * - Clock skew at SS, worst clock edge
+     - 41.6 ps, 80 ps
+     -
+     - 38.7 ps, 74.4 ps
+   * - Utilization, floorplan / placed / final
+     - 54% within 1 / at most 75%
+     -
+     - 54.5%, 56.0%, 58.2%
+   * - SLVT share
+     - at most 35%
+     -
+     - 3.8%
+   * - Drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     -
+     - 1.91% / 1.92%
+   * - Cycles per lookup, latency
+     - 8.0, 16 cycles
+     - 7.999, 12 cycles
+     -
+
+The drop fell more than the power, because the filter's counts beside the
+worst point are now gated and the leaf buffer that shared its rail is gone
+(run record Speed grade 1.2 GHz: rise of the drop explains that point).
+The skew (38.7 ps) and the worst tree pin (74.4 ps) stand closer to their
+limits than in release 2.0, since the gated branches and the smaller leaves
+leave the tree builder less room.
+
 RTL freeze
 ==========
 

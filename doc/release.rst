@@ -2,6 +2,105 @@
 Cavally-EGR release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with its power recovered: the 1.2 GHz grade of
+release 1.1's function, drawing 31.55 mW at the sustained workload against
+33.43 mW, within the 32.4 mW that the buffer chip's power plan gives it.
+It keeps release 1.1's ports, register map, reset behaviour and scan
+structure (8 chains), and release 2.0's constraints, outline, bump view and
+pins, so it drops into the same slot. It was built from release 1.1's
+sources with ``low_power/rtl.patch`` (``make low-power-source``),
+synthesized at 833 ps and laid out anew in ``build/g1200_low_power`` with
+the grade's settings and those of ``flow/settings_1200_low_power/``. The
+testbench is release 1.1's, run at 833 ps.
+
+What changed from release 2.0:
+
+* 153 more clock gates, on the order queue's links, pointers and free map,
+  the filter's counts, the row buffer's slot flags and beat counts and the
+  intake's table valid bits. The bag tracker's order moves onto its age
+  gate. Each gate's enable contains the exact load of its registers, which
+  keep that load in their D logic, and each gate takes ``scan_en`` on its
+  test enable.
+* A clock tree with BUFx6f leaves under a BUFx12 trunk.
+* The row buffer, descriptor and accumulator SRAMs clocked one tree level
+  above their leaf from a BUFx16f each, which leaves 844 hold buffers before
+  SRAM write data where release 2.0 had 2,350.
+
+Contents
+--------
+
+The same items as release 2.0, written by ``make low-power-checks`` into
+``build/g1200_low_power``: GDS, abstract LEF, netlist, SPEF, functional and
+scan-shift Liberty views at SS, TT and FF, the timing report of both modes
+at SS, TT and FF (``runs/timing_excerpt_1200_low_power.txt``), and the drop
+report at 1.25 times its peak (``runs/ir_peak_excerpt_1200_low_power.txt``).
+The constraints are release 2.0's. ``make low-power-check-views`` read the
+views back in all 12 steps, and ``make check-pins`` found the outline, pins
+and block view equal to release 1.1's.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 2.1
+   * - Power at the sustained workload, SS
+     - at most 32.4 mW
+     - 31.55 mW, 20.57 mW of it in the macros
+   * - Setup slack, functional, SS, sign-off
+     - at least +15 ps
+     - +35.9 ps
+   * - Setup slack, functional, SS, hand-off parasitics
+     - no negative slack
+     - +25.4 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +12.5 ps
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +27.8 ps
+   * - Clock skew and worst clock slew, SS
+     - 41.6 ps, 80 ps
+     - 38.7 ps, 74.4 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.91% / 1.92% (hand-off report)
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 7.999 and 12 cycles
+   * - SLVT share
+     - at most 35%
+     - 3.8%
+   * - Utilization at the floorplan, final
+     - 54% within 1, at most 75%
+     - 54.5%, 58.2%
+   * - Cells, synthesized and final
+     - at most 64,000
+     - 32,196 and 38,773
+
+Known limits
+------------
+
+The limits of release 2.0 hold. In addition:
+
+* The clock skew at SS (38.7 ps) stands 2.9 ps within the clock check's
+  limit, and the worst tree pin (74.4 ps, the input of an accumulator SRAM
+  clock repeater) 5.6 ps within 80 ps.
+* The filter's key copies (148 flops, about 0.19 mW) still load every
+  cycle (design review LP-6).
+* Drive-strength recovery after routing gave nothing: the router's power
+  recovery took back its step in each of three trials (run record Power
+  recovery: drive strength after routing).
+* The hold branches of two gated registers run only with ``scan_en`` high,
+  so the branch coverage is 98.7% against 99.4% for release 2.0.
+
 Release 2.0
 ===========
 
@@ -93,8 +192,10 @@ The limits of release 1.1 hold. In addition:
   sign-off command's and the worst core endpoint 12.9 ps lower. Both
   readings meet the targets (run record Speed grade sign-off).
 * The drop at 1.25 times peak rose to 2.31%, with its worst point at a row
-  buffer SRAM clock buffer that the post-route repair sized up. Why the
-  drop rose 26% for 9% more power was not shown.
+  buffer SRAM clock buffer at the open end of a rail that is fed from one
+  side. Most of the rise comes from a core clock leaf buffer that moved
+  onto that rail piece and from the SRAM clock buffer drawing more (run
+  record Speed grade 1.2 GHz: rise of the drop).
 
 Release 1.1
 ===========

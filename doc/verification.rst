@@ -743,6 +743,47 @@ passes only if the bench fails on each. It kills both (3,834 and 237
 mismatches). The sign-off command's mutation figure counts the system
 bench alone, so it still lists the survivor.
 
+Release 2.1
+===========
+
+Release 2.1 adds 153 clock gates to release 1.1's RTL (``low_power/rtl.patch``)
+and runs release 1.1's locked bench unchanged at 833 ps, from its own design
+description (``build/g1200_low_power/design.json``). Its function is shown
+to be release 1.1's in three ways:
+
+* The bench. On release 2.1's sign-off run all 12 runs passed (FIGURE
+  row_cycles 7.999, latency_cycles 12), and so did the gate-level runs of
+  the synthesized and routed netlists from four start states.
+* A proof against release 1.1's RTL (``make low-power-prove-rtl``, in CI).
+  The equivalence tool does not take RTL on both sides, so Yosys writes the
+  patched RTL as generic gates, which are first proved equal to the patched
+  RTL. These gates are then proved equal to release 1.1's RTL twice: with
+  every flop paired with its release 1.1 twin and each gate taken as the
+  load enable of its flops, and with the gates as latch cells and the flops
+  free, where every behaviour of release 2.1 is one of release 1.1. No input
+  is held. The proof fails both ways on a copy whose link gates close during
+  any pop (``make low-power-prove-rtl-selftest``).
+* The sign-off command's own proofs of the synthesized netlist against the
+  patched RTL and of the routed netlist against the synthesized one, each
+  over 8,475 registers and 1,312 macro inputs.
+
+Each gate's enable contains its registers' exact load term, and each
+register keeps that term in its D logic (design review LP-1). A gate that
+stays open therefore changes no value: the sign-off command's mutation run
+proved the mutant that holds a count gate's enable at 1 equivalent. Scan
+shift runs through every new gate, since each takes ``scan_en`` on its test
+enable (``make check-scan``, 8,475 flops in 8 chains).
+
+Coverage was 99.6% of lines and 98.7% of branches. Two of the branches not
+taken are new, the hold branches of the bag tracker's order
+(``egr_bag_tracker.sv:83``) and of the table valid bits
+(``egr_intake.sv:200``): their gates open only when the update is due or in
+reset, so these branches run only with ``scan_en`` high. Mutants: 29 of 30 over
+all modules and 19 of 20 in control logic. The survivors are those of
+release 2.0: the lane's alignment subtraction at ``egr_lane.sv:132``,
+which ``make lane-test-mutant`` kills, and the order queue's link write for
+a leaving entry (mutant 106 of this draw, 105 of release 1.0's).
+
 Not covered
 ===========
 
