@@ -56,9 +56,12 @@ timing is known, and the exact update stays in the D logic:
      - reset, a push to the group's lowest free entry, or a pop of it
      - registers and the free map's own priority term
    * - filter counts, one gate per slot
-     - any lookup, or a release of the slot
+     - a lookup that offers or matches the slot, or a release of the slot
      - ``lookup_valid``, which already drives the filter's key gates at
-       +153.1 ps on the hand-off parasitics, and the registered release
+       +153.1 ps on the hand-off parasitics, the slot's own match of two
+       registers, and the registered release. The first patch opened the
+       gate on any lookup, which left it open 98% of the time (run record
+       Power recovery: clock gates on the registers that load rarely).
    * - row buffer slot flags and beat counts, one gate per slot
      - reset, the filter's offer of the slot, or a beat for it
      - the key gates' own enable (+153.1 ps) and the beat register
