@@ -311,7 +311,9 @@ has a review of its own, in the last section.
      - Placement and tree runs give trends, and each lever is judged by
        the sign-off power check on the routed layout.
      - Sign-off power of each lever's run in the run table. At placement
-       the clock gates showed -0.80 mW and at sign-off -0.67 mW.
+       the first patch showed -0.80 mW and at sign-off -0.67 mW. After the
+       tree, release 2.1's cells showed 1.81 mW less than release 2.0's,
+       and at sign-off 1.88 mW less.
 
 Review of the clock-gating patch
 ================================

@@ -129,6 +129,14 @@ hand-off parasitics where the counts' D pins had 40.1 ps on release 2.0.
 The worst endpoint is the accumulator loop's sum register, as in release
 2.0.
 
+Trend and sign-off. After the tree, with the workload's activity from a
+netlist run of the tree stage's netlist and wires estimated from placement
+(``make low-power-power-trend TREND_STAGE=6_cts`` and the same for the
+grade), the cells drew 11.17 mW against the grade's 12.97 mW, 1.81 mW
+less. Sign-off on the routed layouts gives 1.88 mW less (10.98 against
+12.86 mW). At placement, with ideal clocks, the first patch had shown
+0.80 mW less where its sign-off gave 0.67 mW.
+
 Drop. ``make drop-compare`` between release 2.0 and 2.1 puts both worst
 points on the row buffer bank 0 SRAM clock buffer at the open end of its
 rail (run record Speed grade 1.2 GHz: rise of the drop). Within 10 um of
