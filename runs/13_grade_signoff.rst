@@ -153,11 +153,13 @@ run at 833 ps on its own routed netlist, from 1,477.4 to 54,846.8 ns::
   IR VSS PASS worst 2.231% (limit 3.00%) at sram_clock_u_row_buffer_u_bank_0__u_sram_u_macro_buffer, 89841 nodes
 
 The power rose 9% and the worst drop 26% (1.83% to 2.31% on VDD), at the
-same place as in release 1.x, the first row buffer pair's channel, which
-lies farthest from the bumps. The worst pin is now the row buffer's SRAM
-clock buffer, which the post-route repair made a BUFx16f. That its larger
-switching current there adds the rest is likely but was not shown. The
-grid is release 1.x's.
+same place as in release 1.x, the first row buffer pair's channel. The
+worst pin is now the row buffer's SRAM clock buffer, which the post-route
+repair made a BUFx16f. The grid is release 1.x's. A later comparison of
+both drop reports (run record Speed grade 1.2 GHz: rise of the drop) found
+the point at the open end of a rail fed from one side, about 19 um from a
+VDD bump, and most of the rise in a core clock leaf buffer that moved onto
+that rail piece. The BUFx16f adds about 1 of the 3 mV.
 
 Not checked or not met
 ----------------------
