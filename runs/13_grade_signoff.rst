@@ -159,7 +159,7 @@ repair made a BUFx16f. The grid is release 1.x's. A later comparison of
 both drop reports (run record Speed grade 1.2 GHz: rise of the drop) found
 the point at the open end of a rail fed from one side, about 19 um from a
 VDD bump, and most of the rise in a core clock leaf buffer that moved onto
-that rail piece. The BUFx16f adds about 1 of the 3 mV.
+that rail piece. The SRAM clock buffer itself adds about 1 of the 3 mV.
 
 Not checked or not met
 ----------------------
