@@ -16,6 +16,17 @@ synthesized at 833 ps and laid out anew in ``build/g1200_low_power`` with
 the grade's settings and those of ``flow/settings_1200_low_power/``. The
 testbench is release 1.1's, run at 833 ps.
 
+Release 2.1 is commit 7b8c584. A ``make signoff`` from a clean checkout of
+that commit (120 minutes at 4 threads) rebuilt releases 1.0, 1.1 and 2.0
+bit for bit (``final.def`` SHA-256 5ad15166442fec27, 817c65d951a24a0a and
+71d701070b9f5b4b) with SIGNOFF PASS for each, then built release 2.1 to GDS
+and gave SIGNOFF PASS for ``signoff/cavally_egr_1200_low_power.toml`` (29
+checks passed, five not applicable), and every own check passed on all four
+layouts. Release 2.1's layout is bit for bit the one of commit 32ebdbe
+(``final.def`` SHA-256 6ecceee4aafc7180). ``signoff run
+signoff/cavally_egr_1200_low_power.toml --release`` on the same build passed
+with nothing open.
+
 What changed from release 2.0:
 
 * 153 more clock gates, on the order queue's links, pointers and free map,

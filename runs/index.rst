@@ -269,6 +269,16 @@ run did not record is left empty.
      - 0
      - 6,086
      - 21_low_power_signoff
+   * - release 2.1, clean checkout
+     - 7b8c584
+     - full sign-off of the four releases, own checks, release bars of release 2.1
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,086
+     - 21_low_power_signoff (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -282,5 +292,5 @@ drop reports, and ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_12
 those of release 2.1. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
-(release 1.0), of b18e530 (release 1.1) and of 0645f1a (release 2.0), each of which gave SIGNOFF
-PASS, and of ``signoff run --release`` on each build.
+(release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0) and of 7b8c584 (release 2.1),
+each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.

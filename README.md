@@ -69,6 +69,13 @@ of the hold buffers before their write data. `make low-power-prove-rtl` proves t
 equal to release 1.1's. The way there, lever by lever, is in the plan (Power recovery of the
 1.2 GHz grade) and in `runs/14_grade_power_breakdown.rst` to `runs/21_low_power_signoff.rst`.
 
+Release 2.1 is commit 7b8c584. A `make signoff` from a clean checkout of that commit (120 min at
+4 threads) rebuilt releases 1.0, 1.1 and 2.0 bit for bit with SIGNOFF PASS for each, built release
+2.1 to GDS (`final.def` SHA-256 6ecceee4aafc7180, the layout of commit 32ebdbe) and gave SIGNOFF PASS
+for `signoff/cavally_egr_1200_low_power.toml` (29 checks passed, five not applicable), and every own
+check passed on all four layouts. `signoff run signoff/cavally_egr_1200_low_power.toml --release` on
+the same build gave SIGNOFF PASS with nothing open.
+
 ![Release 2.1 layout](doc/images/layout_1200_low_power.png)
 
 The routed release 2.1 layout, drawn by `make low-power-doc-picture`.
@@ -85,7 +92,7 @@ every release 1.1 figure from its release run, whose layout equals that of commi
 (`runs/10_release_1_1_eco.rst`), and every release 2.0 figure from the sign-off of the grade's
 layout at commit 30340af (`runs/13_grade_signoff.rst`), which its release run rebuilt bit for bit,
 and every release 2.1 figure from the sign-off and own checks of its layout at commit 32ebdbe
-(`runs/21_low_power_signoff.rst`), unless the row names another run. Release 2.1's hand-off reports
+(`runs/21_low_power_signoff.rst`), which its release run rebuilt bit for bit, unless the row names another run. Release 2.1's hand-off reports
 are `runs/timing_excerpt_1200_low_power.txt` and `runs/ir_peak_excerpt_1200_low_power.txt`. The grade's hand-off reports are `runs/timing_excerpt_1200.txt`
 and `runs/ir_peak_excerpt_1200.txt`. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
