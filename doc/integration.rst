@@ -196,7 +196,10 @@ Timing for both modes
 
 The tables of this section come from ``make timing-report``, which times
 the routed layout with the handed-over SPEF in one session for each mode
-and corner. Its excerpt is ``runs/timing_excerpt.txt``. No endpoint fails
+and corner. The report and its excerpt are written under ``timing`` in the
+build folder, and ``make timing-excerpt`` copies the excerpt to
+``runs/timing_excerpt.txt`` (``make ir-excerpt`` does the same for the drop
+report), so a sign-off run leaves ``runs`` as checked out. No endpoint fails
 setup or hold in either mode at any corner, and every one of the 8,480
 register clock pins is clocked in both modes. The SPEF is the layout
 tool's extraction, which carries about 12% more wire capacitance than the
@@ -474,6 +477,51 @@ loaded, on the handed-over SPEF. It is written without the port drivers
 (``::hand_off_views``), because the timing model counts the driver of the
 clock port into every arc, which the chip would count a second time with
 its own driver. The SDC files keep the drivers for sign-off.
+
+The SPEF holds every net that has a wire. The drivers that it leaves
+without parasitics are outputs that drive nothing, listed below. With no
+load they are timed at zero load whether annotated or not, and no path
+passes through them, so they need no parasitics. A net without a wire has
+nothing to extract, and a pin without a net cannot be named in a SPEF.
+The tie cells (381 in each layout) drive routed nets and are annotated,
+and so is every port. ``make timing-report`` lists these drivers in
+``unannotated.txt`` beside each session's summary and fails when one of
+them has a load, which ``make timing-annotation-selftest`` shows on a
+SPEF with one loaded net taken out. The totals are those of the timing
+excerpts of releases 1.0, 2.0 and 2.1.
+
+.. list-table:: Drivers without parasitics in the hand-off SPEF
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Driver
+     - 1.0
+     - 1.1
+     - 2.0
+     - 2.1
+   * - Read data bits 8 to 63 of the order queue's SRAM
+       (``u_order_queue.u_ram.u_macro/rdata_out``), which stores an 8-bit
+       payload
+     - 56
+     - 56
+     - 56
+     - 56
+   * - Inverted carry (``CON``) of a full adder (FAx1) whose carry is
+       unused, on a net with no other pin
+     - 36
+     - 36
+     - 36
+     - 38
+   * - The same, with the pin left unconnected
+     - 8
+     - 8
+     - 5
+     - 1
+   * - Total
+     - 100
+     - 100
+     - 97
+     - 95
 
 The check was seen to fail on bad inputs. A Liberty view with the timing
 arcs of ``po_ready`` deleted failed with that port timed flat but not at

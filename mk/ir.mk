@@ -8,13 +8,16 @@ IR_LIMIT_PCT = 3
 IR_LIMITS = signoff/cavally_egr.limits.toml
 IR_SIM_FILES = -f $(BENCH_LIST) $(IR_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
 IR_SIM_DIR = $(IR_DIR)/sim
+IR_SOURCES = scripts/report_ir_peak.tcl flow/settings.tcl mk/ir.mk $(IR_LIMITS) $(SDC_FUNC)
+# named after the release's timing excerpt, which every release's variables set
+IR_EXCERPT ?= $(patsubst runs/timing_excerpt%,runs/ir_peak_excerpt%,$(TIMING_EXCERPT))
 
 # each macro's power at full activity, in mW, as the specification's limits give it
 ir_macro_mw = $(shell python3 -c 'import tomllib; \
 	figures = tomllib.load(open("$(IR_LIMITS)", "rb"))["power"]["macro_mw"]; \
 	print(" ".join(f"{name} {value}" for name, value in figures.items()))')
 
-.PHONY: ir-report ir-pictures ir-compare
+.PHONY: ir-report ir-excerpt ir-pictures ir-compare
 
 sim_netlist_activity ?= $(error sim_netlist_activity, the simulator's activity command, comes from tools/tools.mk)
 
@@ -63,9 +66,21 @@ $(IR_DIR)/ir_peak.rpt: $(IR_DIR)/window.saif $(IR_DEF) $(MACRO_POWER_LIBS) $(SDC
 	status=$$?; \
 	test -f $@ || { tail -20 $(IR_DIR)/ir_peak.log; exit 1; }; \
 	test $$(grep -c "^IR VDD PASS\|^IR VSS PASS" $@) -eq 2 -a $$status -eq 0 || { cat $@; mv $@ $@.failed; exit 1; }
+	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(IR_SOURCES) || echo "-modified"); \
+	digest=$$(sha256sum $(IR_DEF) | cut -c1-16); \
+	{ echo "Written by make ir-report at commit $$commit, on the layout $(IR_DEF) (SHA-256 $$digest), workload run at $(BENCH_PERIOD_NS) ns."; \
+		echo "The macros draw the figures of $(IR_LIMITS) and their views are typical only, so these drops are estimates."; \
+		echo; cat $@; } >$(IR_DIR)/ir_peak_excerpt.txt.part
+	mv $(IR_DIR)/ir_peak_excerpt.txt.part $(IR_DIR)/ir_peak_excerpt.txt
 
 ir-report: $(IR_DIR)/ir_peak.rpt
 	cat $<
+
+# The committed excerpt is copied from the last report only on request, so that a sign-off run leaves runs/ as
+# it was checked out.
+ir-excerpt:
+	test -f $(IR_DIR)/ir_peak_excerpt.txt || { echo "ir-excerpt: no $(IR_DIR)/ir_peak_excerpt.txt, make ir-report first"; exit 1; }
+	cp $(IR_DIR)/ir_peak_excerpt.txt $(IR_EXCERPT)
 
 # drop maps for the documents, drawn from the report's voltage files
 ir_setting = $$(awk '/^set $(1) / {print $$3}' flow/settings.tcl)

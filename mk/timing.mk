@@ -9,7 +9,7 @@ TIMING_EXCERPT ?= runs/timing_excerpt.txt
 TIMING_TIMEOUT ?= 1200
 TIMING_SOURCES = scripts/report_timing.tcl scripts/timing_excerpt.py mk/timing.mk $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: timing-report worst-paths
+.PHONY: timing-report timing-excerpt worst-paths
 
 # one session for each mode and corner, since with several corners loaded the fast one gets slow delays
 timing-report: override THREADS := 2
@@ -28,8 +28,40 @@ timing-report: $(TIMING_MACRO_LIBS)
 	done
 	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(TIMING_SOURCES) || echo "-modified"); \
 	python3 scripts/timing_excerpt.py --commit $$commit --def $(TIMING_DEF) --spef "$(TIMING_SPEF)" \
-		--target "make timing-report" $(TIMING_DIR) >$(TIMING_DIR)/timing_excerpt.txt
+		--target "make timing-report" $(TIMING_DIR) >$(TIMING_DIR)/timing_excerpt.txt.part
+	mv $(TIMING_DIR)/timing_excerpt.txt.part $(TIMING_DIR)/timing_excerpt.txt
+
+# The committed excerpt is copied from the last report only on request, so that a sign-off run leaves runs/ as
+# it was checked out.
+timing-excerpt:
+	test -f $(TIMING_DIR)/timing_excerpt.txt || { echo "timing-excerpt: no $(TIMING_DIR)/timing_excerpt.txt, make timing-report first"; exit 1; }
 	cp $(TIMING_DIR)/timing_excerpt.txt $(TIMING_EXCERPT)
+
+# the report failing on the parasitics with the first loaded net taken out
+TIMING_SELFTEST_DIR = $(TIMING_DIR)/selftest
+TIMING_CUT_NET = /^\*D_NET/ {inside = 1; block = ""; pins = 0} \
+	inside {block = block $$0 "\n"; if (/^\*[IP] /) pins++} \
+	inside && /^\*END/ {inside = 0; if (!cut && pins > 1) {cut = 1; print "cut " block >"/dev/stderr"; next} printf "%s", block; next} \
+	!inside {print} \
+	END {if (!cut) exit 1}
+
+.PHONY: timing-annotation-selftest
+timing-annotation-selftest: $(TIMING_MACRO_LIBS)
+	rm -rf $(TIMING_SELFTEST_DIR)
+	mkdir -p $(TIMING_SELFTEST_DIR)
+	awk '$(TIMING_CUT_NET)' $(TIMING_SPEF) >$(TIMING_SELFTEST_DIR)/one_net_cut.spef 2>$(TIMING_SELFTEST_DIR)/cut_net.txt
+	head -3 $(TIMING_SELFTEST_DIR)/cut_net.txt
+	TIMING_MODE=func TIMING_CORNER=SS TIMING_SDC=$(SDC_FUNC) TIMING_OUT=$(TIMING_SELFTEST_DIR) TIMING_DEF=$(TIMING_DEF) \
+	TIMING_SPEF=$(TIMING_SELFTEST_DIR)/one_net_cut.spef TIMING_MACRO_LIBS="$(TIMING_MACRO_LIBS)" \
+		timeout $(TIMING_TIMEOUT) $(PNR) scripts/report_timing.tcl >$(TIMING_SELFTEST_DIR)/report.log 2>&1; \
+	code=$$?; \
+	grep "^report_timing:" $(TIMING_SELFTEST_DIR)/report.log; \
+	if [ $$code -ne 0 ] && grep -q "pins but has no parasitics" $(TIMING_SELFTEST_DIR)/report.log; then \
+		echo "timing-annotation-selftest: PASS"; \
+	else \
+		echo "timing-annotation-selftest: FAIL, the report took parasitics with a loaded net cut out"; \
+		exit 1; \
+	fi
 
 # the worst paths in the sign-off command's own reports
 SIGNOFF_REPORTS ?= $(BUILD)/signoff

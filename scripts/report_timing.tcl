@@ -40,16 +40,41 @@ if {$::env(TIMING_SPEF) eq ""} {
     set spef $::env(TIMING_SPEF)
 }
 read_spef $spef
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     puts stderr "report_timing: no parasitic annotation summary"
     exit 1
 }
 
-# unconnected macro outputs and tie cells have no wires, but a parasitics file of another layout leaves most nets bare
-set nets [llength [get_nets *]]
-if {$unannotated > 0.01 * $nets} {
-    puts stderr "report_timing: $unannotated of $nets drivers have no parasitics from $spef"
+# drivers without parasitics, each with its load count
+# An output that drives nothing has no wire and so no parasitics (unused full-adder carries and SRAM read
+# bits). A driver with a load would be timed without its wire, as with a parasitics file of another layout or
+# a net that the extraction missed, so it fails the report.
+set block [ord::get_db_block]
+set listing [open $out/unannotated.txt w]
+set loaded 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+        set net [$port getNet]
+    } else {
+        puts stderr "report_timing: unparsed driver in the annotation report: $line"
+        exit 1
+    }
+    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    puts $listing "$name\t$loads"
+    if {$loads > 0} {
+        puts stderr "report_timing: $name drives $loads pins but has no parasitics from $spef"
+        incr loaded
+    }
+}
+close $listing
+if {$loaded > 0} {
+    puts stderr "report_timing: $loaded of $unannotated drivers without parasitics have a load"
     exit 1
 }
 
