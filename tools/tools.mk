@@ -58,12 +58,13 @@ $(CHECK_DIR)/xprop/%.pass: $(CELL_MODELS)
 	grep "XPROP PASS" $(CHECK_DIR)/xprop/$*.log
 	touch $@
 
-$(CHECK_DIR)/scan/pass: $(SCAN_NETLIST) $(CELL_MODELS)
+$(CHECK_DIR)/scan/pass: $(SCAN_NETLIST) $(CELL_MODELS) scripts/scan_chain_trace.py $(SPARE_LIST)
 	mkdir -p $(@D)
-	rm -f $@
-	flops=$$(grep -cE "^\s*SDF[HL]x[0-9]+_ASAP7" $(SCAN_NETLIST)); \
+	rm -f $@ $(CHECK_DIR)/scan/chain_flops
+	python3 scripts/scan_chain_trace.py $(SCAN_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(SPARE_LIST),--spare-list $(SPARE_LIST)) \
+		--chains $(CHECK_DIR)/scan/chains.tsv --count $(CHECK_DIR)/scan/chain_flops
 	$(SIM_NETLIST) --top scan_shift_tb scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
-		+scan_flops=$$flops >$(CHECK_DIR)/scan/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan/scan.log | tail -20; exit 1; }
+		+scan_flops=$$(cat $(CHECK_DIR)/scan/chain_flops) >$(CHECK_DIR)/scan/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan/scan.log | tail -20; exit 1; }
 	grep "^SCAN" $(CHECK_DIR)/scan/scan.log
 	grep -q "SCAN PASS" $(CHECK_DIR)/scan/scan.log
 	touch $@
