@@ -70,6 +70,8 @@ CLOCK_LATENCY_LIMIT_PCT = 50
 MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
 # a layout whose constraints must limit the clock-path slew, which the check then holds at every pin of the tree
 REQUIRE_CLOCK_SLEW_LIMIT ?= 0
+# the spare list of a layout with spare cells, whose flops the clock and scan checks leave out
+SPARE_LIST ?=
 
 # sign-off command with a pinned core count; SIGNOFF_OUT moves its reports from build/signoff
 SIGNOFF_OUT ?=
@@ -155,12 +157,13 @@ check-placed: $(PLACED_DEF)
 	FLOW_ROOT=$(CURDIR) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
 # skew, insertion delay and slew of every clock, at every corner and mode, on the routed layout
-check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef
+check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef $(SPARE_LIST)
 	for corner in SS TT FF; do \
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
 			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) REQUIRE_CLOCK_SLEW_LIMIT=$(REQUIRE_CLOCK_SLEW_LIMIT) \
+			SPARE_LIST=$(SPARE_LIST) \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
 		done; \
 	done

@@ -54,6 +54,7 @@ unset_case_analysis [get_ports scan_en]
 
 # every register and macro clock pin of the layout, by master
 set expected_flops {}
+set flop_instances {}
 set expected_macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -66,6 +67,81 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
         dict set expected_flops $name 1
+        dict set flop_instances $name $inst
+    }
+}
+
+# Spare flops stand unclocked in the base layers, so each listed one whose clock pin is held on its own tie
+# net is no sink. A listed flop on any other net stays expected, and fails below if no clock reaches it.
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    if {[catch {open $::env(SPARE_LIST)} handle]} {
+        puts "check_clock_tree $tag: cannot read the spare list $::env(SPARE_LIST)"
+        exit 1
+    }
+    set rows [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    if {[lindex $rows 0] ne [join {instance kind cluster x_um y_um tie_net} "\t"]} {
+        puts "check_clock_tree $tag: $::env(SPARE_LIST) has no spare list header"
+        exit 1
+    }
+    set spare_faults 0
+    set listed 0
+    set left_out 0
+    set kept {}
+    set number 1
+    foreach row [lrange $rows 1 end] {
+        incr number
+        set fields [split $row "\t"]
+        if {[llength $fields] != 6 || "" in $fields} {
+            puts "check_clock_tree $tag: $::env(SPARE_LIST):$number is not understood"
+            exit 1
+        }
+        lassign $fields instance kind cluster x y tie_net
+        set instance [string map {\\ ""} $instance]
+        if {![regexp {^(DFF|SDF|DHL|DLL)} $kind]} continue
+        incr listed
+        if {![dict exists $flop_instances $instance]} {
+            puts "check_clock_tree $tag: spare $instance of the list is no flop of the layout"
+            incr spare_faults
+            continue
+        }
+        set inst [dict get $flop_instances $instance]
+        if {[[$inst getMaster] getName] ne $kind} {
+            puts "check_clock_tree $tag: spare $instance is a [[$inst getMaster] getName] in the layout, not a $kind"
+            incr spare_faults
+            continue
+        }
+        # a spare whose inputs share both of its cluster's tie nets lists them with a comma
+        set tie_nets [lmap tie [split $tie_net ,] { string map {\\ ""} $tie }]
+        set on_tie 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [string map {\\ ""} [$net getName]] ni $tie_nets} continue
+            set drivers {}
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    lappend drivers [[[$pin getInst] getMaster] getName]
+                }
+            }
+            if {[llength $drivers] == 1 && [regexp {^TIE} [lindex $drivers 0]]} {
+                set on_tie 1
+            }
+        }
+        if {$on_tie} {
+            dict unset expected_flops $instance
+            incr left_out
+        } else {
+            lappend kept $instance
+        }
+    }
+    puts "check_clock_tree $tag: $left_out of $listed listed spare flops left out, their clock pins on their own tie nets"
+    if {[llength $kept] > 0} {
+        puts "check_clock_tree $tag: [llength $kept] listed spare flops kept as sinks, their clock pins not on their tie nets, for example [join [lrange $kept 0 4] {, }]"
+    }
+    if {$spare_faults > 0} {
+        puts "check_clock_tree $tag: FAIL, the spare list does not match the layout"
+        exit 1
     }
 }
 
