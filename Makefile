@@ -207,17 +207,52 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
 # views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
-# change on the release 1.0 layout, for release 2.0, the 1.2 GHz speed grade, and for release 2.1, the grade
-# with clock gates
+# change on the release 1.0 layout, for release 2.0, the 1.2 GHz speed grade, for release 2.1, the grade
+# with clock gates, and for release 2.2, release 2.1 with spare cells
 LAYOUT_CHECKS = check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
 	views check-views ir-report
 
+# The releases' chains run side by side, three at a time at their own thread counts: 1.0 then 1.1, 2.0, and 2.1
+# then 2.2. The later releases' pin checks read release 1.1's layout and views, so their checks wait for it. Files
+# that every chain reads are made first, so that no two chains write one file.
+SIGNOFF_JOBS = signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+
 signoff:
-	status=0; \
-	for target in signoff-release eco-signoff eco-checks grade-signoff grade-checks low-power-signoff low-power-checks; do \
-		$(MAKE) $$target || { echo "FAILED: $$target"; status=1; }; \
-	done; \
-	exit $$status
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source grade-source low-power-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(SIGNOFF_JOBS)
+	test ! -d $(SIGNOFF_STATUS) || { cat $(SIGNOFF_STATUS)/*; exit 1; }
+
+# $(call signoff_step,TARGET): a failed step is written down and the chain goes on; each step runs its own
+# rules one at a time, as they were written to run
+signoff_step = $(MAKE) -j 1 --no-print-directory $(1) || { mkdir -p $(SIGNOFF_STATUS); echo "FAILED: $(1)" | tee $(SIGNOFF_STATUS)/$(1); }
+
+.PHONY: $(SIGNOFF_JOBS) signoff-2.0-layout signoff-2.1-layout signoff-2.2-layout
+signoff-1.0:
+	$(call signoff_step,signoff-release)
+
+signoff-1.1: signoff-1.0
+	$(call signoff_step,eco-signoff)
+	$(call signoff_step,eco-checks)
+
+signoff-2.0-layout:
+	$(call signoff_step,grade-signoff)
+
+signoff-2.0: signoff-2.0-layout signoff-1.1
+	$(call signoff_step,grade-checks)
+
+signoff-2.1-layout:
+	$(call signoff_step,low-power-signoff)
+
+signoff-2.1: signoff-2.1-layout signoff-1.1
+	$(call signoff_step,low-power-checks)
+
+signoff-2.2-layout: signoff-2.1-layout
+	$(call signoff_step,spares-signoff)
+
+signoff-2.2: signoff-2.2-layout signoff-1.1
+	$(call signoff_step,spares-checks)
 
 signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF)
@@ -230,13 +265,15 @@ signoff-release:
 	done; \
 	exit $$status
 
-# what CI runs on every landing, for release 1.0, the release 1.1 sources, the speed grade and release 2.1; steps on a
+# what CI runs on every landing, for release 1.0, the release 1.1 sources, the speed grade and releases 2.1 and 2.2; steps on a
 # placed layout are counted failed, not retried, once its placement fails
 CI_STEPS = ci-front eco-front eco-bench-on-1.0 lane-test-mutant synth check-vt-synth equiv-synth
-CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-xprop ci-pins-selftest
+CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-scan-spare-selftest ci-xprop \
+	ci-pins-selftest
 CI_GRADE_STEPS = grade-front grade-synth grade-check-vt-synth grade-equiv-synth
 CI_GRADE_PLACED_STEPS = grade-equiv-place grade-early grade-check-floorplan grade-check-utilization grade-ci-pins
-CI_LOW_POWER_STEPS = low-power-front low-power-prove-rtl low-power-synth low-power-check-vt-synth low-power-equiv-synth
+CI_LOW_POWER_STEPS = low-power-front spares-front low-power-prove-rtl low-power-synth low-power-check-vt-synth \
+	low-power-equiv-synth
 CI_LOW_POWER_PLACED_STEPS = low-power-equiv-place low-power-early low-power-check-floorplan low-power-check-utilization \
 	low-power-ci-pins
 
@@ -266,7 +303,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-front ci-place ci-scan ci-xprop ci-pins-selftest
+.PHONY: ci-front ci-place ci-scan ci-scan-spare-selftest ci-xprop ci-pins-selftest
 ci-front: $(MACRO_POWER_LIBS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
@@ -275,6 +312,11 @@ ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 # the stitched chains and the reset of the placed netlist
 ci-scan: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory $(CHECK_DIR)/placed/scan/pass SCAN_NETLIST=$(PLACED_NETLIST) CHECK_DIR=$(CHECK_DIR)/placed
+
+# the scan check failing on a flop taken out of its chain, listed as a spare or not, on the placed netlist
+ci-scan-spare-selftest: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-scan-spare-selftest SCAN_NETLIST=$(PLACED_NETLIST) \
+		SPARE_FLOP_SELFTEST_DIR=$(CHECK_DIR)/placed/spare_selftests
 
 # the pin comparison failing on a moved pin and a wider die, with the placed layout as reference
 ci-pins-selftest: $(PLACED_DEF)

@@ -1999,6 +1999,160 @@ The skew (38.7 ps) and the worst tree pin (74.4 ps) stand closer to their
 limits than in release 2.0, since the gated branches and the smaller leaves
 leave the tree builder less room.
 
+Spare cells in the base layers of the grade
+===========================================
+
+Release 2.2 is release 2.1 with spare cells added to its routed layout, so
+that a fault found after the grade is built can be fixed in the metal
+layers alone. Its function, RTL, netlist, constraints, pins, outline,
+bumps, clock tree, margins and every cell of release 2.1 and its place are
+release 2.1's. The stage starts from a copy of release 2.1's routed
+database in ``build/g1200_spares`` and is run with its checks by ``make
+spares-<target>`` (``spares-layout``, ``spares-signoff``,
+``spares-checks``). Its settings are ``flow/settings_1200_spares/spares.tcl``
+and its configuration is ``signoff/cavally_egr_1200_spares.toml``, with
+release 2.1's limits.
+
+Sizing
+------
+
+The block's one change so far, ERR_REUSE in release 1.1, took 13 cells of
+the netlist's kinds and 4 hold buffers. Written in the spare kinds below it
+takes about 24 gates, 3 flops and 4 buffers, about 31 cells. The likely
+fixes are of that kind: a condition in the intake, the filter or the bag
+tracker, a control or status bit, a counter. The spares are therefore
+sized for one change of about 30 cells with 4 flops and 4 buffers anywhere
+in the core logic, and twice that in the control column.
+
+A cluster holds the cells below. The flow bars the kit's ``xp`` and ``x1p``
+cells, so every kind is an x1 or larger cell that the netlist already uses,
+in its main Vt (RVT), and the tie cell is the netlist's own TIELOx1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Per cluster
+     - Use
+   * - SDFHx1
+     - 4
+     - new register bits
+   * - NAND2x1, NOR2x1
+     - 6, 4
+     - decodes and conditions
+   * - INVx1
+     - 5
+     - polarity
+   * - AOI22x1, OAI22x1, AOI21x1
+     - 2, 1, 1
+     - select and and-or terms
+   * - XOR2x1, XNOR2x1
+     - 1, 1
+     - compares and counters
+   * - BUFx2
+     - 4
+     - hold repair and long change nets
+   * - TIELOx1
+     - one per flop and one per row group of gates
+     - every input of the cluster, the flops' D, SI, SE and CLK included
+
+One cluster stands in each 20 x 20 um tile (from the die's origin) that
+holds standard cells of release 2.1, and two in each tile whose centre lies
+in the control column, the west third of the die (x below 66.06 um). Of
+the 50 tiles, 45 hold standard cells, 15 of them in the control column, so
+there are 60 clusters: 1,740 gates and flops of 225 um2, and the tie
+cells. Each cluster's target is the released cell nearest to its tile's
+centre (offset by 2.5 um east and west for the two clusters of a control
+tile), so that a centre inside a macro or a blocked channel still gives a
+target in the tile's own rows.
+
+Ties and routing
+----------------
+
+The tie nets run on M1 and M2 only, so that no wire of M3 to M7 changes.
+The grid has rails on M1 and M2 along every row, so a tie net on those
+layers cannot leave its row (the one-cluster trial and the first full
+attempt, run records Spare cells). The cells of a cluster are therefore
+packed into free runs of sites nearest its target, found by query of every
+placed cell, blockage and macro halo, and each row group of gates gets a
+tie cell in its middle. SDFHx1 has M2 pins and obstructions on five of the
+row's six M2 tracks, and its inputs are reached only along the track of D
+from its left edge, so each spare flop gets a tie cell of its own at that
+edge and stands where no released M2 wire crosses it. XOR2x1 and XNOR2x1,
+whose pins are on M2 too, are placed in the same way. A row group of other
+gates needs one M2 track that is free of released wires along the group
+and reaches every input of the group through a via. Released M2 wire ends are kept
+0.08 um from a spare's M2 shapes and from that track, for the end-of-line
+rules. Release 2.2 has 603 tie cells (26 um2) and 603 tie nets, at most 40
+loads each.
+
+The router moves neighbouring wires and clock trunks when it routes new
+nets, and release 2.1 has 2.9 ps of skew and 5.6 ps of tree-pin slew in
+hand. The tie nets are therefore routed in a session of their own that
+reads the layout's DEF and makes every other net special wiring of its own
+shapes, so that no released wire can move. Only the tie nets' wiring
+leaves that session, spliced into the layout by ``scripts/splice_nets.py``.
+Released fill goes back wherever no spare stands, and new fill closes the
+gaps. The spares and tie nets are marked do-not-touch, which a DEF does not
+carry, so the final stage sets it again after reading the spliced layout.
+
+Reach
+-----
+
+Reach is budgeted as the spare gate's delay plus its wire at SS with the
+routed load, because the wire's load on an x1 gate costs more than the
+wire's own RC. The target is a cluster's centroid within 20 um (straight
+line) of every standard cell of the core logic, and two clusters within
+20 um of every cell of the control column, which gives a route of up to
+28 um. On the router's extraction (0.174 fF and 66 ohm a um of signal
+route, ``make spare-reach``) a 28 um route puts 4.9 fF on its driver and
+has 5.5 ps of RC, and a spare x1 gate driving it takes 54 to 60 ps at SS
+(NAND2x1 65 ps with the wire, NOR2x1 59 ps, INVx1 60 ps, BUFx2 57 ps). The
+release's margin of 15 ps of setup is far below that, so near the tightest
+paths a change can use a spare only where the path's slack is there. The
+run record gives the slack left on the filter's count and the
+accumulator's sum with one spare inserted, 20 um away and at the nearest
+spare.
+
+Leakage and utilization
+-----------------------
+
+The spares' inputs are constant, so they draw leakage and no switching.
+Sign-off reads 3.0 uW more power than on release 2.1, 2.2 uW of it
+leakage, against 0.85 mW of room under the power goal. The final
+utilization rises from 58.2% to 59.6%, and the utilization at the
+floorplan and after placement stays release 2.1's.
+
+What is held
+------------
+
+The ``[frozen]`` table of the configuration holds, against release 2.1's
+``final.def``, the ports, pins, pin order, outline, placement (no released
+cell moved or removed; fill comes out under the spares and goes back
+around them), the clock tree (its cells, places and sinks; the spare flops
+are listed under ``except`` because the command counts them as new sinks,
+though each clock pin is on its tie net) and the wires, vias and fill of M3
+to M7 and V2 to V7. Its goals are the stage's own counts: no cell moved,
+resized or removed, 2,343 cells added and 603 nets routed, the tie nets.
+The ``[frozen]`` check does not time the layout, and the sign-off timing
+and the project's clock check show that the margins hold.
+
+The project's spare check (``make spares-check-spares``) reads the routed
+layout, writes the spare list (instance, kind, cluster, place, tie net) and
+fails where a spare of the plan is missing, a spare has another kind, an
+input is not on a tie net of its own cluster and row, a tie net has another
+driver, other loads or more than 40 loads, an output drives a load, a spare
+lies in a macro halo, or a core logic cell lies beyond the reach target.
+The scan check names the spare flops as the only flops outside the eight
+chains, whose order and lengths are release 2.1's, and the clock check
+leaves out exactly the spare flops whose clock pin is on their tie net.
+
+A metal-only change that uses a spare clears its do-not-touch first,
+connects a spare flop's clock to a leaf of the tree and stitches it into
+the nearest chain (four more flops on one core chain give 1,194 against
+1,189), and keeps ``base_layers`` frozen against release 2.2's
+``final.def``. The integration notes list the spares for the block owner.
+
 RTL freeze
 ==========
 

@@ -136,5 +136,5 @@ bumps: $(FLOW_DIR)/1_floorplan.odb
 	tclsh flow/bumps/make_bumps.tcl $$(awk '/^die/ {print $$2, $$4; exit}' $(FLOW_DIR)/reports/floorplan.rpt) >$(BUMP_VIEW)
 
 check-floorplan: $(PLACED_DEF)
-	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 \
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 SPARE_LIST=$(SPARE_LIST) \
 		$(OPENROAD) scripts/check_floorplan.tcl

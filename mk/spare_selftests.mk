@@ -135,3 +135,23 @@ check-scan-spare-selftest:
 	done; \
 	[ $$status = 0 ] && echo "check-scan-spare-selftest: PASS" || echo "check-scan-spare-selftest: FAIL"; \
 	exit $$status
+
+# the floorplan check's chain coverage failing on a layout with spares whose list leaves out one spare flop
+SPARE_FLOORPLAN_SELFTEST_DIR = $(SPARE_FLOP_SELFTEST_DIR)/floorplan
+
+.PHONY: check-floorplan-spare-selftest
+check-floorplan-spare-selftest:
+	rm -rf $(SPARE_FLOORPLAN_SELFTEST_DIR)
+	mkdir -p $(SPARE_FLOORPLAN_SELFTEST_DIR)
+	awk -F'\t' 'NR == 1 || $$2 !~ /^SDF/ || dropped++' $(SPARE_LIST) >$(SPARE_FLOORPLAN_SELFTEST_DIR)/one_flop_left_out.tsv
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 \
+		SPARE_LIST=$(SPARE_FLOORPLAN_SELFTEST_DIR)/one_flop_left_out.tsv \
+		$(OPENROAD) scripts/check_floorplan.tcl >$(SPARE_FLOORPLAN_SELFTEST_DIR)/check.log 2>&1; \
+	code=$$?; \
+	grep "chain_coverage" $(SPARE_FLOORPLAN_SELFTEST_DIR)/check.log; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL chain_coverage" $(SPARE_FLOORPLAN_SELFTEST_DIR)/check.log; then \
+		echo "check-floorplan-spare-selftest: PASS"; \
+	else \
+		echo "check-floorplan-spare-selftest: FAIL, the chain coverage took a spare flop that the list leaves out"; \
+		exit 1; \
+	fi

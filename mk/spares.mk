@@ -119,3 +119,11 @@ spares-checks: spares-layout
 # any other target of the release's rules on the layout with spares: make spares-doc-picture
 spares-%: spares-source
 	$(MAKE) --no-print-directory $(SPARES_KEEP) $* $(SPARES_VARS) $(GRADE_CHECK_VARS)
+
+# where the clusters stand, for the integration notes, from the spare check's list
+.PHONY: spares-picture
+spares-picture:
+	mkdir -p doc/images
+	python3 scripts/draw_spare_map.py --def $(SPARES_FINAL_DEF) --lef $(MACRO_LEFS) --cell-lef $(CELL_LEFS) --spares $(SPARES_LIST) \
+		--tile $$(awk '/^set spare_tile / {print $$3}' $(SPARES_SETTINGS)) \
+		--title "Release 2.2: spare cells on the release 2.1 layout" --out doc/images/spares_1200.png

@@ -377,8 +377,32 @@ if {$check_scan} {
       "$length flops on {$clock_list} (planned $clock)[expr {$ends_on_sync ? ", ends on a synchronizer first stage" : ""}] $problems"
     if {$clock eq "core_clk"} { lappend lengths $length }
   }
-  set unchained [expr {[llength $scan_flops] - [dict size $in_chain]}]
-  check chain_coverage [expr {$unchained == 0}] "[dict size $in_chain] of [llength $scan_flops] scan flops in chains"
+  # spare flops of the layout's spare list stay outside the chains, and nothing else may
+  set spares {}
+  if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    set listing [open $::env(SPARE_LIST)]
+    set header [gets $listing]
+    if {[lindex [split $header \t] 0] ne "instance"} {
+      puts "check_floorplan: $::env(SPARE_LIST) is no spare list"
+      exit 1
+    }
+    while {[gets $listing line] >= 0} {
+      lassign [split $line \t] name kind
+      if {[string match SDF* $kind]} { dict set spares $name 1 }
+    }
+    close $listing
+  }
+  set outside {}
+  set listed_inside {}
+  foreach flop $scan_flops {
+    set name [$flop getName]
+    set chained [dict exists $in_chain $flop]
+    if {!$chained && ![dict exists $spares $name]} { lappend outside $name }
+    if {$chained && [dict exists $spares $name]} { lappend listed_inside $name }
+  }
+  check chain_coverage [expr {[llength $outside] == 0 && [llength $listed_inside] == 0}] \
+    "[dict size $in_chain] of [llength $scan_flops] scan flops in chains, [dict size $spares] listed spare flops\
+ [lrange $outside 0 3] [expr {[llength $listed_inside] ? "listed but chained: [lrange $listed_inside 0 3]" : ""}]"
   if {[llength $lengths]} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
