@@ -13,8 +13,11 @@ staleness. Rows DR-11 to DR-16 come from a reading of the plan's section on
 the 1.2 GHz speed grade (release 2.0), against release 1.1's sign-off and
 hand-off reports. Rows DR-17 to DR-21 come from a reading of the plan's
 section on the power recovery of the grade (release 2.1), against release
-2.0's per-instance sign-off power. The clock-gating patch of release 2.1
-has a review of its own, in the last section.
+2.0's per-instance sign-off power. Rows SR-1 to SR-5 come from a reading of
+the plan's section on spare cells in the base layers of the grade (release
+2.2), and rows SR-6 to SR-8 from its one-cluster trial and insertion runs.
+The clock-gating patch of release 2.1 has a review of its own, in the last
+section.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +317,100 @@ has a review of its own, in the last section.
        the first patch showed -0.80 mW and at sign-off -0.67 mW. After the
        tree, release 2.1's cells showed 1.81 mW less than release 2.0's,
        and at sign-off 1.88 mW less.
+   * - SR-1
+     - The clock check expects every DFF, SDF, DHL and DLL instance to be
+       a clock sink and fails on one that no clock reaches. Each spare
+       SDFHx1 has its clock pin on a tie net, so release 2.2 would fail the
+       check on all 240 spare flops.
+     - serious
+     - The clock check takes the spare list and leaves out exactly the
+       listed flops whose clock pin is on their own tie net, and still
+       fails on any other flop without a clock. The floorplan check's chain
+       coverage takes the list in the same way.
+     - The clock check on release 2.2 (240 of 240 spare flops left out,
+       8,475 of 8,475 flops measured in both modes at SS, TT and FF) and
+       without the list (fails on the 240). ``make
+       check-clocks-spare-selftest``: fails on a copy with one functional
+       flop's clock cut, with and without that flop in the list. ``make
+       check-floorplan-spare-selftest``: fails when the list leaves out one
+       spare flop.
+   * - SR-2
+     - Reach was budgeted by wire delay. A 28 um route is about 5 fF on
+       its driver, which adds tens of ps to a small gate at SS, against
+       +25.4 ps on the worst endpoint. Ten of the first list's 17 kinds
+       were ``xp`` cells, which the flow never uses.
+     - serious
+     - Kinds are x1 or larger cells of the netlist's own set, and reach is
+       budgeted as gate plus wire delay at SS with the routed load.
+     - ``make spare-reach`` on release 2.2's extraction: a spare x1 gate
+       with a 28 um route takes 57 to 65 ps (60 to 68 ps derated); one
+       spare inserted before the filter's count or the accumulator's sum
+       leaves -84 to -106 ps 20 um away and -27 to +3 ps at the nearest
+       spare (run record Spare cells: sign-off of release 2.2).
+   * - SR-3
+     - Release 1.1's change needs about 31 cells of the spare kinds, not
+       20, and a cluster with 2 flops and 1 buffer gave too few cells
+       within reach of a 4-flop change.
+     - serious
+     - A cluster of 29 cells (4 SDFHx1, 21 gates at x1, 4 BUFx2) and its
+       tie cells, one per 20 um tile with standard cells and two in the
+       control column: 60 clusters.
+     - The spare check (list, kinds per cluster, reach) on release 2.2:
+       PASS, 60 clusters, nearest cluster at most 16.6 um and second
+       nearest in the control column at most 17.3 um. The utilization
+       check at the final stage: 59.6%.
+   * - SR-4
+     - ``[frozen]`` placement and clock tree compare cells, places and
+       sinks, not wires. The router moves neighbouring wires and clock
+       trunks when it routes new nets, and release 2.1 has 2.9 ps of skew
+       and 5.6 ps of tree-pin slew in hand.
+     - serious
+     - Tie nets routed on M1 and M2 with every released net held as
+       special wiring, their wiring spliced in. ``[frozen]`` holds the
+       wires of M3 to M7 and V2 to V7, and the goals allow no moved,
+       resized or removed cell and no routed net but the tie nets.
+     - ``[frozen]`` on release 2.2: 18 of 18 items, M3 to M7 and V2 to V7
+       with 0 changes, nets_rerouted 603 (the tie nets). Sign-off skew
+       37.9 ps and setup +35.9 ps, as release 2.1, and the clock check.
+   * - SR-5
+     - Do-not-touch on a spare stops the tools from connecting it, so a
+       later metal-only change could not use the spares as left.
+     - minor
+     - The metal-only change clears do-not-touch on each spare that it
+       uses before it connects it. The integration notes say so.
+     - The metal-only change that follows.
+   * - SR-6
+     - The rails on M1 and M2 run along every row, so a tie net on those
+       layers cannot leave its row. The legalizer spread a cluster over up
+       to 12 rows and the router left 2,738 violations, mostly shorts to
+       VDD and VSS.
+     - serious
+     - Clusters are packed into free runs of sites found by query, and
+       each row group of gates gets its own tie cell.
+     - Run record Spare cells: insertion and tie routing (attempts 1 and
+       2), and the spare check's rule that every input sits on a tie net
+       of its own row.
+   * - SR-7
+     - SDFHx1 has M2 pins and obstructions on five of the row's six M2
+       tracks and is reached only along the track of D from its left edge.
+       A released M2 wire over a spare flop shorts with it or shuts its
+       pins in (50 to 522 violations), and XOR2 and XNOR2 have M2 pins too.
+     - serious
+     - Each spare flop gets its own tie cell at its left edge and stands
+       where no released M2 wire crosses it and its tie, and so do XOR2
+       and XNOR2. Released wire ends are kept 0.08 um away.
+     - Run record Spare cells: insertion and tie routing (attempts 5 to 7,
+       0 violations). Sign-off ``routing`` and ``drc`` on release 2.2.
+   * - SR-8
+     - Because the flops avoid released M2 wires, they stand up to 31 um
+       from their cluster's centroid (median 5 um), while the spare check
+       measures reach to centroids.
+     - minor
+     - Reach by kind is given in the run record: every core logic cell has
+       4 spare flops within 19.7 um and 4 BUFx2 within 22.4 um, and every
+       cell of the control column 8 spare flops within 24.7 um.
+     - A known limit of release 2.2. The spare check does not fail on
+       reach by kind.
 
 Review of the clock-gating patch
 ================================

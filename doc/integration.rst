@@ -16,9 +16,10 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
-These notes serve release 1.0, release 1.1, release 2.0 and release 2.1.
-Release 2.0, the 1.2 GHz speed grade, and release 2.1, the grade with its
-power recovered, have sections of their own below. Release 1.1 adds
+These notes serve releases 1.0, 1.1, 2.0, 2.1 and 2.2. Release 2.0, the
+1.2 GHz speed grade, release 2.1, the grade with its power recovered, and
+release 2.2, release 2.1 with spare cells, have sections of their own
+below. Release 1.1 adds
 ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
 budgets of release 1.0. Its views come from ``make eco-checks``, and its
 figures differ from those here by the amounts that the release notes give
@@ -644,6 +645,88 @@ of setup against release 2.0 and keep 26.8 ps over the margin. A top that
 balances its tree to the block's clock latency must use release 2.1's
 (275.1 ps at SS, 200.5 ps at TT and 159.0 ps at FF), about 7 ps less than
 release 2.0's at SS.
+
+Spare cells of the grade (release 2.2)
+======================================
+
+Release 2.2 is release 2.1 with 2,343 spare cells in free sites of its
+routed layout, so that a later fix of the grade can be made in the metal
+layers alone. Everything at the block's boundary is release 2.1's: ``make
+check-pins`` finds no difference from release 1.1 in the outline, the 778
+pins or the block view, and the ports, budgets, register map, resets,
+clocks, clock tree, scan chains (8, with 8,475 flops) and timing arcs are
+unchanged. No cell of release 2.1 moved or changed, and no wire of M3 to M7
+changed (the ``[frozen]`` check of the sign-off). Its views come from
+``make spares-checks`` into ``build/g1200_spares/views`` and read back in
+all 12 steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Cells, utilization at the final stage
+     - 38,773, 58.2%
+     - 41,116, 59.6%
+   * - Spare cells
+     - none
+     - 60 clusters: 240 SDFHx1, 360 NAND2x1, 240 NOR2x1, 300 INVx1,
+       120 AOI22x1, 60 OAI22x1, 60 AOI21x1, 60 XOR2x1, 60 XNOR2x1,
+       240 BUFx2 and 603 TIELOx1
+   * - Flops outside the scan chains
+     - none
+     - the 240 spare flops, each with its clock pin on its tie net
+   * - Power at the workload
+     - 31.55 mW
+     - 31.55 mW (3 uW more, 2.2 uW of it leakage)
+   * - Setup at SS, hold at FF (sign-off)
+     - +35.9 ps, +12.5 ps
+     - +35.9 ps, +12.5 ps
+   * - Tightest boundary paths, setup at SS
+     - north inputs +31.7 ps, north outputs +41.8 ps
+     - north inputs +32.0 ps, north outputs +42.1 ps
+   * - Tightest boundary paths, hold at FF
+     - north inputs +20.6 ps
+     - north inputs +20.4 ps
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 1.91% and 1.92%
+     - 1.91% and 1.92%
+
+The boundary figures come from release 2.2's hand-off timing report
+(``make spares-timing-report``), which also counts the 240 spare flops as
+register clock pins reached by no clock and their 1,740 open outputs
+among the drivers without parasitics.
+
+Each cluster stands near the centre of a 20 um tile that holds standard
+cells, two in each tile of the control column (see
+``doc/images/spares_1200.png``). Every input of a spare, a flop's D, SI,
+SE and CLK included, is on a tie net ``spare_tie_<cluster>_<n>`` that a
+TIELOx1 ``spare_<cluster>_tie_<n>`` in the same row drives, routed on M1
+and M2. Every output is open. The spare list, with each cell's instance,
+kind, cluster, place and tie net, is ``doc/spares_1200.tsv`` (written by
+``make spares-list``). Around every cell of the core logic, a cluster's
+centroid lies within 16.6 um, 4 spare flops within 19.7 um, 24 spare gates
+(buffers aside) within 20.4 um and 4 spare BUFx2 within 22.4 um. Around
+every cell of the control column, a second centroid lies within 17.3 um
+and 8 spare flops within 24.7 um.
+
+A metal-only change uses the spares as follows:
+
+1. Clear do-not-touch on each spare and tie net that it takes, since the
+   tools do not connect a do-not-touch cell.
+2. Take each input of the spare off its tie net and connect it. Leave a
+   tie cell in place while any of its row's spares remain on its net.
+3. Connect a spare flop's clock to a leaf buffer of the tree near it and
+   stitch it into the nearest chain ahead of a flop of the same clock (four
+   more flops on one core chain give 1,194 against 1,189).
+4. Route only the changed nets, and keep ``base_layers`` frozen against
+   release 2.2's ``final.def``, so that the base layers stay as built.
+
+A spare x1 gate with a 28 um route takes about 60 ps at SS, so near the
+tightest paths (the filter's counts, the accumulator's sums) a change can
+use a spare only where the path keeps that much slack.
 
 Known limits
 ============

@@ -2,6 +2,108 @@
 Cavally-EGR release notes
 =========================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with spare cells in the base layers of its
+routed layout, so that a fault found after the grade is built can be fixed
+in the metal layers alone. Its function, RTL, netlist of the function,
+constraints, ports, pins, outline, bumps, clock tree, scan chains and every
+cell of release 2.1 and its place are release 2.1's, and no wire of M3 to
+M7 changed. The spares were inserted by a scripted stage on a copy of
+release 2.1's routed database (``make spares-layout``, in
+``build/g1200_spares``), with the settings of
+``flow/settings_1200_spares/``. The testbench is release 1.1's, run at
+833 ps.
+
+What changed from release 2.1:
+
+* 60 clusters of spare cells, one in each 20 um tile with standard cells
+  and two in each tile of the control column: 240 SDFHx1, 360 NAND2x1,
+  240 NOR2x1, 300 INVx1, 120 AOI22x1, 60 OAI22x1, 60 AOI21x1, 60 XOR2x1,
+  60 XNOR2x1 and 240 BUFx2, 1,740 cells of 225 um2.
+* 603 TIELOx1 tie cells and as many tie nets, routed on M1 and M2. Every
+  input of a spare is on the tie net of its row, every output is open, and
+  the spare flops' clock pins are tied, so they stand outside the scan
+  chains and load no clock.
+* Fill taken out under the spares and put back around them.
+
+Contents
+--------
+
+The same items as release 2.1, written by ``make spares-checks`` into
+``build/g1200_spares``: GDS, abstract LEF, netlist, SPEF, functional and
+scan-shift Liberty views at SS, TT and FF, the timing report of both modes
+at SS, TT and FF (``runs/timing_excerpt_1200_spares.txt``), the drop report
+at 1.25 times its peak (``runs/ir_peak_excerpt_1200_spares.txt``), and the
+spare list (``doc/spares_1200.tsv``). ``make check-views`` read the views
+back in all 12 steps, and ``make check-pins`` found the outline, pins and
+block view equal to release 1.1's.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 2.2
+   * - Power at the sustained workload, SS
+     - at most 32.4 mW
+     - 31.55 mW, 3 uW above release 2.1
+   * - Setup slack, functional, SS, sign-off
+     - at least +15 ps
+     - +35.9 ps
+   * - Setup slack, functional, SS, hand-off parasitics
+     - no negative slack
+     - +25.4 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +12.5 ps
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +27.8 ps
+   * - Clock skew and worst clock slew, SS
+     - 41.6 ps, 80 ps
+     - 38.7 ps, 74.4 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.91% / 1.92% (hand-off report)
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 7.999 and 12 cycles
+   * - SLVT share
+     - at most 35%
+     - 3.6%
+   * - Utilization at the floorplan, final
+     - 54% within 1, at most 75%
+     - 54.5%, 59.6%
+   * - Cells, synthesized and final
+     - at most 64,000
+     - 32,196 and 41,116
+   * - Spare reach, nearest cluster and second nearest in the control
+       column
+     - within 20 um
+     - 16.6 um and 17.3 um
+
+Known limits
+------------
+
+The limits of release 2.1 hold. In addition:
+
+* A spare x1 gate with a 28 um route takes about 60 ps at SS, so a change
+  near the tightest paths (the filter's counts, the accumulator's sums) can
+  use a spare only where the path keeps that much slack (design review
+  SR-2).
+* The spare flops stand where no released M2 wire crosses them, up to
+  31 um from their cluster's centroid. Around every cell of the control
+  column the eighth nearest spare flop lies within 24.7 um, not 20 um
+  (design review SR-8).
+* A cluster has 7 to 14 tie cells, not 2, because a tie net on M1 and M2
+  cannot leave its row (design review SR-6).
+
 Release 2.1
 ===========
 

@@ -784,6 +784,55 @@ release 2.0: the lane's alignment subtraction at ``egr_lane.sv:132``,
 which ``make lane-test-mutant`` kills, and the order queue's link write for
 a leaving entry (mutant 106 of this draw, 105 of release 1.0's).
 
+Release 2.2
+===========
+
+Release 2.2 adds spare cells to release 2.1's routed layout and leaves its
+RTL, netlist of the function and bench as they are. The sign-off command
+proves the routed netlist equal to release 2.1's synthesized netlist and to
+its patched RTL (``equiv`` and ``rtl``, 8,475 registers), runs the locked
+bench at 833 ps on the RTL and the gate-level netlist (all 12 runs, FIGURE
+row_cycles 7.999, latency_cycles 12), and finds no fault in the spares'
+structure: tied inputs, open outputs and the spare flops' tied clocks pass
+``structure``, ``equiv``, ``rtl``, ``gatesim`` and ``constrained`` without
+an entry (run record Spare cells: one-cluster trial). Coverage and mutants
+are release 2.1's (99.6% of lines, 98.7% of branches, 29 of 30 mutants),
+since the RTL is the same.
+
+The project's checks on the layout with spares, each seen to fail on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On release 2.2
+     - Bad input that fails it
+   * - Spare check (``make spares-check-spares``)
+     - PASS: 2,343 cells in 60 clusters, inputs on their row's tie nets,
+       outputs open, none in a macro halo, reach 16.6 um and 17.3 um
+     - a copy with cluster 0 removed, and a copy with a spare output joined
+       to a functional net (``make check-spares-selftest``)
+   * - Clock check
+     - PASS: 240 of 240 spare flops left out, 8,475 of 8,475 flops and 13
+       SRAM clock pins measured in both modes at SS, TT and FF
+     - the layout without the spare list, and a copy with one functional
+       flop's clock cut, listed or not (``make check-clocks-spare-selftest``)
+   * - Scan check
+     - PASS: 8 chains, 8,475 flops in chains, the 240 spare flops the only
+       ones outside, shift simulation through all chains
+     - a netlist with one flop taken out of its chain, listed as a spare or
+       not (``make check-scan-spare-selftest``, in CI on release 1.0's
+       placed netlist)
+   * - Floorplan check, chain coverage
+     - PASS: 8,475 of 8,715 scan flops in chains, 240 listed spare flops
+     - a spare list that leaves out one spare flop (``make
+       check-floorplan-spare-selftest``)
+
+The spares have no function, so no run exercises them. A metal-only change
+that uses them needs its own proof of the changed netlist against its new
+RTL, as release 1.1's change had.
+
 Not covered
 ===========
 

@@ -127,3 +127,12 @@ spares-picture:
 	python3 scripts/draw_spare_map.py --def $(SPARES_FINAL_DEF) --lef $(MACRO_LEFS) --cell-lef $(CELL_LEFS) --spares $(SPARES_LIST) \
 		--tile $$(awk '/^set spare_tile / {print $$3}' $(SPARES_SETTINGS)) \
 		--title "Release 2.2: spare cells on the release 2.1 layout" --out doc/images/spares_1200.png
+
+# the spare list for the block owner, from the spare check's list of the release layout
+.PHONY: spares-list
+spares-list:
+	test -f $(SPARES_LIST) || { echo "spares-list: no $(SPARES_LIST), make spares-check-spares first"; exit 1; }
+	{ echo "# written by make spares-list from the list of scripts/check_spares.py on $(SPARES_FINAL_DEF)" \
+		"(SHA-256 $$(sha256sum $(SPARES_FINAL_DEF) | cut -c1-16)); places are lower-left corners in um"; \
+		cat $(SPARES_LIST); } >doc/spares_$(GRADE).tsv
+	wc -l doc/spares_$(GRADE).tsv

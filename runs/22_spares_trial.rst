@@ -1,17 +1,17 @@
 Spare cells: one-cluster trial
 ==============================
 
-The first insertion put one cluster of the plan (4 SDFHx1, 21 gates at x1,
-4 BUFx2 and 2 TIELOx1) into release 2.1's routed layout, at the tile in the
-south-west corner, with ``make spares-layout
-SPARES_DIR=build/g1200_spares_trial SPARES_CLUSTERS=1`` (4 threads). The
-stage of that run placed the cluster with the legalizer around the locked
-released cells, tied every input of the cluster (the flops' D, SI, SE and
-CLK included) to one of its two tie cells and routed both tie nets on M1
-and M2 with every other net held as special wiring: 0 router violations,
-38 um of tie wire. Then ``signoff run signoff/cavally_egr_1200_spares.toml
---only logic,timing,gatesim -D spares=g1200_spares_trial`` (4 threads,
-12 min 47 s) read it.
+The first insertion, by a draft of the stage that was not kept, put one
+cluster of the plan (4 SDFHx1, 21 gates at x1, 4 BUFx2 and 2 TIELOx1) into
+release 2.1's routed layout, at the tile in the south-west corner, with
+``make spares-layout SPARES_DIR=build/g1200_spares_trial
+SPARES_CLUSTERS=1`` (4 threads). The stage of that run placed the cluster
+with the legalizer around the locked released cells, tied every input of
+the cluster (the flops' D, SI, SE and CLK included) to one of its two tie
+cells and routed both tie nets on M1 and M2 with every other net held as
+special wiring: 0 router violations, 38 um of tie wire. Then ``signoff run
+signoff/cavally_egr_1200_spares.toml --only logic,timing,gatesim -D
+spares=g1200_spares_trial`` (4 threads, 12 min 47 s) read it.
 
 .. list-table::
    :header-rows: 1

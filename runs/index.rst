@@ -279,6 +279,36 @@ run did not record is left empty.
      - 0
      - 6,086
      - 21_low_power_signoff (same layout)
+   * - release 2.2, one-cluster trial
+     - uncommitted draft of 8eab662's stage
+     - logic, timing and gate simulation groups on one cluster
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     -
+     - 6,090
+     - 22_spares_trial
+   * - release 2.2, tie routing, attempts 1 to 6
+     - uncommitted drafts of 8eab662's stage
+     - spare stage, tie nets routed with released wires held
+     -
+     -
+     -
+     - 83 edges (attempt 1)
+     - 2,738 to 8 router violations
+     -
+     - 23_spares_insertion
+   * - release 2.2, attempt 7
+     - 8eab662
+     - full sign-off, own checks, hand-off views, 31.55 mW
+     - +35.9 ps (+25.4 ps on the hand-off parasitics)
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,337
+     - 24_spares_signoff
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -288,8 +318,9 @@ on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200
 ``signoff run signoff/cavally_egr_1200_low_power.toml --record`` on the layout of commit 32ebdbe for
 release 2.1 (rows ``cavally_egr-1200-low-power``).
 ``timing_excerpt_1200.txt`` and ``ir_peak_excerpt_1200.txt`` are the grade's hand-off timing and
-drop reports, and ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
-those of release 2.1. ``eco_paths_excerpt.txt`` holds the paths that the change
+drop reports, ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
+those of release 2.1, and ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excerpt_1200_spares.txt``
+those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
 (release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0) and of 7b8c584 (release 2.1),

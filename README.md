@@ -7,7 +7,8 @@ issues tagged 48-bit read requests. Rows return out of order on a 256-bit port, 
 bag in lookup order into eight BF16-to-FP32 reduction lanes and a banked FP32 accumulator, and
 finished bags leave as BF16 in the order they opened. The block is flat on ASAP7 at 1.1 GHz, with
 eight SRAM macros, and is fed from its own bump array. Release 2.0 is its 1.2 GHz speed grade in
-the same slot, and release 2.1 that grade with its power brought back within the power plan.
+the same slot, release 2.1 that grade with its power brought back within the power plan, and
+release 2.2 release 2.1 with spare cells in its base layers for later metal-only fixes.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -17,7 +18,7 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Four releases stand side by side, and `make signoff` builds and signs off all four.
+Five releases stand side by side, and `make signoff` builds and signs off all five.
 
 Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
@@ -80,6 +81,22 @@ the same build gave SIGNOFF PASS with nothing open.
 
 The routed release 2.1 layout, drawn by `make low-power-doc-picture`.
 
+Release 2.2 is release 2.1 with spare cells in the base layers of its routed layout, for metal-only
+fixes once the grade is built: 60 clusters of 29 cells (4 SDFHx1, 21 gates at x1, 4 BUFx2), one in
+each 20 um tile with standard cells and two in each tile of the control column, and 603 tie cells,
+2,343 cells in all (`signoff/cavally_egr_1200_spares.toml`). A scripted stage (`make spares-layout`,
+in `build/g1200_spares`) packs them into free sites of release 2.1's layout and routes their tie
+nets on M1 and M2 with every released net held, so no cell of release 2.1 moved and no wire of M3 to
+M7 changed (`[frozen]`). The 240 spare flops stand outside the 8 scan chains with their clocks tied,
+and the spare list for the block owner is `doc/spares_1200.tsv`. The plan (Spare cells in the base
+layers of the grade) and `runs/22_spares_trial.rst` to `runs/24_spares_signoff.rst` give the way
+there.
+
+![Release 2.2 spare cells](doc/images/spares_1200.png)
+
+Where the clusters stand on the release 2.1 layout, drawn by `make spares-picture` from the spare
+check's list.
+
 The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
 release's contents and limits, and the run records in `runs/` give the way there.
 The list of open items is `tb/pending`, and it is empty.
@@ -92,31 +109,33 @@ every release 1.1 figure from its release run, whose layout equals that of commi
 (`runs/10_release_1_1_eco.rst`), and every release 2.0 figure from the sign-off of the grade's
 layout at commit 30340af (`runs/13_grade_signoff.rst`), which its release run rebuilt bit for bit,
 and every release 2.1 figure from the sign-off and own checks of its layout at commit 32ebdbe
-(`runs/21_low_power_signoff.rst`), which its release run rebuilt bit for bit, unless the row names another run. Release 2.1's hand-off reports
+(`runs/21_low_power_signoff.rst`), which its release run rebuilt bit for bit, unless the row names another run. Every release 2.2 figure comes from the sign-off and own checks of its
+layout at commit 8eab662 (`runs/24_spares_signoff.rst`), and its hand-off reports are
+`runs/timing_excerpt_1200_spares.txt` and `runs/ir_peak_excerpt_1200_spares.txt`. Release 2.1's hand-off reports
 are `runs/timing_excerpt_1200_low_power.txt` and `runs/ir_peak_excerpt_1200_low_power.txt`. The grade's hand-off reports are `runs/timing_excerpt_1200.txt`
 and `runs/ir_peak_excerpt_1200.txt`. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
 rests on a macro is an estimate.
 
-| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) |
-| --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift |
-| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 |
-| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF |
-| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same |
-| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) |
-| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak |
-| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 |
-| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates |
-| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same |
-| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW |
-| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final |
+| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) | release 2.2 (2.1 with spare cells) |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift |
+| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 | 36 of 36 |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF |
+| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 | 7.999 |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) | 3.6% (1,476 of 41,116) |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak |
+| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | release 2.1's chains; the 240 spare flops stand outside them, clock pins tied |
+| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates | 273 clock gates |
+| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same | the same |
+| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW | 31.55 mW (3 uW above release 2.1) |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final | 32,196 synthesized, 41,116 final (2,343 spare cells) |
 
 Other figures of release 1.0: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
 22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
@@ -127,7 +146,10 @@ wire length 253,344 um, power 33.4 mW (20.6 mW in the macros at the grade's figu
 99.6%, branch coverage 99.4%, mutants 96.7% (29 of 30, control 95%). Release 2.1: clock latency
 275.1 ps and skew 38.7 ps at SS, worst clock slew 74.4 ps at SS, wire length 251,150 um, power
 31.55 mW (10.98 mW in the cells, 20.57 mW in the macros), line coverage 99.6%, branch coverage 98.7%
-(two new hold branches run only in scan shift), mutants 96.7% (29 of 30, control 95%).
+(two new hold branches run only in scan shift), mutants 96.7% (29 of 30, control 95%). Release 2.2:
+clock latency 275.0 ps and skew 38.7 ps at SS, worst clock slew 74.4 ps, 240 spare flops outside the 8 chains beside their
+8,475 flops, the nearest cluster within 16.6 um of every core logic cell and the second nearest
+within 17.3 um in the control column, power 3 uW above release 2.1 (2.2 uW of it leakage).
 
 ## Known limits
 
@@ -157,6 +179,12 @@ wire length 253,344 um, power 33.4 mW (20.6 mW in the macros at the grade's figu
   tree pin (74.4 ps) 5.6 ps within 80 ps. The filter's key copies (148 flops, about 0.19 mW) still
   load every cycle. Drive-strength recovery after routing gave nothing, because the router's power
   recovery took back its step in each of three trials (`runs/20_low_power_drive_strength.rst`).
+- Release 2.2: a spare x1 gate with a 28 um route takes about 60 ps at SS, so a change near the
+  tightest paths (the filter's counts, the accumulator's sums) can use a spare only where the path
+  keeps that much slack (`runs/24_spares_signoff.rst`). The spare flops stand where no released M2
+  wire crosses them, up to 31 um from their cluster's centroid, and around cells of the control
+  column the eighth nearest spare flop lies within 24.7 um, not 20 um. A cluster has 7 to 14 tie
+  cells, not 2, since a tie net on M1 and M2 cannot leave its row.
 - Release 1.1: the bench checks ERR_REUSE exactly in its `reuse` run only, and elsewhere leaves
   bit 5 out of the comparison after a lookup that may have waited. The reference model has no
   cycles, and the three-cycle delay from a wait to the bit is not checked (the verification plan,
@@ -206,6 +234,17 @@ release's rules for release 2.1 (`low-power-final`, `low-power-signoff`, `low-po
 `make register-group-slacks`, `make macro-hold` and `make drop-compare` give the figures of the
 power records, and `make power-trend` the workload's power at a stage before routing.
 
+For release 2.2, CI also runs the sign-off command on its sources (lock, design) and the scan
+check's self-test on release 1.0's placed netlist (a flop taken out of its chain fails it, listed as
+a spare or not). `make spares-<target>` makes any target of the release's rules for release 2.2
+(`spares-layout`, `spares-signoff`, `spares-checks`, `spares-check-spares`), in
+`build/g1200_spares` with 4 threads. `make check-spares-selftest`, `check-clocks-spare-selftest` and
+`check-floorplan-spare-selftest` show the spare, clock and floorplan checks failing on bad copies of
+its layout, and `make spare-reach` measures a spare gate's reach on its extraction. `make signoff`
+runs the releases' chains side by side, three at a time: 1.0 then 1.1, 2.0, and 2.1 then 2.2.
+Reports and excerpts stay under `build/`, and `make timing-excerpt` and `make ir-excerpt` (with a
+release's prefix) copy a release's excerpt into `runs/`.
+
 The project needs the installed sign-off command `signoff`, OpenROAD and KLayout with the ASAP7
 platform, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
 which also says which tool runs each step.
@@ -221,7 +260,7 @@ which also says which tool runs each step.
 | `constraints/` | the functional and shift-mode constraints, of release 1.x and of the 1.2 GHz grade |
 | `eco/` | release 1.1: the RTL, model and bench patches and the change list for the routed database |
 | `low_power/` | release 2.1: the clock-gating patch over release 1.1's RTL |
-| `flow/` | the layout stages, the release 1.1 change stages, the settings by stage of the grade and of release 2.1, the bump and pin views and their generators |
+| `flow/` | the layout stages, the release 1.1 change stages, the release 2.2 spare stages, the settings by stage of the grade and of releases 2.1 and 2.2, the bump and pin views and their generators |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
