@@ -16,6 +16,21 @@ release 2.1's routed database (``make spares-layout``, in
 ``flow/settings_1200_spares/``. The testbench is release 1.1's, run at
 833 ps.
 
+Release 2.2 is commit 0705628. A ``make signoff`` from a clean checkout of
+that commit (70 minutes, with the chains 1.0 then 1.1, 2.0, and 2.1 then
+2.2 side by side at 4 threads each) rebuilt releases 1.0, 1.1, 2.0 and 2.1
+bit for bit (``final.def`` SHA-256 5ad15166442fec27, 817c65d951a24a0a,
+71d701070b9f5b4b and 6ecceee4aafc7180) with SIGNOFF PASS for each, then
+built release 2.2 to GDS and gave SIGNOFF PASS for
+``signoff/cavally_egr_1200_spares.toml`` (30 checks passed, four not
+applicable), and every own check passed on all five layouts. Release 2.2's
+layout is bit for bit the one of commit 8eab662 (``final.def`` SHA-256
+9b5cf4238a10f3f2). ``signoff run signoff/cavally_egr_1200_spares.toml
+--release`` on the same build passed with nothing open. An earlier clean
+run of the same commit filled the machine's disk during the own checks of
+releases 2.0 to 2.2, after all five sign-off runs had passed, and was run
+again from a new checkout.
+
 What changed from release 2.1:
 
 * 60 clusters of spare cells, one in each 20 um tile with standard cells

@@ -309,6 +309,27 @@ run did not record is left empty.
      - 0
      - 6,337
      - 24_spares_signoff
+   * - release 2.2, clean checkout, first run
+     - 0705628
+     - five sign-off runs passed with bit-identical layouts; the machine's disk filled during the own
+       checks of 2.0 to 2.2 (drop and timing reports), run again
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,337
+     - 24_spares_signoff (same layout)
+   * - release 2.2, clean checkout
+     - 0705628
+     - full sign-off of the five releases (70 min), own checks, release bars of release 2.2
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,337
+     - 24_spares_signoff (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -323,5 +344,6 @@ those of release 2.1, and ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excer
 those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
-(release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0) and of 7b8c584 (release 2.1),
+(release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1) and of
+0705628 (release 2.2),
 each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.

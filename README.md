@@ -92,6 +92,14 @@ and the spare list for the block owner is `doc/spares_1200.tsv`. The plan (Spare
 layers of the grade) and `runs/22_spares_trial.rst` to `runs/24_spares_signoff.rst` give the way
 there.
 
+Release 2.2 is commit 0705628. A `make signoff` from a clean checkout of that commit (70 min, the
+releases' chains side by side at 4 threads each) rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit
+with SIGNOFF PASS for each, built release 2.2 to GDS (`final.def` SHA-256 9b5cf4238a10f3f2, the layout
+of commit 8eab662) and gave SIGNOFF PASS for `signoff/cavally_egr_1200_spares.toml` (30 checks passed,
+four not applicable), every own check passed on all five layouts, and the checkout was left as
+checked out. `signoff run signoff/cavally_egr_1200_spares.toml --release` on the same build gave
+SIGNOFF PASS with nothing open.
+
 ![Release 2.2 spare cells](doc/images/spares_1200.png)
 
 Where the clusters stand on the release 2.1 layout, drawn by `make spares-picture` from the spare
