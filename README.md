@@ -248,7 +248,8 @@ a spare or not). `make spares-<target>` makes any target of the release's rules 
 (`spares-layout`, `spares-signoff`, `spares-checks`, `spares-check-spares`), in
 `build/g1200_spares` with 4 threads. `make check-spares-selftest`, `check-clocks-spare-selftest` and
 `check-floorplan-spare-selftest` show the spare, clock and floorplan checks failing on bad copies of
-its layout, and `make spare-reach` measures a spare gate's reach on its extraction. `make signoff`
+its layout, and `make spare-reach` measures a spare gate's reach on its extraction. These three
+self-tests need the routed layout, which CI does not build, so they run outside CI. `make signoff`
 runs the releases' chains side by side, three at a time: 1.0 then 1.1, 2.0, and 2.1 then 2.2.
 Reports and excerpts stay under `build/`, and `make timing-excerpt` and `make ir-excerpt` (with a
 release's prefix) copy a release's excerpt into `runs/`.
