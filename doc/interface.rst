@@ -5,10 +5,10 @@ Cavally-EGR interface
 Cavally-EGR is seen at four valid/ready ports on ``core_clk``, an AHB-Lite
 slave on ``fabric_clk``, two clocks, two resets and the scan ports. Lookups
 enter on ``lk_``, read requests leave on ``rq_``, rows return on ``rr_``,
-and pooled bags leave on ``po_``. Software writes table descriptors and
-reads status, errors and counters over AHB. This document gives everything
-that is seen at these ports and registers, and the outcome wherever two
-requests meet on one address or resource.
+and pooled bags leave on ``po_``. Software writes table descriptors and a
+control register, and reads status, errors and counters over AHB. This
+document gives everything that is seen at these ports and registers, and
+the outcome wherever two requests meet on one address or resource.
 
 Ports
 =====
@@ -548,7 +548,7 @@ A transfer ends with the two-cycle ERROR response (``ahb_hresp`` = 1 with
 in these cases:
 
 * A size other than 32 bits, or an address with bits 1:0 not 0.
-* An offset that is not in the map.
+* An offset that is not in the map, such as 0x060.
 * A core-domain register while STATUS bit 0 is set.
 * A transfer that meets a fabric reset (see Resets).
 
@@ -616,6 +616,11 @@ response is undefined.
      - RO
      - core
      - Beats dropped for their tag
+   * - 0x05C
+     - CTRL
+     - RW
+     - core
+     - Bit 0 SHARE_OFF, cleared by core reset (release 2.3)
    * - 0x100 + 8t
      - DESC_LO[t]
      - RW
@@ -697,6 +702,48 @@ Reads of DESC_LO[t] and DESC_HI[t] return the descriptor and valid bit as
 committed in the core domain, never the staged word. A DESC_HI write with
 bit 31 at 0 makes the table invalid.
 
+Sharing switch
+--------------
+
+Release 2.3 has CTRL and earlier releases do not. In those, 0x05C is outside
+the map and an access to it ends with ERROR. As for every core-domain
+register, an access to CTRL while the core domain is in reset ends with
+ERROR.
+
+While SHARE_OFF is 1, no lookup shares a fetch. Every valid lookup without
+an error takes its own slot and issues its own read request, also when a
+fetch of its row is outstanding, and SHARE_COUNT does not count. A slot
+taken while SHARE_OFF is 1 is never shared, also after SHARE_OFF has
+returned to 0. The pooled results are the same bit for bit with SHARE_OFF
+at 0 or 1 for every row that is not written in DRAM while a fetch of it is
+outstanding. For a row written meanwhile, the host's rule for row updates
+(see Same row twice) allows the old or the new data, and sharing decides
+which one a lookup gets.
+
+A write of CTRL loads it at the core clock edge at which the core domain
+takes the write from the bridge, which is also the edge at which it posts
+the response to the bridge. Reads return the new value from that edge on.
+With cycle n as the core cycle that starts at that edge, the filter takes
+the new value as follows:
+
+* After a write of 1, a lookup that reaches the filter in cycle n can still
+  share, and SHARE_COUNT counts it, although CTRL already reads 1. The
+  shareable bit of every slot clears at the end of cycle n, so from cycle
+  n + 1 on no lookup shares. A slot taken at the filter in cycle n is never
+  shared.
+* After a write of 0, a slot taken at the filter in cycle n or later can be
+  shared. The first lookup that can share one reaches the filter in cycle
+  n + 1.
+
+At the ports, the write is in force before it ends. The core domain raises
+its acknowledge at the end of cycle n, at the same edge as the filter's
+change, and the acknowledge crosses to the fabric domain through a two-flop
+synchronizer. ``ahb_hreadyout`` rises to end the write at the third or
+fourth rising edge of ``fabric_clk`` after that core edge. Every lookup
+accepted on ``lk_`` after the write has ended is therefore decided with the
+new value. The outcomes for lookups in flight across the write are given in
+CTRL write against lookups.
+
 Where requests meet
 ===================
 
@@ -710,7 +757,8 @@ of cycles after the lookup was accepted if the intake waits. A lookup
 accepted while a fetch of its row is outstanding therefore either shares
 that fetch or fetches afresh. It shares whenever the row is still
 outstanding at the filter and no descriptor write of its table has come
-between the fetch and the lookup.
+between the fetch and the lookup, unless sharing is turned off (see Sharing
+switch).
 
 .. list-table::
    :header-rows: 1
@@ -762,6 +810,55 @@ closed bag, that bag's output. The AHB transfer waits as long.
 
 A descriptor read takes one cycle of the descriptor SRAM, and the intake
 waits that cycle.
+
+CTRL write against lookups
+--------------------------
+
+A write of CTRL neither waits for the intake nor holds ``lk_ready`` low.
+A lookup is decided with the value of SHARE_OFF that is in force when it
+reaches the filter, which can be any number of cycles after it was
+accepted. A lookup accepted before the response to a write can therefore be
+decided with either value, and the ports cannot tell which. The outcomes of
+valid lookups without an error are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 43 45
+
+   * - SHARE_OFF written
+     - Lookup
+     - Outcome
+   * - 1
+     - Accepted after the response
+     - It fetches, with its own slot and its own request.
+   * - 1
+     - Accepted before the response
+     - Free. It shares where Same row twice allows, or fetches.
+   * - 0
+     - Accepted before the response
+     - Free. It fetches, or shares the fetch of another lookup accepted
+       before the response. Its own fetch may or may not be shared later.
+   * - 0
+     - Accepted after the response, while its row has an outstanding
+       fetch and every outstanding fetch of the row came from a lookup
+       accepted before the response
+     - Free. It shares or fetches, because the earlier lookup may have
+       reached the filter on either side of the write.
+   * - 0
+     - Any other lookup accepted after the response
+     - One outcome, given by Same row twice, in which only the fetches of
+       lookups accepted after the response count.
+
+For example, SHARE_OFF is 1, ``rq_ready`` is 0, and lookup A of a row waits
+in the filter stage while software writes 0. Lookup B of the same row is
+accepted after the response. If A goes through the filter in the cycle in
+which CTRL loads or later, its slot can be shared and B shares it. If A goes
+through earlier, its slot is never shared and B fetches. A issues a request
+in both cases.
+
+The outcomes of lookups accepted after a response hold until the next
+write of CTRL. A lookup accepted before the response to that next write
+takes the free outcomes of the next write instead.
 
 Tables full
 -----------
@@ -874,7 +971,7 @@ Core reset alone
 Every core-domain state clears. Lookups, requests, rows and pooled beats in
 flight are lost, and the partners on ``lk_``, ``po_``, ``rq_`` and ``rr_``
 are reset with the same pin. Every descriptor valid bit clears, so every
-table must be written again. The counters and ERR_STATUS clear.
+table must be written again. The counters, ERR_STATUS and CTRL clear.
 
 The fabric domain keeps running. STATUS bit 0 is set within 11 ns (3 core
 and 3 fabric cycles) after ``core_rst_n`` falls, and cleared within 11 ns
