@@ -41,7 +41,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--into", required=True)
     parser.add_argument("--wiring", required=True)
-    parser.add_argument("--nets", required=True)
+    parser.add_argument("--nets", help="a pattern of net names")
+    parser.add_argument("--nets-file", help="a file of net names, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,9 +53,19 @@ def main():
     _, _, target_entries, target_order = net_entries(target)
     _, _, source_entries, _ = net_entries(source)
 
-    chosen = [name for name in target_order if fnmatch.fnmatchcase(name, args.nets)]
+    if args.nets_file:
+        with open(args.nets_file) as handle:
+            listed = [line.strip() for line in handle if line.strip()]
+        missing = [name for name in listed if name not in target_entries]
+        if missing:
+            sys.exit(f"splice_nets: {len(missing)} listed nets are not in {args.into}, first {missing[0]}")
+        chosen = [name for name in target_order if name in set(listed)]
+    elif args.nets:
+        chosen = [name for name in target_order if fnmatch.fnmatchcase(name, args.nets)]
+    else:
+        sys.exit("splice_nets: give --nets or --nets-file")
     if not chosen:
-        sys.exit(f"splice_nets: no net matches {args.nets}")
+        sys.exit(f"splice_nets: no net matches {args.nets or args.nets_file}")
     replaced = {}
     for name in chosen:
         if name not in source_entries:
