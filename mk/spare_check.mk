@@ -4,15 +4,21 @@ SPARE_REFERENCE_DEF ?= $(LOW_POWER_FINAL_DEF)
 SPARE_CHECK = python3 scripts/check_spares.py
 SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# $(call spare_check,LAYOUT,LIST)
-spare_check = $(SPARE_CHECK) --def $(1) --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --reference $(SPARE_REFERENCE_DEF) --out $(2)
+# spares in use by a metal-only change, none in the base layers
+SPARE_USED ?=
+SPARE_MARKED = $(CHECK_DIR)/spares/marked.tsv
+
+# $(call spare_check,LAYOUT,LIST) or $(call spare_check,LAYOUT,LIST,USED,MARKED)
+spare_check = $(SPARE_CHECK) --def $(1) --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --reference $(SPARE_REFERENCE_DEF) \
+	--out $(2)$(if $(3), --used $(3) --marked $(4))
 
 # The layouts are not prerequisites, since making one here could start a layout run. A missing file fails the
 # script instead.
 .PHONY: check-spares check-spares-selftest
 check-spares:
 	mkdir -p $(CHECK_DIR)/spares
-	$(call spare_check,$(FINAL_DEF),$(CHECK_DIR)/spares/spares.tsv) | tee $(CHECK_DIR)/spares/check_spares.log
+	$(call spare_check,$(FINAL_DEF),$(CHECK_DIR)/spares/spares.tsv,$(SPARE_USED),$(SPARE_MARKED)) \
+		| tee $(CHECK_DIR)/spares/check_spares.log
 
 # copies of the layout with one cluster removed and with one spare output joined to a functional net
 SPARE_SELFTEST_DIR = $(BUILD)/spare_check/selftest

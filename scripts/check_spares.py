@@ -13,6 +13,8 @@ TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
 SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
 TIE_NET_NAME = re.compile(r"spare_tie_(\d+)_(\d+)")
 TIE_KIND = "tie"
+USED_COLUMNS = ["role", "instance", "kind", "x_um", "y_um"]
+FREE = "free"
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
@@ -108,6 +110,29 @@ def read_plan(path):
         if plan[name] <= 0:
             raise InputError(f"{path}: {name} must be positive")
     return plan
+
+
+# spares that a metal-only change has put to use
+def read_used(path):
+    with open_text(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise InputError(f"{path} line 1: the header is not {' '.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS) or not all(fields):
+            raise InputError(f"{path} line {number}: '{line}' is not understood")
+        role, instance, master, x, y = fields
+        if role == FREE:
+            raise InputError(f"{path} line {number}: role '{FREE}' would read as a spare left free")
+        if instance in used:
+            raise InputError(f"{path} line {number}: {instance} is listed twice")
+        try:
+            used[instance] = {"role": role, "master": master, "x": float(x), "y": float(y)}
+        except ValueError:
+            raise InputError(f"{path} line {number}: place ({x}, {y}) is not a pair of numbers")
+    return used
 
 
 # abstract views
@@ -473,7 +498,7 @@ def plan_clusters(reference, library, plan):
     return clusters, tiles, core_cells
 
 
-def check(layout, reference, library, plan, out_path):
+def check(layout, reference, library, plan, out_path, used=None, marked_path=None):
     units = layout["units"]
     macros = library["macros"]
     faults = []
@@ -524,6 +549,27 @@ def check(layout, reference, library, plan, out_path):
         raise InputError(f"{layout['path']} holds no spare cell, the plan has {len(clusters)} clusters of "
                          f"{cluster_cells} cells and their tie cells")
 
+    # used list against the layout
+    used = used or {}
+    for name, entry in used.items():
+        label = f"{name} ({entry['role']})"
+        if name not in spares:
+            what = f"not a spare ({components[name]['master']})" if name in components else "not in the layout"
+            fault("used list faults", f"{label} of the used list is {what}")
+            continue
+        master = components[name]["master"]
+        if spares[name][1] == TIE_KIND:
+            fault("used list faults", f"{label} of the used list is a tie cell, not a spare for use")
+        if master != entry["master"]:
+            fault("used list faults", f"{label} is {master} in the layout, the used list has {entry['master']}")
+        # the list gives centres rounded to 1 nm
+        if is_placed(components[name]):
+            x, y = centre(components[name], library, units)
+            if abs(x - entry["x"]) > 0.0015 or abs(y - entry["y"]) > 0.0015:
+                fault("used list faults", f"{label} has its centre at ({show(x)}, {show(y)}) um, the used list has "
+                                          f"({show(entry['x'])}, {show(entry['y'])})")
+    in_use = {name: entry["role"] for name, entry in used.items() if name in spares}
+
     # nets of each pin, both sections
     nets = defaultdict(set)
     for section in ("nets", "special_nets"):
@@ -568,10 +614,39 @@ def check(layout, reference, library, plan, out_path):
             fault("missing tie cells", f"cluster {cluster}: no tie cell spare_{cluster}_{TIE_KIND}_<n>")
 
     # pins of every spare
+    used_loads = {}
     for name, (cluster, kind, index, known) in sorted(spares.items()):
         if not known:
             continue
         master = components[name]["master"]
+        if name in in_use and kind != TIE_KIND:
+            role = in_use[name]
+            driven = []
+            for pin in macros[master]["pins"]:
+                direction = pin_direction(name, pin)
+                if direction == "SUPPLY":
+                    continue
+                on_nets = pin_nets.get((name, pin), [])
+                if len(on_nets) > 1:
+                    fault("pins on two nets", f"{name}/{pin} is on {len(on_nets)} nets: {', '.join(sorted(on_nets))}")
+                if direction == "INPUT":
+                    if not on_nets:
+                        fault("used spares with open inputs", f"{name}/{pin} ({role}) is not connected")
+                    for net in on_nets:
+                        if net.startswith("spare_tie_"):
+                            fault("used spares still tied", f"{name}/{pin} ({role}) is still on tie net {net}")
+                elif direction == "OUTPUT":
+                    for net in on_nets:
+                        loads = [pins for pins in nets[net] if pins != (name, pin)]
+                        if loads:
+                            driven.append((net, len(loads)))
+                else:
+                    fault("pins not judged", f"{name}/{pin} of {master} has direction {direction or 'none'}, "
+                                             f"which the check cannot judge")
+            if not driven:
+                fault("used spares without a load", f"{name} ({role}) drives no pin, so the change does not use it")
+            used_loads[name] = driven
+            continue
         for pin in macros[master]["pins"]:
             direction = pin_direction(name, pin)
             if direction == "SUPPLY":
@@ -704,7 +779,7 @@ def check(layout, reference, library, plan, out_path):
         if len(beyond) > SHOWN_REACH_FAULTS:
             faults.append(f"... and {len(beyond) - SHOWN_REACH_FAULTS} more {what}, {len(beyond)} in all")
 
-    # spare list
+    # spare list of the free spares, and every spare marked with its use
     rows = []
     for name, (cluster, kind, index, known) in spares.items():
         component = components[name]
@@ -714,15 +789,25 @@ def check(layout, reference, library, plan, out_path):
         else:
             on_nets = {net for pin in macros[master]["pins"] if pin_direction(name, pin) == "INPUT"
                        for net in pin_nets.get((name, pin), [])}
+        if name in in_use:
+            on_nets = {net for net in on_nets if net.startswith("spare_tie_")}
         x = show(component["x"] / units) if is_placed(component) else "-"
         y = show(component["y"] / units) if is_placed(component) else "-"
         rows.append(((cluster, kind_order.get(kind, len(kind_order)), kind, index),
                      [name, master, str(cluster), x, y, ",".join(sorted(on_nets)) or "-"]))
+    rows.sort()
+    free_rows = [fields for _, fields in rows if fields[0] not in in_use]
     os.makedirs(os.path.dirname(os.path.abspath(out_path)), exist_ok=True)
     with open(out_path, "w") as handle:
         handle.write("instance\tkind\tcluster\tx_um\ty_um\ttie_net\n")
-        for _, fields in sorted(rows):
+        for fields in free_rows:
             handle.write("\t".join(fields) + "\n")
+    if marked_path:
+        os.makedirs(os.path.dirname(os.path.abspath(marked_path)), exist_ok=True)
+        with open(marked_path, "w") as handle:
+            handle.write("instance\tkind\tcluster\tx_um\ty_um\ttie_net\tuse\n")
+            for _, fields in rows:
+                handle.write("\t".join(fields + [in_use.get(fields[0], FREE)]) + "\n")
 
     # summary
     control_tiles = len({cluster["tile"] for cluster in clusters if cluster["control"]})
@@ -759,7 +844,9 @@ def check(layout, reference, library, plan, out_path):
                    sum(1 for name in members.get(cluster, []) if spares[name][1] != TIE_KIND) == cluster_cells)
     print(f"total: {len(spares)} spare cells ({tie_count} of them tie cells) in {len(members)} of {len(clusters)} "
           f"clusters, {complete} complete, {len(tie_loads)} tie nets")
-    print(f"spare list: {out_path}, {len(rows)} rows")
+    print(f"spare list: {out_path}, {len(free_rows)} rows")
+    if marked_path:
+        print(f"marked list: {marked_path}, {len(rows)} rows, {len(in_use)} of them used")
     print(f"tiles: {elsewhere} of {len(centroids)} clusters have their centroid outside the tile of their id "
           f"(ids in tile rows from south to north, each row west to east)")
     if worst_first[1]:
@@ -775,6 +862,35 @@ def check(layout, reference, library, plan, out_path):
     summary = f"{len(spares)} spare cells in {len(members)} clusters, inputs tied in their rows, outputs open, " \
               f"nearest cluster at most {show(worst_first[0])} um and second nearest in the control column at most " \
               f"{show(worst_second[0])} um, limit {reach} um"
+
+    # spares in use
+    if used:
+        print(f"used: {len(in_use)} of the {len(used)} listed spares in use, {len(free_rows)} spares left free in the "
+              f"spare list")
+        print("role                instance            master                cluster  centre_um          drives")
+        for name, entry in used.items():
+            if name not in spares:
+                continue
+            point = centre(components[name], library, units) if is_placed(components[name]) else None
+            place = f"({show(point[0])}, {show(point[1])})" if point else "-"
+            driven = ", ".join(f"{net} ({count} pin{'s' if count > 1 else ''})"
+                               for net, count in used_loads.get(name, [])) or "-"
+            print(f"{entry['role']:18s}  {name:18s}  {components[name]['master']:20s}  {spares[name][0]:7d}  "
+                  f"{place:17s}  {driven}")
+        for cluster in sorted({spares[name][0] for name in in_use}):
+            free = defaultdict(int)
+            for name in members.get(cluster, []):
+                if name not in in_use:
+                    free[spares[name][1]] += 1
+            taken = sum(1 for name in members.get(cluster, []) if name in in_use)
+            left = ", ".join(f"{kind} {free[kind]}" for _, kind, _ in plan["spare_cluster"])
+            print(f"cluster {cluster}: {taken} of {cluster_cells} cells in use, left free: {left}")
+        print("reach: counted as for the base layers, from the centroid of all cells of each cluster, used ones "
+              "included, because a used spare stays in its cluster. The cells left free are counted per cluster above.")
+        summary = f"{len(spares)} spare cells in {len(members)} clusters, {len(in_use)} of them in use with every " \
+                  f"input off the tie nets and an output loaded, the others with inputs tied in their rows and " \
+                  f"outputs open, nearest cluster at most {show(worst_first[0])} um and second nearest in the " \
+                  f"control column at most {show(worst_second[0])} um, limit {reach} um"
     return faults, fault_counts, summary
 
 
@@ -787,13 +903,19 @@ def mutate_def(source, target, spec):
         net_name = re.compile(rf"spare_tie_{cluster}_\d+")
         connection = re.compile(rf"\(\s*spare_{cluster}_[a-z0-9]+_\d+\s+\S+\s*\)")
         joined = None
-    elif len(words) == 2 and words[0] == "load-output" and words[1].count("/") == 1:
+    elif len(words) == 2 and words[0] in ("load-output", "tie-pin") and words[1].count("/") == 1:
         instance, pin = words[1].split("/")
         component_name = net_name = None
         connection = re.compile(rf"\(\s*{re.escape(instance)}\s+{re.escape(pin)}\s*\)")
         joined = (instance, pin)
     else:
-        raise InputError(f"--mutate {spec} is not remove-cluster:N or load-output:INSTANCE/PIN")
+        raise InputError(f"--mutate {spec} is not remove-cluster:N, load-output:INSTANCE/PIN or tie-pin:INSTANCE/PIN")
+    tie_net = None
+    if words[0] == "tie-pin":
+        match = SPARE_NAME.fullmatch(joined[0])
+        if not match:
+            raise InputError(f"--mutate {spec}: {joined[0]} is not named as a spare")
+        tie_net = re.compile(rf"spare_tie_{match.group(1)}_\d+")
 
     with open_text(source) as handle:
         lines = handle.readlines()
@@ -825,7 +947,10 @@ def mutate_def(source, target, spec):
                 found = found or joined is not None and name == joined[0]
             else:
                 drop = net_name is not None and net_name.fullmatch(name)
-                if joined and section == "NETS" and target_net is None and not name.startswith("spare_") \
+                if tie_net:
+                    if section == "NETS" and target_net is None and tie_net.fullmatch(name):
+                        target_net = (number, name)
+                elif joined and section == "NETS" and target_net is None and not name.startswith("spare_") \
                         and "+ USE SIGNAL" in line and len(re.findall(r"\(\s*(?!PIN\s)\S+\s+\S+\s*\)", line)) >= 2:
                     target_net = (number, name)
             if drop:
@@ -841,11 +966,12 @@ def mutate_def(source, target, spec):
         if not found:
             raise InputError(f"{source}: component {joined[0]} is not in the layout")
         if target_net is None:
-            raise InputError(f"{source}: no functional net to join {joined[0]}/{joined[1]} to")
+            wanted = "tie net of its cluster" if tie_net else "functional net"
+            raise InputError(f"{source}: no {wanted} to join {joined[0]}/{joined[1]} to")
         number, name = target_net
         lines[number] = re.sub(r"^(\s*-\s+\S+)", lambda match: f"{match.group(1)} ( {joined[0]} {joined[1]} )",
                                lines[number], count=1)
-        message = f"joined {joined[0]}/{joined[1]} to net {name}"
+        message = f"{'moved' if tie_net else 'joined'} {joined[0]}/{joined[1]} to net {name}"
     else:
         if not removed["COMPONENTS"]:
             raise InputError(f"{source}: no component of cluster {cluster}")
@@ -867,8 +993,10 @@ def main():
     parser.add_argument("--plan")
     parser.add_argument("--reference")
     parser.add_argument("--out")
-    parser.add_argument("--mutate", help="write a copy of --def to --output with remove-cluster:N or "
-                                         "load-output:INSTANCE/PIN applied")
+    parser.add_argument("--used", help="spares in use by a metal-only change: role, instance, kind, x_um, y_um")
+    parser.add_argument("--marked", help="every spare with a column use, free or its role")
+    parser.add_argument("--mutate", help="write a copy of --def to --output with remove-cluster:N, "
+                                         "load-output:INSTANCE/PIN or tie-pin:INSTANCE/PIN applied")
     parser.add_argument("--output")
     arguments = parser.parse_args()
     if arguments.mutate:
@@ -883,12 +1011,13 @@ def main():
                   f"{mutate_def(arguments.def_file, arguments.output, arguments.mutate)}")
             return 0
         plan = read_plan(arguments.plan)
+        used = read_used(arguments.used) if arguments.used else None
         library = read_lefs(arguments.lef)
         reference = read_def(arguments.reference, with_nets=False)
         layout = read_def(arguments.def_file, with_nets=True)
         check_masters(reference, library)
         check_masters(layout, library)
-        faults, fault_counts, summary = check(layout, reference, library, plan, arguments.out)
+        faults, fault_counts, summary = check(layout, reference, library, plan, arguments.out, used, arguments.marked)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"check_spares: FAIL cannot run: {error}")
         return 2
