@@ -16,6 +16,10 @@ section on the power recovery of the grade (release 2.1), against release
 2.0's per-instance sign-off power. Rows SR-1 to SR-5 come from a reading of
 the plan's section on spare cells in the base layers of the grade (release
 2.2), and rows SR-6 to SR-8 from its one-cluster trial and insertion runs.
+Rows MR-1 to MR-5 come from a reading of the plan's section on the
+metal-only change that turns fetch sharing off (release 2.3). Rows MR-6 to
+MR-10 answer, from the change's runs, the points that this reading did not
+reach, and rows MR-11 to MR-13 are findings of those runs.
 The clock-gating patch of release 2.1 has a review of its own, in the last
 section.
 
@@ -411,6 +415,148 @@ section.
        cell of the control column 8 spare flops within 24.7 um.
      - A known limit of release 2.2. The spare check does not fail on
        reach by kind.
+   * - MR-1
+     - After a write of 0, one outcome for every lookup accepted after the
+       response cannot hold. With SHARE_OFF at 1 and ``rq_ready`` low,
+       lookup L1 (table 0, index 5) waits in the filter stage, software
+       writes 0, and L2 of the same row is accepted after the response.
+       If the request FIFO drains after CTRL loads, L1 allocates a
+       shareable slot and L2 shares. If it drains before, L1's slot is not
+       shareable and L2 fetches. L1 fetches in both runs, so the ports
+       cannot tell them apart.
+     - serious
+     - A lookup accepted after the response to a write of 0 may share or
+       fetch when every outstanding fetch of its row came from a lookup
+       accepted before the response. The testbench marks such rows free
+       and checks one outcome for every other lookup. After a write of 1,
+       every lookup accepted after the response fetches.
+     - The patched bench's ``share_off`` run: a SHARE_OFF write in
+       mid-traffic in each direction with ``rq_ready`` held low across the
+       write, the fetch or share outcome of every lookup accepted after
+       the response checked, the rows above marked free.
+   * - MR-2
+     - The locked bench's error run reads 0x05C and expects ERROR, so on
+       release 2.3 it ends OKAY and the bench fails on the patched RTL and
+       on every netlist.
+     - serious
+     - The bench patch moves that read probe to 0x060, which stays outside
+       the map, and the specification's ERROR list follows.
+     - The patched bench's error run on the patched RTL and on the
+       synthesized and routed netlists. The patched bench's ``share_off``
+       run on release 2.2's RTL, which must fail at its first CTRL access.
+   * - MR-3
+     - A leaf of the tree near the CTRL flop can be a gated clock. The
+       nearest clock net of most spare flops in the west third is a gated
+       leaf (one enabled only in the descriptor capture) or a
+       ``fabric_clk`` net, on which CTRL would miss its writes and its
+       reset.
+     - minor
+     - The CTRL flop takes its clock from an ungated
+       ``clknet_leaf_<n>_core_clk`` net near it,
+       ``clknet_leaf_42_core_clk``, which also clocks ``request_valid``
+       and ``response_valid``.
+     - ``equiv`` on the changed layout: 8,476 of 8,476 registers' clocks
+       and edges proved equal to the patched RTL synthesized again. The
+       clock check on release 2.3: every flop measured, CTRL on its leaf.
+   * - MR-4
+     - Pooled results are not the same either way for a row written in
+       DRAM while a fetch of it is outstanding. Sharing gives the old
+       data, and a fresh fetch the new.
+     - minor
+     - The claim is limited to rows not written while a fetch of them is
+       outstanding. The rule on row updates already allows either data.
+     - The interface specification's text (Sharing switch). The bench's
+       comparison of pooled data with SHARE_OFF at 1.
+   * - MR-5
+     - The ``shareable`` flags clear one edge after CTRL loads, so one
+       lookup at the filter can still share while CTRL already reads 1.
+     - minor
+     - The interface specification states the one-cycle lag in its
+       Sharing switch section.
+     - The patched bench's ``share_off`` run: exact outcomes for the
+       lookups accepted after each write's response.
+   * - MR-6
+     - A new sink on a leaf moves that leaf's delay, and the tree had
+       2.9 ps of skew in hand. The skew of the chosen leaf was not
+       reached by the reading.
+     - minor
+     - None needed. At SS in ``func`` the leaf's 15 sinks arrived at
+       259.0 to 259.7 ps, and its 16 sinks arrive at 259.1 to 263.4 ps
+       with CTRL, their slew 39 to 43 ps against 35 ps.
+     - The clock check on release 2.3: ``core_clk`` skew 38.6 ps at SS
+       against 41.6 ps (38.7 ps on release 2.2), worst tree pin 74.4 ps
+       against 80 ps, all 8,476 flops measured.
+   * - MR-7
+     - Routing the changed leaf net could add a branch to its wiring or
+       route the net anew, which moves every sink of the leaf. The
+       reading did not reach which.
+     - minor
+     - The changed nets, the clock leaf among them, lose their wiring and
+       are routed anew, with every other net held as special wiring. The
+       skew is read after routing, not assumed.
+     - The clock check on release 2.3 (MR-6). ``frozen`` on the trial:
+       ``clock_tree`` 0 changes beyond the excepted CTRL flop,
+       ``nets_rerouted`` 41.
+   * - MR-8
+     - Antennas on the new nets were not reached by the reading.
+     - minor
+     - None needed.
+     - The antenna check of the stage's last step: 0 net and 0 pin
+       violations. The sign-off ``antenna`` check is not applicable,
+       since the kit has no antenna rules.
+   * - MR-9
+     - Hold at FF on the real routes was not reached by the reading. The
+       new scan link into CTRL and the moved reset pins are short paths.
+     - minor
+     - None needed. A miss would be repaired with a spare buffer.
+     - ``make share-off-paths`` on the sign-off parasitics: +26.45 ps at
+       the CTRL flop's SI from ``u_cdc_bridge.serving``, the worst of the
+       change's endpoints. Sign-off hold at FF of the block +12.5 ps.
+   * - MR-10
+     - The structure of the fabric-side map's decode in the netlist was
+       not reached by the reading, so the cost of adding word 0x017 was
+       unknown.
+     - minor
+     - Random-pattern signatures found the decode's OA332x1 ``_52141_``,
+       in which one moved pin (B2 from ``_28963_`` to ``_28962_``) adds
+       the word with no spare.
+     - ``equiv`` and ``rtl`` on the changed layout, 6 of 6 each. The
+       patched bench's ``share_off`` run (read-back of CTRL).
+   * - MR-11
+     - Moving the pins leaves released logic without a load: ``net1703``
+       and its buffer ``rebuffer1703`` (its 13 loads were all reset pins
+       of the ``shareable`` flags), ``_28963_`` and its driver, the AND3x1
+       ``_52139_``, and ``spare_tie_39_1``, the CTRL flop's tie net. A
+       metal-only change may remove no cell.
+     - minor
+     - The cells stay, with their outputs open. The change stage lists
+       every released net left without a load, and fails on a new net
+       without one.
+     - The stage's list (``_28963_``, ``net1703``, ``spare_tie_39_1``).
+       ``structure`` on the trial, 7 of 7. Sign-off power 31.555 mW
+       against 31.553 mW on release 2.2.
+   * - MR-12
+     - The routing session holds every other net as special wiring, and
+       the first build stopped on a tie net's 9 x 11 nm patch, which the
+       database cannot hold as special wiring.
+     - minor
+     - A held patch that is an odd number of nm wide in both directions
+       grows by 1 nm in the routing session only. Held wiring never leaves
+       that session, and only the routed nets are spliced in.
+     - ``frozen`` on the trial (base layers, M8 and M9, 0 changes).
+       Sign-off ``routing`` on release 2.3: 0 violations, 0 shorts, 0
+       open nets.
+   * - MR-13
+     - The first run of release 2.3's own checks gave release 2.1's rules
+       the patched synthesis folder. Some checks' rules reach release 2.1's
+       flow stages, so make laid stages 1 to 6 out again in release 2.1's
+       folder from the patched netlist before the run was stopped.
+     - serious
+     - The checks keep release 2.1's synthesis and flow folders, which
+       they only read. The patched synthesis serves ``equiv`` alone.
+     - Run record Sharing switch: the change on release 2.2's layout. A
+       ``make signoff`` from a clean checkout, which must rebuild
+       releases 2.1 and 2.2 bit for bit beside release 2.3.
 
 Review of the clock-gating patch
 ================================

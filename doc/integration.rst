@@ -16,9 +16,10 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
-These notes serve releases 1.0, 1.1, 2.0, 2.1 and 2.2. Release 2.0, the
-1.2 GHz speed grade, release 2.1, the grade with its power recovered, and
-release 2.2, release 2.1 with spare cells, have sections of their own
+These notes serve releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3. Release 2.0,
+the 1.2 GHz speed grade, release 2.1, the grade with its power recovered,
+release 2.2, release 2.1 with spare cells, and release 2.3, release 2.2
+with a register that turns fetch sharing off, have sections of their own
 below. Release 1.1 adds
 ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
 budgets of release 1.0. Its views come from ``make eco-checks``, and its
@@ -727,6 +728,86 @@ A metal-only change uses the spares as follows:
 A spare x1 gate with a 28 um route takes about 60 ps at SS, so near the
 tightest paths (the filter's counts, the accumulator's sums) a change can
 use a spare only where the path keeps that much slack.
+
+Sharing switch of the grade (release 2.3)
+=========================================
+
+Release 2.3 is release 2.2 with register CTRL (offset 0x05C, core domain,
+read-write) made in its metal layers. Its bit 0, SHARE_OFF, turns off fetch
+sharing in the duplicate filter, so that every lookup fetches its own row.
+A core reset clears it, so the block starts with sharing on, as earlier
+releases run. Its behaviour, and the outcomes of lookups in flight across
+a write, are specified in the interface specification (Sharing switch).
+
+Everything at the block's boundary is release 2.2's. The ``[frozen]``
+check of the sign-off finds no change in the ports, pins, pin order or
+outline, none in the base layers, where every cell of release 2.2 keeps
+its place and master, and none in the wires of M8 and M9. The budgets,
+resets, clocks and clock tree are release 2.2's, the CTRL flop being one
+more sink on a leaf. Only connections changed, on M1 to M7. Its views
+come from ``make share-off-checks`` into ``build/g1200_share_off/views``,
+with the same names as release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - Offset 0x05C
+     - outside the map, an access ends with ERROR
+     - CTRL, bit 0 SHARE_OFF, bits 31:1 read 0
+   * - Spare cells
+     - 2,343, all free
+     - 17 used, 2,326 free
+   * - Flops in the scan chains
+     - 8,475
+     - 8,476
+   * - Scan chain 1
+     - 1,190 flops, does not invert
+     - 1,191 flops, inverts
+   * - Flops outside the scan chains
+     - the 240 spare flops
+     - the 239 free spare flops
+   * - Power at the workload
+     - 31.553 mW
+     - 31.555 mW
+   * - Setup at SS, hold at FF (sign-off)
+     - +35.9 ps, +12.5 ps
+     - +35.9 ps, +12.5 ps
+   * - Skew of ``core_clk`` at SS, worst clock edge
+     - 38.7 ps, 74.4 ps
+     - 38.6 ps, 74.4 ps
+
+The CTRL flop stands in chain 1 between ``u_cdc_bridge.serving`` and
+``u_core_regs.response_valid``. Test patterns of release 2.2 must be
+generated again for chain 1, whose length and polarity change. The other
+seven chains are release 2.2's.
+
+The change uses 17 spares, each marked with its role in
+``doc/spares_1200_share_off.tsv`` (written by ``make share-off-list``),
+which lists every spare of release 2.3:
+
+* 14 cells of cluster 39 in the control column, all 6 of its NAND2x1
+  among them: the write decode and strobe of CTRL, its next state and
+  reset, the CTRL flop itself (``spare_39_sdfh_1``) and its read into bit 0
+  of the response word.
+* ``spare_41_nand2_0``, which makes the clear of the filter's
+  ``shareable`` flags from the core reset and SHARE_OFF.
+* ``spare_42_buf_0`` and ``spare_27_buf_1`` (BUFx2), which drive that
+  clear to the north and the south half of the flags.
+
+The 2,326 spares left are free as in release 2.2, with do-not-touch set
+and every input on its tie net, and the way of using them is unchanged.
+Cluster 39 has 15 cells left, none of them a NAND2x1.
+
+Some released logic is left without a load, because a metal-only change
+removes no cell. ``net1703`` and its buffer ``rebuffer1703`` lost their 13
+loads, the reset pins of the ``shareable`` flags that moved. ``_28963_``
+and its driver, the AND3x1 ``_52139_``, lost the decode pin that now
+admits word 0x017. ``spare_tie_39_1`` and its tie cell lost the inputs of
+the CTRL flop.
 
 Known limits
 ============

@@ -620,7 +620,8 @@ response is undefined.
      - CTRL
      - RW
      - core
-     - Bit 0 SHARE_OFF, cleared by core reset (release 2.3)
+     - Bit 0 SHARE_OFF, cleared by core reset (release 2.3). The filter
+       follows one core cycle after CTRL loads (see Sharing switch)
    * - 0x100 + 8t
      - DESC_LO[t]
      - RW

@@ -2153,6 +2153,403 @@ the nearest chain (four more flops on one core chain give 1,194 against
 1,189), and keeps ``base_layers`` frozen against release 2.2's
 ``final.def``. The integration notes list the spares for the block owner.
 
+Metal-only change on the grade: a switch that turns fetch sharing off
+=====================================================================
+
+Release 2.3 is release 2.2 with register CTRL made in its metal layers
+from the spare cells of release 2.2. CTRL is a core-domain register at
+offset 0x05C, and its bit 0, SHARE_OFF, turns off fetch sharing in the
+duplicate filter, so that the block can be run with every lookup fetching
+its own row. Every cell of release 2.2, fill and tie cells included, keeps
+its place and its master, and only connections change. The ports, pins,
+outline, bumps, grid, bench figures and margins are release 2.2's. The
+stage starts from a copy of release 2.2's routed database in
+``build/g1200_share_off`` and is run with its checks by ``make
+share-off-<target>``. Its change list is ``eco/share_off.tcl``, its
+settings are ``flow/settings_1200_share_off/share_off.tcl`` and its
+configuration is ``signoff/cavally_egr_1200_share_off.toml``, with release
+2.1's limits.
+
+Function
+--------
+
+CTRL is read-write, a core reset clears it, and bits 31:1 read 0 and
+ignore writes. While SHARE_OFF is 1, every valid lookup without an error
+takes its own slot and issues its own read request, and SHARE_COUNT does
+not count. The RTL change in the filter is one term. The ``shareable``
+flags are cleared while SHARE_OFF is 1, as by their synchronous reset. A
+slot allocated while SHARE_OFF is 1 therefore never becomes shareable.
+Because a slot becomes shareable only when it is allocated on a miss, at
+most one shareable slot holds a row whatever the switch does, and the
+filter's hit stays one-hot. The interface specification gives when a
+write takes effect and which outcomes are free for lookups in flight
+across it (Sharing switch, CTRL write against lookups).
+
+The write of CTRL takes bit 0 of the written word, which crosses from the
+fabric side in bit 32 of the bridge's request word, as the clear of
+ERR_STATUS bit 0 does. The read returns CTRL in bit 0 of word 0x017 of
+the core registers, which read 0 before. The fabric-side map's
+core-register range grows by that one word.
+
+The RTL, model and bench changes are patches in ``eco/``
+(``share_off_rtl.patch``, ``share_off_model.patch`` and
+``share_off_bench.patch``), which ``make share-off-source`` applies after
+release 2.1's patches to a copy of the frozen sources. The reference model
+takes the setting (``--share-off``), and with it the model gives
+FETCH_COUNT exactly and SHARE_COUNT as 0. ``make share-off-synth`` synthesizes the patched RTL
+again (32,179 cells), and that netlist is the reference for the
+equivalence check of the changed layout.
+
+Where the change lands
+----------------------
+
+The change is placed where slack is large, off the filter's
+match-and-insert paths. On release 2.2's routed netlist
+(``build/g1200_spares/flow/final.v``) the D input of each of the 32
+``shareable`` flops comes from a last gate whose other input carries the
+active-high core reset: 10 NOR2x1 with the reset on pin A and 22 AOI21x1
+with it on pin B. Those 32 pins are on three nets that the post-route
+repair buffered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Place (um)
+   * - ``net1703``
+     - ``rebuffer1703``, BUFx2
+     - (42.7, 58.6)
+   * - ``net1583``
+     - ``rebuffer1583``, BUFx4
+     - (46.3, 45.1)
+   * - ``net1568``
+     - ``rebuffer1568``, BUFx2
+     - (46.0, 66.4)
+
+All three are fed from ``rebuffer1565`` (BUFx6f), after the inverter
+``_40029_`` of ``_13613_``. That net is the core reset, active low, at the
+output of the reset synchronizer's test-mode bypass (the AO22x2
+``u_core_reset_sync.u_bypass``). Moving the 32 pins onto a new net that is
+high during reset or while SHARE_OFF is 1 gives the patched RTL's function
+exactly, and the new net starts at the reset synchronizer and the CTRL
+flop, not at the match. The 13 loads of ``net1703`` were all such pins, so
+``net1703`` and its buffer are left without a load. No cell may be removed
+in a metal-only change, so both stay.
+
+The ``shareable`` flops stand between 36.8 and 47.4 um in x and between
+41.3 and 67.0 um in y. The new net is split at y = 53 um into a north half
+of 15 pins and a south half of 17, each driven by a spare BUFx2 near it,
+and both buffers are driven by one spare NAND2 of the core reset and the
+inverted SHARE_OFF.
+
+The nets that the change reuses were found by random-pattern signatures
+of release 2.2's routed netlist (``scripts/net_signatures.py``), with
+2,048 patterns, ports and register outputs as free inputs, and the request
+and word addresses drawn near words 0x010 to 0x017. A net whose signature
+equals a function of ports and registers, or its complement, computes it.
+
+In the fabric-side map, the OA332x1 ``_52141_`` gives ``~is_core_reg``.
+One of its terms is the OR of ``_28962_`` (``word_address[9:4]`` not 1),
+``_28963_`` (``word_address[2:0]`` equal to 7) and ``_16371_``
+(``word_address[3]``). Moving its pin B2 from ``_28963_`` to ``_28962_``
+drops the test for 7 from that term, so word 0x017 (offset 0x05C) joins
+the range with one moved pin and no spare. ``_28963_`` and its driver, the
+AND3x1 ``_52139_``, are left without a load.
+
+On the core side the change reads these released nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+   * - ``_16622_``
+     - ``~(write & address[7:5] == 0)`` of the request
+   * - ``_16448_``
+     - ``~(address[9:8] == 0)``
+   * - ``_16618_``
+     - ``address[4] & ~address[3]``
+   * - ``_16461_``
+     - ``address[2] & address[1]``
+   * - ``_16451_``
+     - ``address[0]``
+   * - ``_32563_``
+     - ``request_valid``
+   * - ``_00635_``
+     - ``~request_wdata[32]``, a flop's QN
+   * - ``_13613_``
+     - core reset, active low, after the test-mode bypass
+   * - ``_16450_``
+     - ``~is_desc``
+   * - ``_16473_``
+     - bit 0 of the response word, into ``u_cdc_bridge.held_rdata[0]``
+
+The spares
+----------
+
+The change takes 17 spares. Each is the free spare of its kind nearest a
+point that the list gives, so the control-column part comes from cluster
+39 (14 of its 29 cells, all 6 of its NAND2x1) and the filter's part from
+clusters 41, 42 and 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - Role
+     - Instance
+     - Kind
+     - Function
+   * - ``write_upper``
+     - ``spare_39_nor2_3``
+     - NOR2x1
+     - write with ``address[9:5]`` at 0
+   * - ``write_high``
+     - ``spare_39_nand2_5``
+     - NAND2x1
+     - and ``address[4:3]`` = 2, inverted
+   * - ``address_low``
+     - ``spare_39_nand2_4``
+     - NAND2x1
+     - ``address[2:0]`` = 7, inverted
+   * - ``write_match``
+     - ``spare_39_nor2_2``
+     - NOR2x1
+     - write of word 0x017
+   * - ``write_strobe``
+     - ``spare_39_nand2_3``
+     - NAND2x1
+     - and a valid request, inverted
+   * - ``write_strobe_inv``
+     - ``spare_39_inv_0``
+     - INVx1
+     - write strobe of CTRL
+   * - ``hold_mux``
+     - ``spare_39_aoi22_0``
+     - AOI22x1
+     - written bit 0 under the strobe, else the held value
+   * - ``reset_gate``
+     - ``spare_39_nand2_2``
+     - NAND2x1
+     - core reset clears
+   * - ``reset_gate_inv``
+     - ``spare_39_inv_4``
+     - INVx1
+     - next state of CTRL
+   * - ``ctrl``
+     - ``spare_39_sdfh_1``
+     - SDFHx1
+     - the CTRL flop, SHARE_OFF inverted on QN
+   * - ``read_select``
+     - ``spare_39_nor2_1``
+     - NOR2x1
+     - SHARE_OFF at ``address[2:0]`` = 7
+   * - ``read_term``
+     - ``spare_39_nand2_1``
+     - NAND2x1
+     - and not a descriptor, inverted
+   * - ``read_old_inv``
+     - ``spare_39_inv_3``
+     - INVx1
+     - bit 0 of the response word as released, inverted
+   * - ``read_merge``
+     - ``spare_39_nand2_0``
+     - NAND2x1
+     - OR of both into ``held_rdata[0]``
+   * - ``share_clear``
+     - ``spare_41_nand2_0``
+     - NAND2x1
+     - core reset or SHARE_OFF, active high
+   * - ``share_clear_north``
+     - ``spare_42_buf_0``
+     - BUFx2
+     - the 15 reset pins north of y = 53 um
+   * - ``share_clear_south``
+     - ``spare_27_buf_1``
+     - BUFx2
+     - the 17 reset pins south of it
+
+The read term needs no more of the address than bits 2:0, because the
+core side receives only core-register and descriptor requests, and among
+the core registers only word 0x017 has bits 2:0 at 7. Besides the spares'
+own pins, the list moves three kinds of released pin: ``_52141_``/B2 onto
+``_28962_``, the D pin of ``u_cdc_bridge.held_rdata[0]`` onto the output
+of ``read_merge``, and the 32 reset pins of the last gates onto
+``share_clear_north`` and ``share_clear_south``.
+
+The CTRL flop is ``spare_39_sdfh_1``, centred at (11.58, 73.31) um. Its
+clock is ``clknet_leaf_42_core_clk``, an ungated leaf of ``core_clk`` that
+already clocks ``request_valid`` and ``response_valid`` nearby. The
+nearest clock net of most spare flops in the west third is a gated leaf or
+a ``fabric_clk`` net, on which CTRL would miss its writes and its reset
+(design review MR-3). A new sink moves its leaf's delay, so the leaf was
+checked against the clock check's figures. At SS in ``func`` its 15 sinks
+arrived at 259.0 to 259.7 ps before the change, and its 16 sinks arrive
+at 259.1 to 263.4 ps after it (CTRL at 259.5 ps), with the sinks' slew
+rising from 35 ps to 39 to 43 ps. The skew of ``core_clk`` is 38.6 ps
+(38.7 ps before) against the clock check's 41.6 ps.
+
+The flop takes the scan enable of ``u_core_regs.response_valid``
+(``net912``) and enters chain 1 between ``u_cdc_bridge.serving`` (its QN
+net ``_08353_``) and ``u_core_regs.response_valid``. Chain 1 grows from
+1,190 to 1,191 flops, and since the kit's scan flop has only an inverted
+output, chain 1 now inverts, which it did not at 1,190.
+
+The stage
+---------
+
+``make share-off-layout`` makes release 2.2's routed layout by its own
+rules if it is not there, copies its ``final.odb`` and ``final.def`` and
+runs these steps, each saving its result:
+
+1. ``15_change`` (``flow/share_off.tcl``) reads the copy and the change
+   list. For each role it finds by query the free spare of its kind
+   nearest the point given (free means do-not-touch set and every input
+   on a tie net), clears its do-not-touch, takes its inputs off their tie
+   nets and makes the list's connections. Every net whose pins change
+   loses its wiring. The step fails unless every used spare is off its
+   tie nets with every pin connected, every changed net has one driver
+   and every new net a load. It lists the released nets left without a
+   load: ``_28963_``, ``net1703`` and ``spare_tie_39_1``.
+2. ``16_routes`` (``flow/share_off_route.tcl``) reads ``15_change.def`` in
+   a session of its own, makes every other net special wiring of its own
+   shapes and routes the changed nets that have a driver and a load on M1
+   to M7, globally and in detail. It fails on any router violation and on
+   a changed net left without wiring. The database cannot hold a patch
+   that is an odd number of nm wide in both directions as special wiring,
+   so such a held patch grows by 1 nm in this session, whose held wiring
+   is never written back.
+3. ``scripts/splice_nets.py --nets-file`` splices the wiring of the routed
+   nets alone into ``15_change.def`` (``16_routed.def``).
+4. ``final`` (``flow/share_off_finish.tcl``) reads the spliced layout, sets
+   do-not-touch again on the 2,326 free spares and the 603 tie nets, since
+   a DEF does not carry it, checks the placement and the antennas and
+   writes the final views. The GDS is streamed as for release 2.2.
+
+The router is not run on the whole database, because it moves
+neighbouring wires and clock trunks when it routes new nets (design
+review SR-4). The stage takes 16 s at 4 threads.
+
+Frozen items and goals
+----------------------
+
+The ``[frozen]`` table holds, against release 2.2's ``final.def``, the
+ports, pins, pin order, outline, base layers (every cell with its place
+and master, fill and tie cells too), the clock tree and the wires of the
+supply layers M8 and M9. The CTRL flop is listed under ``except`` of the
+clock tree with its reason, because the command counts it as a new sink.
+The changed nets route on M1 to M7, so the layer items hold M8 and M9
+alone, and every other signal net is held by the routing session.
+
+The goals allow no cell added, removed, moved or resized, and at most 41
+nets routed again. That bound was counted from the change list before the
+first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets
+     - Count
+   * - New nets of the list (``share_off_*`` and ``share_clear*``)
+     - 17
+   * - The decode's pin: ``_28962_`` and ``_28963_``
+     - 2
+   * - Released nets that the spares read, ``_16473_`` also losing the D
+       pin of ``held_rdata[0]``
+     - 10
+   * - Reset nets of the ``shareable`` flags
+     - 3
+   * - Clock leaf, scan enable and chain net (``clknet_leaf_42_core_clk``,
+       ``net912``, ``_08353_``)
+     - 3
+   * - Tie nets of the spares used (``spare_tie_39_1``, ``39_4``,
+       ``39_5``, ``41_4``, ``42_6`` and ``27_6``)
+     - 6
+   * - Total
+     - 41
+
+Three of these nets (``_28963_``, ``net1703`` and ``spare_tie_39_1``) keep
+a driver and no load, so they lose their wiring and are not routed again.
+The router therefore routes 38 nets.
+
+Timing
+------
+
+Release 2.2's figures bound what the change may cost. A spare x1 gate with
+a 28 um route takes about 60 ps at SS, against +87.0 ps on the
+``shareable`` D pins, and the CTRL flop's logic stands in the control
+column beside the registers that it reads.
+``make share-off-paths`` times every endpoint that the 41 changed nets
+reach, 728 with the loads of the reset and scan enable nets, on release
+2.2's and release 2.3's sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Endpoint
+     - Check
+     - Release 2.2
+     - Release 2.3
+   * - ``u_output.held[2]`` from ``po_ready``, worst touched (its reset
+       net routed again)
+     - setup, SS
+     - +36.93 ps
+     - +34.20 ps
+   * - ``shareable`` D pins, worst
+     - setup, SS
+     - +87.00 ps
+     - +84.58 ps
+   * - CTRL D from ``request_address[2]``
+     - setup, SS
+     - new
+     - +109.5 ps
+   * - CTRL SI from ``u_cdc_bridge.serving``, worst of the change
+     - hold, FF
+     - new
+     - +26.45 ps
+   * - ``response_valid`` SI from CTRL
+     - hold, FF
+     - new
+     - +43.2 ps
+
+Every endpoint keeps the release's margins (+15 ps of setup, +5 ps of
+hold), so no spare buffer was needed for hold. A hold miss would be
+repaired with a spare buffer, never an added cell.
+
+Checks
+------
+
+A first trial runs ``signoff run ... --only logic`` on the changed layout
+with its own ``--out``, to see what ``frozen``, ``equiv`` and ``rtl`` make
+of a register that is a renamed spare flop and of pins moved between nets.
+``equiv`` compares the changed layout with the patched RTL synthesized
+again. The timing and layout groups, and then the whole configuration,
+follow on the same layout. The results are in the run records, Sharing
+switch.
+
+The spare list of release 2.3 (``doc/spares_1200_share_off.tsv``, written
+by ``make share-off-list``) marks each spare with its role in the change
+or as free. The spare check takes that list, fails on a used spare left
+on a tie net and on any unlisted spare off its tie net, and its self-test
+fails with the CTRL flop left out of the list and with its D moved back
+onto a tie net. The scan and clock checks take the list of free spares
+alone, so CTRL is traced in chain 1 and measured on its leaf. The scan
+shift simulation runs through every chain, the longer one included.
+
+The locked bench's error run reads 0x05C expecting ERROR, so the bench
+patch moves that probe to 0x060, which stays outside the map, and the
+specification's list of ERROR cases follows. The patched bench's
+``share_off`` run checks CTRL's reset value and read-back, a write and a
+read while the core domain is in reset, an access in the first core cycle
+after a core reset, a write of SHARE_OFF in mid-traffic in both directions
+with ``rq_ready`` held low across the write and exact outcomes for the
+lookups accepted after each response, a core reset while SHARE_OFF is 1,
+and the counters' sum. It must fail on release 2.2's RTL at its first
+CTRL access.
+
 RTL freeze
 ==========
 

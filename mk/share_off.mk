@@ -130,10 +130,11 @@ $(SHARE_OFF_FINAL_GDS): $(SHARE_OFF_FLOW_DIR)/stamps/final_gds.sha256
 		-rd tech_file=$(SHARE_OFF_FLOW_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 		>$(SHARE_OFF_FLOW_DIR)/logs/gds.log 2>&1 || { tail -30 $(SHARE_OFF_FLOW_DIR)/logs/gds.log; exit 1; }
 
-# sign-off and the own checks of release 2.3: release 2.2's rules on the changed layout, with the patched
-# sources and the list of the spares left free
+# Sign-off and the own checks of release 2.3 are release 2.2's rules on the changed layout, with the list of the
+# spares left free. They keep release 2.1's synthesis and flow folders, which they only read: with the patched
+# netlist named there, the flow's rules would lay release 2.1 out again from it.
 SHARE_OFF_LIST = $(SHARE_OFF_DIR)/checks/spares/spares.tsv
-SHARE_OFF_VARS = $(LOW_POWER_VARS) $(SHARE_OFF_SYNTH_VARS) FINAL_DEF=$(SHARE_OFF_FINAL_DEF) \
+SHARE_OFF_VARS = $(LOW_POWER_VARS) FINAL_DEF=$(SHARE_OFF_FINAL_DEF) \
 	FINAL_NETLIST=$(SHARE_OFF_FINAL_NETLIST) FINAL_GDS=$(SHARE_OFF_FINAL_GDS) CHECK_DIR=$(SHARE_OFF_DIR)/checks \
 	VIEW_DIR=$(SHARE_OFF_DIR)/views IR_DIR=$(SHARE_OFF_DIR)/ir TIMING_DIR=$(SHARE_OFF_DIR)/timing \
 	TIMING_EXCERPT=runs/timing_excerpt_$(GRADE)_share_off.txt SIGNOFF_CONFIG=$(SHARE_OFF_SIGNOFF_CONFIG) \
@@ -141,10 +142,26 @@ SHARE_OFF_VARS = $(LOW_POWER_VARS) $(SHARE_OFF_SYNTH_VARS) FINAL_DEF=$(SHARE_OFF
 SHARE_OFF_VARS += $(SHARE_OFF_CHECK_VARS)
 SHARE_OFF_KEEP = -o $(SHARE_OFF_FINAL_DEF) -o $(SHARE_OFF_FINAL_NETLIST) -o $(SHARE_OFF_FINAL_GDS)
 
-.PHONY: share-off-signoff
+SHARE_OFF_CHECKS = check-spares check-vt check-utilization-final check-clocks check-scan check-xprop views check-views \
+	ir-report check-pins timing-report
+SHARE_OFF_PLACED_CHECKS = check-placed check-floorplan
+
+.PHONY: share-off-signoff share-off-checks
 
 share-off-signoff: share-off-layout share-off-synth $(MACRO_POWER_LIBS)
 	signoff run $(SHARE_OFF_SIGNOFF_CONFIG) -j $(GRADE_THREADS) -D build=$(BUILD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+share-off-checks: share-off-layout
+	status=0; \
+	for check in $(SHARE_OFF_CHECKS); do \
+		$(MAKE) --no-print-directory $(SHARE_OFF_KEEP) $$check $(SHARE_OFF_VARS) $(GRADE_CHECK_VARS) \
+			|| { echo "FAILED: share off $$check"; status=1; }; \
+	done; \
+	for check in $(SHARE_OFF_PLACED_CHECKS); do \
+		$(MAKE) --no-print-directory $(SHARE_OFF_KEEP) $$check $(SHARE_OFF_VARS) PLACED_DEF=$(SHARE_OFF_FINAL_DEF) \
+			|| { echo "FAILED: share off $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # any other target of the release's rules on the changed layout: make share-off-check-clocks
 share-off-%: share-off-source

@@ -330,6 +330,36 @@ run did not record is left empty.
      - 0
      - 6,337
      - 24_spares_signoff (same layout)
+   * - release 2.3, SHARE_OFF on the 2.2 layout, first trial
+     - 49ef426
+     - metal-only change, logic group (equiv, rtl, frozen 9 of 9, nets_rerouted 41)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25_share_off_trial
+   * - release 2.3, SHARE_OFF on the 2.2 layout
+     - 49ef426, checks f919430
+     - timing and layout groups, spare, scan and clock checks, 31.555 mW
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     - 0 router violations (deck not run)
+     - 6,337
+     - 26_share_off_change
+   * - release 2.3, first run of the own checks
+     - f919430
+     - stopped: it laid release 2.1's stages 1 to 6 out again from the patched netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - 26_share_off_change
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -342,7 +372,8 @@ release 2.1 (rows ``cavally_egr-1200-low-power``).
 drop reports, ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
 those of release 2.1, and ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excerpt_1200_spares.txt``
 those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``. ``eco_paths_excerpt.txt`` holds the paths that the change
-of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``signoff_excerpt.txt``
+of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``share_off_paths_excerpt.txt`` holds the
+paths that release 2.3's change touches, before and after, from ``make share-off-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
 (release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1) and of
 0705628 (release 2.2),
