@@ -2,7 +2,7 @@
 # from patches over release 2.1's sources
 SHARE_OFF_DIR = $(BUILD)/g$(GRADE)_share_off
 SHARE_OFF_SRC = $(SHARE_OFF_DIR)/src
-SHARE_OFF_OWN_PATCHES = $(wildcard eco/share_off_rtl.patch eco/share_off_model.patch eco/share_off_bench.patch)
+SHARE_OFF_OWN_PATCHES = eco/share_off_rtl.patch eco/share_off_model.patch eco/share_off_bench.patch
 SHARE_OFF_PATCHES = $(LOW_POWER_PATCHES) $(SHARE_OFF_OWN_PATCHES)
 SHARE_OFF_SOURCE_DESIGN = $(SHARE_OFF_SRC)/design.json
 SHARE_OFF_DESIGN = $(SHARE_OFF_DIR)/design.json
@@ -203,3 +203,11 @@ share-off-paths: $(MACRO_POWER_LIBS)
 		--made-by "make share-off-paths" --before-name "release 2.2" \
 		--named 'spare_|held_rdata\[0\]|shareable' >runs/share_off_paths_excerpt.txt
 	cat runs/share_off_paths_excerpt.txt
+
+# where the change put its connections, for the integration notes
+.PHONY: share-off-picture
+share-off-picture:
+	mkdir -p doc/images
+	python3 scripts/draw_share_off_map.py --def $(SHARE_OFF_FINAL_DEF) --lef $(MACRO_LEFS) \
+		--used $(SHARE_OFF_FLOW_DIR)/reports/share_off_spares.tsv --nets $(SHARE_OFF_FLOW_DIR)/reports/share_off_nets.txt \
+		--title "Release 2.3: spares used for register CTRL on the release 2.2 layout" --out doc/images/share_off_1200.png
