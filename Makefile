@@ -208,19 +208,20 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
 # views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
 # change on the release 1.0 layout, for release 2.0, the 1.2 GHz speed grade, for release 2.1, the grade
-# with clock gates, and for release 2.2, release 2.1 with spare cells
+# with clock gates, for release 2.2, release 2.1 with spare cells, and for release 2.3, the change in release 2.2's
+# metal layers
 LAYOUT_CHECKS = check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
 	views check-views ir-report
 
 # The releases' chains run side by side, three at a time at their own thread counts: 1.0 then 1.1, 2.0, and 2.1
-# then 2.2. The later releases' pin checks read release 1.1's layout and views, so their checks wait for it. Files
+# then 2.2 and 2.3. The later releases' pin checks read release 1.1's layout and views, so their checks wait for it. Files
 # that every chain reads are made first, so that no two chains write one file.
-SIGNOFF_JOBS = signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
+SIGNOFF_JOBS = signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source grade-source low-power-source
+	$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source grade-source low-power-source share-off-source
 	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(SIGNOFF_JOBS)
 	test ! -d $(SIGNOFF_STATUS) || { cat $(SIGNOFF_STATUS)/*; exit 1; }
 
@@ -228,7 +229,7 @@ signoff:
 # rules one at a time, as they were written to run
 signoff_step = $(MAKE) -j 1 --no-print-directory $(1) || { mkdir -p $(SIGNOFF_STATUS); echo "FAILED: $(1)" | tee $(SIGNOFF_STATUS)/$(1); }
 
-.PHONY: $(SIGNOFF_JOBS) signoff-2.0-layout signoff-2.1-layout signoff-2.2-layout
+.PHONY: $(SIGNOFF_JOBS) signoff-2.0-layout signoff-2.1-layout signoff-2.2-layout signoff-2.3-layout
 signoff-1.0:
 	$(call signoff_step,signoff-release)
 
@@ -253,6 +254,12 @@ signoff-2.2-layout: signoff-2.1-layout
 
 signoff-2.2: signoff-2.2-layout signoff-1.1
 	$(call signoff_step,spares-checks)
+
+signoff-2.3-layout: signoff-2.2-layout
+	$(call signoff_step,share-off-signoff)
+
+signoff-2.3: signoff-2.3-layout signoff-2.2
+	$(call signoff_step,share-off-checks)
 
 signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF)
@@ -295,13 +302,37 @@ define ci_group
 	done
 endef
 
+# Release 2.3's steps read only its patched sources, so they run beside the others, after the sources and
+# libraries that both read are made.
+CI_SHARE_OFF_STEPS = share-off-front share-off-model share-off-bench-on-2.2
+CI_SHARE_OFF_LOG = $(BUILD)/ci_share_off.log
+
 ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source low-power-source share-off-source \
+		>$(BUILD)/ci_sources.log 2>&1 || { cat $(BUILD)/ci_sources.log; echo "0 passed, 1 failed"; exit 1; }
 	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-share-off >$(CI_SHARE_OFF_LOG) 2>&1 & share_off=$$!; \
 	$(call ci_group,$(CI_STEPS),ci-place,$(CI_PLACED_STEPS)); \
 	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
 	$(call ci_group,$(CI_LOW_POWER_STEPS),low-power-ci-place,$(CI_LOW_POWER_PLACED_STEPS)); \
+	wait $$share_off; \
+	cat $(CI_SHARE_OFF_LOG); \
+	counts=$$(grep -E "^ci-share-off: [0-9]+ passed, [0-9]+ failed$$" $(CI_SHARE_OFF_LOG)) \
+		|| { counts="ci-share-off: 0 passed, 1 failed"; echo "FAILED: ci-share-off ended without its counts"; }; \
+	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: ci-share-off
+ci-share-off:
+	@passed=0; failed=0; \
+	for step in $(CI_SHARE_OFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci-share-off: $$passed passed, $$failed failed"
 
 .PHONY: ci-front ci-place ci-scan ci-scan-spare-selftest ci-xprop ci-pins-selftest
 ci-front: $(MACRO_POWER_LIBS)

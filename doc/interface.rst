@@ -988,7 +988,7 @@ Fabric reset alone
 
 The AHB slave holds ``ahb_hreadyout`` at 0 and clears STATUS bit 1. The
 content of the DESC_LO staging register becomes unspecified. The core
-domain keeps running with its descriptors, counters and error bits. A
+domain keeps running with its descriptors, counters, error bits and CTRL. A
 bridge transfer that the core side had already received is finished there
 as a whole but never acknowledged, and the core side takes no later
 request before it has finished.

@@ -20,25 +20,25 @@ share-off-list:
 # The check must fail on the changed layout with the flop of CTRL left out of the used list, and with one input
 # of that flop moved back onto a tie net of its cluster. The unchanged layout and list must pass first, so that
 # each failure comes from its own fault.
-SHARE_OFF_SELFTEST_DIR = $(BUILD)/spare_check/share_off_selftest
+SHARE_OFF_SPARE_SELFTEST_DIR = $(BUILD)/spare_check/share_off_selftest
 SHARE_OFF_SELFTEST_UNLISTED ?= spare_39_sdfh_1
 SHARE_OFF_SELFTEST_TIED ?= spare_39_sdfh_1/D
 
 share-off-check-spares-selftest:
-	rm -rf $(SHARE_OFF_SELFTEST_DIR)
-	mkdir -p $(SHARE_OFF_SELFTEST_DIR)
-	awk -F'\t' '$$2 != "$(SHARE_OFF_SELFTEST_UNLISTED)"' $(SHARE_OFF_USED) >$(SHARE_OFF_SELFTEST_DIR)/unlisted.tsv
-	[ $$(wc -l <$(SHARE_OFF_SELFTEST_DIR)/unlisted.tsv) -eq $$(($$(wc -l <$(SHARE_OFF_USED)) - 1)) ] \
+	rm -rf $(SHARE_OFF_SPARE_SELFTEST_DIR)
+	mkdir -p $(SHARE_OFF_SPARE_SELFTEST_DIR)
+	awk -F'\t' '$$2 != "$(SHARE_OFF_SELFTEST_UNLISTED)"' $(SHARE_OFF_USED) >$(SHARE_OFF_SPARE_SELFTEST_DIR)/unlisted.tsv
+	[ $$(wc -l <$(SHARE_OFF_SPARE_SELFTEST_DIR)/unlisted.tsv) -eq $$(($$(wc -l <$(SHARE_OFF_USED)) - 1)) ] \
 		|| { echo "share-off-check-spares-selftest: FAIL, $(SHARE_OFF_SELFTEST_UNLISTED) is not once in $(SHARE_OFF_USED)"; exit 1; }
-	$(SPARE_CHECK) --def $(SHARE_OFF_FINAL_DEF) --output $(SHARE_OFF_SELFTEST_DIR)/tied.def \
+	$(SPARE_CHECK) --def $(SHARE_OFF_FINAL_DEF) --output $(SHARE_OFF_SPARE_SELFTEST_DIR)/tied.def \
 		--mutate tie-pin:$(SHARE_OFF_SELFTEST_TIED)
 	status=0; \
 	for case in "as_built $(SHARE_OFF_FINAL_DEF) $(SHARE_OFF_USED) 0 ^check_spares: PASS" \
-		"unlisted $(SHARE_OFF_FINAL_DEF) $(SHARE_OFF_SELFTEST_DIR)/unlisted.tsv 1 ^check_spares: FAIL $(SHARE_OFF_SELFTEST_UNLISTED)/[A-Z]+ is on \S+, not on a tie net" \
-		"tied $(SHARE_OFF_SELFTEST_DIR)/tied.def $(SHARE_OFF_USED) 1 ^check_spares: FAIL $(SHARE_OFF_SELFTEST_TIED) \(\w+\) is still on tie net"; do \
+		"unlisted $(SHARE_OFF_FINAL_DEF) $(SHARE_OFF_SPARE_SELFTEST_DIR)/unlisted.tsv 1 ^check_spares: FAIL $(SHARE_OFF_SELFTEST_UNLISTED)/[A-Z]+ is on \S+, not on a tie net" \
+		"tied $(SHARE_OFF_SPARE_SELFTEST_DIR)/tied.def $(SHARE_OFF_USED) 1 ^check_spares: FAIL $(SHARE_OFF_SELFTEST_TIED) \(\w+\) is still on tie net"; do \
 		read -r name layout used expected pattern <<<"$$case"; \
-		log=$(SHARE_OFF_SELFTEST_DIR)/$$name.log; \
-		$(call spare_check,$$layout,$(SHARE_OFF_SELFTEST_DIR)/$$name.tsv,$$used,$(SHARE_OFF_SELFTEST_DIR)/$$name.marked.tsv) \
+		log=$(SHARE_OFF_SPARE_SELFTEST_DIR)/$$name.log; \
+		$(call spare_check,$$layout,$(SHARE_OFF_SPARE_SELFTEST_DIR)/$$name.tsv,$$used,$(SHARE_OFF_SPARE_SELFTEST_DIR)/$$name.marked.tsv) \
 			>$$log 2>&1; \
 		code=$$?; \
 		echo "$$name: exit $$code, $$(tail -1 $$log)"; \
