@@ -430,7 +430,7 @@ section.
        accepted before the response. The testbench marks such rows free
        and checks one outcome for every other lookup. After a write of 1,
        every lookup accepted after the response fetches.
-     - The patched bench's ``share_off`` run: a SHARE_OFF write in
+     - The patched bench's sharing run: a SHARE_OFF write in
        mid-traffic in each direction with ``rq_ready`` held low across the
        write, the fetch or share outcome of every lookup accepted after
        the response checked, the rows above marked free.
@@ -442,7 +442,7 @@ section.
      - The bench patch moves that read probe to 0x060, which stays outside
        the map, and the specification's ERROR list follows.
      - The patched bench's error run on the patched RTL and on the
-       synthesized and routed netlists. The patched bench's ``share_off``
+       synthesized and routed netlists. The patched bench's sharing
        run on release 2.2's RTL, which must fail at its first CTRL access.
    * - MR-3
      - A leaf of the tree near the CTRL flop can be a gated clock. The
@@ -473,7 +473,7 @@ section.
      - minor
      - The interface specification states the one-cycle lag in its
        Sharing switch section.
-     - The patched bench's ``share_off`` run: exact outcomes for the
+     - The patched bench's sharing run: exact outcomes for the
        lookups accepted after each write's response.
    * - MR-6
      - A new sink on a leaf moves that leaf's delay, and the tree had
@@ -521,7 +521,7 @@ section.
        in which one moved pin (B2 from ``_28963_`` to ``_28962_``) adds
        the word with no spare.
      - ``equiv`` and ``rtl`` on the changed layout, 6 of 6 each. The
-       patched bench's ``share_off`` run (read-back of CTRL).
+       patched bench's sharing run (read-back of CTRL).
    * - MR-11
      - Moving the pins leaves released logic without a load: ``net1703``
        and its buffer ``rebuffer1703`` (its 13 loads were all reset pins

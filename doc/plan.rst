@@ -2542,13 +2542,15 @@ shift simulation runs through every chain, the longer one included.
 The locked bench's error run reads 0x05C expecting ERROR, so the bench
 patch moves that probe to 0x060, which stays outside the map, and the
 specification's list of ERROR cases follows. The patched bench's
-``share_off`` run checks CTRL's reset value and read-back, a write and a
+sharing run ends with checks of CTRL's reset value and read-back, a write and a
 read while the core domain is in reset, an access in the first core cycle
 after a core reset, a write of SHARE_OFF in mid-traffic in both directions
 with ``rq_ready`` held low across the write and exact outcomes for the
 lookups accepted after each response, a core reset while SHARE_OFF is 1,
-and the counters' sum. It must fail on release 2.2's RTL at its first
-CTRL access.
+and the counters' sum. The sign-off command takes at most twelve bench runs,
+so these checks end the existing sharing run rather than form a run of
+their own. The run must fail on release 2.2's RTL at its first CTRL
+access.
 
 RTL freeze
 ==========

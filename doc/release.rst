@@ -2,6 +2,161 @@
 Cavally-EGR release notes
 =========================
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2 with register CTRL made in its metal layers
+from release 2.2's spare cells. CTRL is a core-domain register at offset
+0x05C, and its bit 0, SHARE_OFF, turns off fetch sharing in the duplicate
+filter, so that every lookup fetches its own row. A core reset clears it,
+so the block starts with sharing on, as every earlier release runs. The
+interface specification gives its behaviour (Sharing switch). Every cell
+of release 2.2, fill and tie cells included, keeps its place and master,
+and only connections on M1 to M7 changed. The ports, pins, outline, bumps,
+constraints, margins and bench figures are release 2.2's. The RTL, model
+and bench changes are patches in ``eco/`` (``share_off_rtl.patch``,
+``share_off_model.patch`` and ``share_off_bench.patch``), which ``make
+share-off-source`` applies after release 2.1's patches to a copy of the
+frozen sources. The testbench is release 1.1's with that patch, run at
+833 ps.
+
+Release 2.3's layout passed every check of the sign-off command but
+``record`` before its rows were written, and every own check (run record
+Register CTRL in metal: sign-off of release 2.3). A ``make signoff`` from a
+clean checkout has not been run for it yet.
+
+The change is made by ``make share-off-layout``, a scripted stage on a
+copy of release 2.2's routed database in ``build/g1200_share_off``, which
+builds release 2.2 by its own rules first if it is not there. It applies
+the change list ``eco/share_off.tcl`` with the settings of
+``flow/settings_1200_share_off/``, routes the changed nets with every other
+net held and writes the final views and the GDS. The change takes 16 s at
+4 threads. ``make
+share-off-signoff`` runs the sign-off command on the changed layout and
+the patched RTL synthesized again, and ``make share-off-checks`` the own
+checks and the views.
+
+What changed from release 2.2:
+
+* Register CTRL at 0x05C, read-write, with bits 31:1 reading 0. Its write
+  decode and strobe, next state, reset and read into bit 0 of the response
+  word take 13 spare gates of cluster 39 in the control column. The CTRL
+  flop is the spare SDFHx1 ``spare_39_sdfh_1`` of the same cluster, clocked
+  from the ungated leaf ``clknet_leaf_42_core_clk``.
+* The fabric-side map admits word 0x017 by one moved pin of the decode
+  gate ``_52141_`` (B2 from ``_28963_`` to ``_28962_``), with no spare.
+* The 32 reset pins of the last gates before the filter's ``shareable``
+  flags moved onto a clear that is high in core reset or while SHARE_OFF
+  is 1. The spare NAND2x1 ``spare_41_nand2_0`` makes it, and the spare
+  BUFx2 ``spare_42_buf_0`` and ``spare_27_buf_1`` drive the 15 pins north
+  and the 17 pins south of y = 53 um.
+* The CTRL flop is in scan chain 1 between ``u_cdc_bridge.serving`` and
+  ``u_core_regs.response_valid``, so chain 1 holds 1,191 flops and inverts.
+* 41 nets changed. 38 of them were routed again, and three kept a driver
+  and no load.
+
+Contents
+--------
+
+The same items as release 2.2, written by ``make share-off-checks`` into
+``build/g1200_share_off``: GDS, abstract LEF, netlist, SPEF, functional and
+scan-shift Liberty views at SS, TT and FF, the timing report of both modes
+at SS, TT and FF (``runs/timing_excerpt_1200_share_off.txt``), the drop
+report at 1.25 times its own peak
+(``runs/ir_peak_excerpt_1200_share_off.txt``), and the spare list
+(``doc/spares_1200_share_off.tsv``), in which each spare is free or marked
+with its role in the change. ``make check-views`` read the views back in
+all 12 steps, and ``make check-pins`` found the outline, pins and block
+view equal to release 1.1's. Test patterns must be generated again for
+chain 1, and the other seven chains are release 2.2's.
+
+Figures
+-------
+
+Figures marked with the run record come from the timing and layout run on
+the layout of commit 49ef426 (run record Sharing switch: the change on
+release 2.2's layout). The hand-off reports and own checks were run at
+commit f919430 on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 2.3
+   * - Power at the sustained workload, SS
+     - at most 32.4 mW
+     - 31.555 mW, 2 uW above release 2.2 (run record)
+   * - Setup slack, functional, SS, sign-off
+     - at least +15 ps
+     - +35.9 ps (run record)
+   * - Setup slack, functional, SS, hand-off parasitics
+     - no negative slack
+     - +25.4 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +12.5 ps (run record)
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +27.8 ps (run record)
+   * - Clock skew and worst clock slew, SS
+     - 41.6 ps, 80 ps
+     - 38.6 ps, 74.4 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.91% / 1.92% (hand-off report)
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 7.999 and 12 cycles (``make share-off-bench``)
+   * - SLVT share
+     - at most 35%
+     - 3.6%, release 2.2's cells (``[frozen]``)
+   * - Utilization at the floorplan, final
+     - 54% within 1, at most 75%
+     - 54.5%, 59.6%, release 2.2's cells in their places
+   * - Cells, synthesized again and final
+     - at most 64,000
+     - 32,179 (the reference of ``equiv``) and 41,116
+   * - Cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - at most 41, counted from the change list
+     - 41
+   * - Spares used and free, reach of the nearest cluster and of the
+       second nearest in the control column
+     - within 20 um
+     - 17 and 2,326, 16.6 um and 17.3 um
+   * - DRC, LVS, coverage, mutants, gate-level runs
+     - as for release 2.2
+     - DRC 0 beyond the stock markers, LVS 7 of 7, coverage 99.57% / 98.75%, mutants 29 of 30 (control 19 of 20), gate-level 24 of 24
+
+Known limits
+------------
+
+The limits of release 2.2 hold. In addition:
+
+* A lookup accepted before the response to a CTRL write may share or
+  fetch, and so may a lookup accepted after the response to a write of 0
+  whose row has only fetches of such lookups outstanding (the interface
+  specification, CTRL write against lookups). The bench checks one outcome
+  for every other lookup (the verification plan, Release 2.3).
+* A metal-only change removes no cell, so released logic stays without a
+  load: ``net1703`` and its buffer ``rebuffer1703``, whose 13 loads were
+  reset pins of the ``shareable`` flags, and ``_28963_`` with its driver,
+  the AND3x1 ``_52139_`` (design review MR-11).
+* Cluster 39 in the control column has 15 spares left and no NAND2x1, so a
+  later change there takes its NAND2 gates from another cluster.
+* The CTRL flop's leaf arrives at 259.1 to 263.4 ps at SS against 259.0 to
+  259.7 ps before, and the slew at its sinks rose from 35 ps to 39 to
+  43 ps. The skew of ``core_clk`` (38.6 ps) is 3.0 ps within the clock
+  check's limit.
+* The change's path report reads +34.20 ps of setup at ``u_output.held[2]``
+  on the sign-off parasitics, 1.7 ps under the sign-off's worst slack of
+  +35.9 ps, and the difference has not been explained (run record Sharing
+  switch: the change on release 2.2's layout).
+
 Release 2.2
 ===========
 

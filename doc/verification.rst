@@ -833,6 +833,251 @@ The spares have no function, so no run exercises them. A metal-only change
 that uses them needs its own proof of the changed netlist against its new
 RTL, as release 1.1's change had.
 
+Release 2.3
+===========
+
+Release 2.3 adds register CTRL (offset 0x05C, bit 0 SHARE_OFF) to release
+2.2 in the metal layers. Its RTL is release 2.1's with
+``eco/share_off_rtl.patch``, and its model and bench are patched by
+``eco/share_off_model.patch`` and ``eco/share_off_bench.patch``. ``make
+share-off-source`` applies these after release 2.1's patches to a copy of
+the frozen sources in ``build/g1200_share_off/src``, and the bench runs at
+833 ps from the copy's design description
+(``build/g1200_share_off/design.json``).
+
+The bench patch changes the locked bench in two places. The ``errors`` run
+probed 0x05C as an offset outside the map and expected ERROR, which release
+2.3 answers with OKAY, so that probe moves to 0x060, which stays outside
+the map (design review MR-2). The checks of CTRL are added to the
+``sharing`` run, after its own cases have drained, because the sign-off
+command takes at most twelve runs. The bench keeps its 12 runs.
+
+The scoreboard is told when each CTRL write begins and when its response
+arrives. A lookup that is in the intake when a write begins, or that is
+accepted before the response, may share or fetch. A lookup accepted after
+the response to a write of 1 must fetch, and the scoreboard fails if it
+shares. After a write of 0, a lookup is required to share only when the
+outstanding fetch of its row came from a lookup accepted after the same
+response, so a fetch of a lookup taken before the response leaves a later
+lookup free (design review MR-1). When the scoreboard has
+given a request to an earlier lookup that may share, and a later lookup
+that must fetch is then left without a request, the two change places.
+Every pooled beat, counter and error bit is checked as in the other runs.
+
+The CTRL cases of the ``sharing`` run, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Check
+   * - Read of CTRL after the run's own cases
+     - Reads 0, its reset value
+   * - Writes of 1, 0xFFFFFFFE and 0xFFFFFFFF
+     - CTRL reads 1, 0 and 1, so bits 31:1 read 0
+   * - A lookup with a reserved bit set, a write of 1 to CTRL, then a
+       write of 1 to ERR_STATUS bit 0
+     - The CTRL write leaves ERR_RESERVED set, although its bit 0 crosses
+       the bridge where that clear does. The clear still works, and CTRL
+       reads 1 after it
+   * - A fabric reset alone
+     - CTRL still reads 1
+   * - A core reset of 300 ns, with a write and a read of CTRL after
+       STATUS bit 0 reads 1
+     - Both end with ERROR. After the reset, STATUS bit 0 is clear and
+       CTRL reads 0
+   * - CTRL at 1, a core reset of the minimum length, then a read or a
+       write of CTRL starting 0 to 7 fabric cycles after the reset ends,
+       16 accesses
+     - A read that ends OKAY returns 0. A write that ends OKAY reads back
+       1, and one that ends with ERROR reads back 0. An access that starts
+       7 fabric cycles after the reset must be served
+   * - SHARE_OFF written 0 to 1 and 1 to 0 in mid-traffic, the first
+       write of each direction with ``rq_ready`` held low across it
+     - The read requests of each row, in the next table
+   * - 300 core cycles of random traffic with SHARE_OFF at 1 (30% of
+       lookups repeat a row, rows return after 10 to 100 cycles), then a
+       core reset of the minimum length
+     - STATUS bit 0 clears and CTRL reads 0. With the tables written
+       again, two lookups of one held row give one request, so sharing is
+       back on
+   * - 400 lookups of random traffic with SHARE_OFF at 1 (4 tables, bags
+       of 6, 40% of lookups repeating a row, 4% error lookups, rows after
+       5 to 80 cycles)
+     - SHARE_COUNT does not move, no lookup shares, and the pooled beats
+       and counters are as the scoreboard counts them
+   * - 12 writes of SHARE_OFF, alternately 0 and 1, at random points 50 to
+       399 core cycles apart in random traffic, with ``rq_ready`` low in
+       40% of cycles and rows returning after 40 to 200 cycles
+     - Outcomes within the scoreboard's rules, counters as counted, CTRL
+       reads 1 at the end. After a last write of 0, LOOKUP_COUNT equals
+       FETCH_COUNT + SHARE_COUNT + ERR_LOOKUP_COUNT
+
+In the directed writes, the DRAM model holds every row, so that each fetch
+stays outstanding, and the bench counts the read requests per row on
+``rq_``. In the first case of each direction, ``rq_ready`` is held low and
+five misses of other rows (F1 to F5) fill the request register and FIFO,
+so that A1 or L1 waits at the filter while the write is made. Each count
+is exact unless a range is given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Row
+     - Lookups
+     - Read requests
+   * - SHARE_OFF written 1
+     -
+     -
+   * - B
+     - B1 fetched before the write, B2 accepted after the response
+     - 2
+   * - A
+     - A1 waits at the filter, A2 accepted after the response
+     - 2
+   * - C
+     - C1 to C3, all accepted after the response
+     - 3
+   * - E
+     - E1 fetched before the write, E2 accepted before the response behind
+       A1, E3 accepted after it
+     - 2 or 3, since E2 is free
+   * - S
+     - S1 fetched and S2 shared it well before the write, S3 accepted after
+       the response
+     - 2
+   * - F1 to F5
+     - one lookup each
+     - 1 each
+   * - SHARE_OFF written 0
+     -
+     -
+   * - G
+     - G1 fetched with SHARE_OFF at 1, G2 and G3 accepted after the
+       response
+     - 1 or 2, since G2 finds only G1's fetch (MR-1)
+   * - L
+     - L1 waits at the filter, L2 accepted after the response
+     - 1 or 2 (MR-1)
+   * - H
+     - H1 to H3, all accepted after the response
+     - 1
+   * - F1 to F5
+     - one lookup each
+     - 1 each
+
+After the write of 1, SHARE_COUNT must also end where it stood just after
+the response. After each case the rows are released, the bench drains and
+every counter is compared with the scoreboard's.
+
+The reference model takes SHARE_OFF when the engine is made or by a write
+between two lookups, and keeps bit 0 only. With SHARE_OFF at 1 its
+FETCH_COUNT is exact and SHARE_COUNT is 0. A write of 0 does not drain the
+intake, so from such a write on the model counts the lookups taken while
+SHARE_OFF was 1 as possibly shared, and FETCH_COUNT is a range again. Its
+tests run one sequence of lookups and a descriptor write with and without
+SHARE_OFF (the same pooled sums, counters, error bits and request
+addresses, and FETCH_COUNT 6 against 4 to 6), writes of CTRL with bits
+31:1 set, and the fetch and share ranges across writes of 1 and 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make share-off-bench``
+     - All 12 runs pass in Verilator at 833 ps, with FIGURE row_cycles
+       7.999 and latency_cycles 12, the figures of release 2.2's RTL
+       (``make share-off-bench-figures`` compares them)
+   * - ``make share-off-bench-on-2.2``, in CI
+     - Passes. On release 2.2's RTL the ``sharing`` run fails at its first
+       access to CTRL (``read of 0000005c ended with ERROR``) and the other
+       11 runs pass
+   * - ``make share-off-bench-selftest``
+     - Passes. The ``sharing`` run fails, as it must, on a copy of the
+       patched RTL whose filter ignores SHARE_OFF
+       (``tests/cases/share_off_filter_ignored.patch``), and the target
+       requires that the first failure names SHARE_OFF
+   * - ``make share-off-bench-sim``
+     - The 12 runs in the simulator in four states.
+       All 12 pass (8 s); the workload's rate reads 8.000 row cycles there against 7.999 with Verilator.
+   * - ``make share-off-model``
+     - The model's tests pass, and both scenarios pass with sharing on and
+       with SHARE_OFF set from reset: ``scenario_basic`` 37 bags with
+       FETCH_COUNT 223 and SHARE_COUNT 0, ``scenario_descriptor`` 30 bags
+       with FETCH_COUNT 143
+   * - ``make share-off-front``, in CI (lock, design, bench)
+     - Lock, design and bench pass, 12 of 12 runs, row_cycles 7.999 and latency 12 (SIGNOFF PARTIAL, as --only gives)
+   * - Sign-off bench on the RTL and gate-level runs
+     - bench 16 of 16 items and gatesim 24 of 24 in the full sign-off (run record Register CTRL in metal: sign-off of release 2.3)
+   * - Coverage and mutants
+     - 99.57% lines and 98.75% branches, mutants 29 of 30 (control 19 of 20)
+
+The sign-off command's logic group was first run on the changed layout
+alone (run record Sharing switch: first trial with the logic checks).
+``equiv`` proved the next states, clocks and edges of all 8,476 registers
+equal to the patched RTL synthesized again (``make share-off-synth``,
+32,179 cells) and matched the CTRL flop under its spare name
+(``spare_39_sdfh_1``). ``rtl`` passed 6 of 6 against the patched RTL,
+``structure`` 7 of 7 and ``crossings`` 5 of 5. ``frozen`` passed 9 of 9,
+with no change in the ports, pins, pin order, outline, base layers, M8,
+M9 or clock tree beyond the CTRL flop, which its ``except`` entry names,
+and 41 nets routed again against a bound of 41 counted from the change
+list. Both proofs hold ``scan_en`` and ``test_mode`` at 0, so CTRL's place
+in chain 1 rests on the scan shift simulation. The same checks in the full
+sign-off: equiv 6 of 6, rtl 6 of 6 and frozen 9 of 9 again, and goals 9 of 9.
+
+The checks of the spares, the scan chains and the clock tree take the
+spare list of release 2.3, in which each spare is free or marked with its
+role in the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On release 2.3
+     - Bad input that fails it
+   * - Spare check (``make share-off-check-spares``)
+     - PASS: 2,343 spares in 60 clusters, 17 in use with every input off
+       the tie nets and an output loaded, 2,326 free with tied inputs and
+       open outputs, reach 16.634 um and 17.293 um
+     - the used list without the CTRL flop, failing on its four inputs off
+       the tie nets, and a copy with its D moved back onto a tie net
+       (``make share-off-check-spares-selftest``, after the layout as built
+       passes)
+   * - Scan check
+     - PASS: 8 chains of 1,189, 1,191, 1,190, 1,189, 1,189, 1,190, 1,189
+       and 149 flops, 8,476 in all, the 239 free spare flops the only ones
+       outside, shift simulation through every chain, chain 1 included
+     - release 2.2's self-test (``make check-scan-spare-selftest``, in CI
+       on release 1.0's placed netlist)
+   * - Clock check
+     - PASS: 239 listed spare flops left out, 8,476 of 8,476 flops
+       measured, ``core_clk`` skew 38.6 ps at SS (limit 41.6 ps), 30.0 ps
+       at TT and 26.3 ps at FF, worst tree pin 74.4 ps at SS (limit 80 ps)
+     - release 2.2's self-test (``make check-clocks-spare-selftest``), not
+       run on release 2.3's layout
+
+The CTRL flop's leaf, ``clknet_leaf_42_core_clk``, had 15 sinks arriving
+at 259.0 to 259.7 ps at SS in ``func`` and has 16 arriving at 259.1 to
+263.4 ps, CTRL at 259.5 ps. The other own checks of ``make
+share-off-checks`` passed too: Vt, utilization, four-state reset, the
+views read back in 12 of 12 steps, the drop report, the pin check against
+release 1.1, the timing report, placement and floorplan.
+
+The bench sees the filter only through the ports. For a lookup accepted
+before the response to a write, it cannot tell on which side of the write
+the lookup reached the filter, so those outcomes and the one-cycle lag of
+the ``shareable`` flags behind CTRL (design review MR-5) are not checked
+cycle by cycle. The CTRL cases run on seed 1 only. No proof compares the
+patched RTL with release 2.1's while SHARE_OFF is 0, so the claim that
+release 2.3 with sharing on behaves as release 2.2 rests on the 12 runs and
+on the workload and latency figures. The 2,326 free spares have no
+function, and no run exercises them.
+
 Not covered
 ===========
 

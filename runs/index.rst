@@ -360,6 +360,16 @@ run did not record is left empty.
      -
      -
      - 26_share_off_change
+   * - release 2.3, full sign-off
+     - 11842ad
+     - every check but record (29 passed), then the --record run; own checks, views, 31.555 mW
+     - +35.9 ps (+25.4 ps on the hand-off parasitics)
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,337
+     - 27_share_off_signoff
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -367,11 +377,15 @@ by ``signoff run signoff/cavally_egr_eco.toml --record`` on the layout of commit
 release 1.1 (rows ``cavally_egr-eco``), and by ``signoff run signoff/cavally_egr_1200.toml --record``
 on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200``), and by
 ``signoff run signoff/cavally_egr_1200_low_power.toml --record`` on the layout of commit 32ebdbe for
-release 2.1 (rows ``cavally_egr-1200-low-power``).
+release 2.1 (rows ``cavally_egr-1200-low-power``), by ``signoff run signoff/cavally_egr_1200_spares.toml --record``
+for release 2.2 (rows ``cavally_egr-1200-spares``), and by ``signoff run
+signoff/cavally_egr_1200_share_off.toml --record`` on the layout of commit 11842ad for release 2.3 (rows
+``cavally_egr-1200-share-off``).
 ``timing_excerpt_1200.txt`` and ``ir_peak_excerpt_1200.txt`` are the grade's hand-off timing and
 drop reports, ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
 those of release 2.1, and ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excerpt_1200_spares.txt``
-those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``. ``eco_paths_excerpt.txt`` holds the paths that the change
+those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``, and
+``timing_excerpt_1200_share_off.txt`` and ``ir_peak_excerpt_1200_share_off.txt`` those of release 2.3. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``share_off_paths_excerpt.txt`` holds the
 paths that release 2.3's change touches, before and after, from ``make share-off-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403

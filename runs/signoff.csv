@@ -50,6 +50,23 @@ cavally_egr-1200-low-power,setup_slack_ns,0.035917
 cavally_egr-1200-low-power,synth_cells,32196
 cavally_egr-1200-low-power,timed_endpoints,37004
 cavally_egr-1200-low-power,wire_length_um,251147
+cavally_egr-1200-share-off,bench_latency_cycles,12
+cavally_egr-1200-share-off,bench_row_cycles,7.999
+cavally_egr-1200-share-off,bench_sustained_end_ns,54840.1
+cavally_egr-1200-share-off,bench_sustained_start_ns,1477.4
+cavally_egr-1200-share-off,cell_area_um2,6337.07
+cavally_egr-1200-share-off,core_area_um2,18372.1
+cavally_egr-1200-share-off,die_area_um2,19637.7
+cavally_egr-1200-share-off,excepted_endpoints,400
+cavally_egr-1200-share-off,exceptions,16
+cavally_egr-1200-share-off,hold_slack_ns,0.0125
+cavally_egr-1200-share-off,max_delays_ns,10.833
+cavally_egr-1200-share-off,period_ns,0.833
+cavally_egr-1200-share-off,power_mw,31.5551
+cavally_egr-1200-share-off,setup_slack_ns,0.035909
+cavally_egr-1200-share-off,synth_cells,32179
+cavally_egr-1200-share-off,timed_endpoints,37008
+cavally_egr-1200-share-off,wire_length_um,252702
 cavally_egr-1200-spares,bench_latency_cycles,12
 cavally_egr-1200-spares,bench_row_cycles,7.999
 cavally_egr-1200-spares,bench_sustained_end_ns,54840.1

@@ -8,7 +8,9 @@ bag in lookup order into eight BF16-to-FP32 reduction lanes and a banked FP32 ac
 finished bags leave as BF16 in the order they opened. The block is flat on ASAP7 at 1.1 GHz, with
 eight SRAM macros, and is fed from its own bump array. Release 2.0 is its 1.2 GHz speed grade in
 the same slot, release 2.1 that grade with its power brought back within the power plan, and
-release 2.2 release 2.1 with spare cells in its base layers for later metal-only fixes.
+release 2.2 release 2.1 with spare cells in its base layers for later metal-only fixes. Release 2.3
+is the first such fix: release 2.2 with register CTRL, made in the metal layers from those spares,
+whose bit SHARE_OFF turns fetch sharing off.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -18,7 +20,7 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Five releases stand side by side, and `make signoff` builds and signs off all five.
+Six releases stand side by side, and `make signoff` builds and signs off all six.
 
 Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
@@ -105,6 +107,34 @@ SIGNOFF PASS with nothing open.
 Where the clusters stand on the release 2.1 layout, drawn by `make spares-picture` from the spare
 check's list.
 
+Release 2.3 is release 2.2 with register CTRL (offset 0x05C, core domain) made in its metal layers
+from release 2.2's spares. Its bit 0, SHARE_OFF, turns off fetch sharing in the duplicate filter, so
+that every lookup fetches its own row, and a core reset clears it (the interface specification,
+Sharing switch). The RTL, model and bench changes are patches in `eco/` over release 2.1's sources.
+`make share-off-layout` applies the change list `eco/share_off.tcl` to a copy of release 2.2's routed
+database in `build/g1200_share_off`: 17 spares leave their tie nets, 35 released pins move, and 38
+nets are routed with every other net held. No cell of release 2.2 was added, removed, moved or
+resized, and M8 and M9 did not change (`[frozen]` in `signoff/cavally_egr_1200_share_off.toml`). The
+CTRL flop joins scan chain 1, which grows to 1,191 flops, and `doc/spares_1200_share_off.tsv` marks
+each spare that the change uses with its role. The plan (Metal-only change on the grade: a switch
+that turns fetch sharing off), `runs/25_share_off_trial.rst` and `runs/26_share_off_change.rst`
+give the way there.
+
+Release 2.3's layout passed every check of the sign-off command but `record` before its rows were
+written, and every own check (`runs/27_share_off_signoff.rst`). A `make signoff` from a clean checkout
+has not been run for it yet.
+
+![Release 2.3 change](doc/images/share_off_1200.png)
+
+The change on the release 2.2 layout, drawn by `make share-off-picture`: the spares that write and
+reset CTRL (red), the CTRL flop (green) and its read (orange) in cluster 39 of the control column,
+the clear of the filter's `shareable` flags and its two buffers (blue), and the wiring of the 38
+routed nets (grey).
+
+![Release 2.3 layout](doc/images/layout_1200_share_off.png)
+
+The routed release 2.3 layout, drawn by `make share-off-doc-picture`.
+
 The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
 release's contents and limits, and the run records in `runs/` give the way there.
 The list of open items is `tb/pending`, and it is empty.
@@ -119,31 +149,38 @@ layout at commit 30340af (`runs/13_grade_signoff.rst`), which its release run re
 and every release 2.1 figure from the sign-off and own checks of its layout at commit 32ebdbe
 (`runs/21_low_power_signoff.rst`), which its release run rebuilt bit for bit, unless the row names another run. Every release 2.2 figure comes from the sign-off and own checks of its
 layout at commit 8eab662 (`runs/24_spares_signoff.rst`), and its hand-off reports are
-`runs/timing_excerpt_1200_spares.txt` and `runs/ir_peak_excerpt_1200_spares.txt`. Release 2.1's hand-off reports
+`runs/timing_excerpt_1200_spares.txt` and `runs/ir_peak_excerpt_1200_spares.txt`. In the release 2.3
+column each figure names its run. [25] is the logic group of the sign-off on the layout of commit
+49ef426 (`runs/25_share_off_trial.rst`), and [26] the timing and layout groups on the same layout
+(`runs/26_share_off_change.rst`). [checks] is `make share-off-checks` on that layout at commit
+f919430, whose hand-off reports are `runs/timing_excerpt_1200_share_off.txt` and
+`runs/ir_peak_excerpt_1200_share_off.txt`. [bench] is `make share-off-bench` with the bench patch of
+commit 11842ad. [27] is the full sign-off of commit
+11842ad (`runs/27_share_off_signoff.rst`). Release 2.1's hand-off reports
 are `runs/timing_excerpt_1200_low_power.txt` and `runs/ir_peak_excerpt_1200_low_power.txt`. The grade's hand-off reports are `runs/timing_excerpt_1200.txt`
 and `runs/ir_peak_excerpt_1200.txt`. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
 rests on a macro is an estimate.
 
-| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) | release 2.2 (2.1 with spare cells) |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift |
-| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 | 36 of 36 |
-| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF |
-| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 | 7.999 |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) |
-| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) | 3.6% (1,476 of 41,116) |
-| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak |
-| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | release 2.1's chains; the 240 spare flops stand outside them, clock pins tied |
-| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates | 273 clock gates |
-| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same | the same |
-| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW | 31.55 mW (3 uW above release 2.1) |
-| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final | 32,196 synthesized, 41,116 final (2,343 spare cells) |
+| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) | release 2.2 (2.1 with spare cells) | release 2.3 (2.2 with CTRL in metal) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func [26] (+25.4 ps on the hand-off parasitics [checks]), shift +4.35 ns [27] |
+| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 | 36 of 36 | slack check passes [26], 36 of 36 in the full sign-off [27] |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes [26] |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF | sdc and slack checks pass [26], north inputs +33.0 ps setup at SS, north outputs +53.9 ps, north inputs +21.5 ps hold at FF [checks] |
+| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 | 12 [bench] |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 | 7.999 | 7.999 [bench] |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) | the same (`make check-pins` [checks], `[frozen]` [25]) |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final | 54.5% at the floorplan and 59.6% final, release 2.2's cells in their places (`[frozen]` [25]), utilization check passes [checks] |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) | the same, the 38 routed nets on M1 to M7, M8 and M9 unchanged (`[frozen]` [25]), routing check passes [26] |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) | 3.6% (1,476 of 41,116) | 3.6% (1,476 of 41,116), release 2.2's cells (`[frozen]` [25]), Vt check passes [checks] |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak [checks], sign-off 1.32% VDD, 1.22% VSS at peak [26] |
+| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | release 2.1's chains; the 240 spare flops stand outside them, clock pins tied | 8 chains with 8,476 flops, CTRL in chain 1 (1,191 flops), the 239 free spare flops outside [checks] |
+| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates | 273 clock gates | 273 clock gates, release 2.2's cells [25] |
+| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same | the same | 0 violations beyond the kit's stock markers, LVS 7 of 7 [27] |
+| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW | 31.55 mW (3 uW above release 2.1) | 31.555 mW (2 uW above release 2.2) [26] |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final | 32,196 synthesized, 41,116 final (2,343 spare cells) | 32,179 synthesized again (the reference of `equiv`), 41,116 final with 17 spares in use [25] |
 
 Other figures of release 1.0: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
 22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
@@ -157,7 +194,12 @@ wire length 253,344 um, power 33.4 mW (20.6 mW in the macros at the grade's figu
 (two new hold branches run only in scan shift), mutants 96.7% (29 of 30, control 95%). Release 2.2:
 clock latency 275.0 ps and skew 38.7 ps at SS, worst clock slew 74.4 ps, 240 spare flops outside the 8 chains beside their
 8,475 flops, the nearest cluster within 16.6 um of every core logic cell and the second nearest
-within 17.3 um in the control column, power 3 uW above release 2.1 (2.2 uW of it leakage).
+within 17.3 um in the control column, power 3 uW above release 2.1 (2.2 uW of it leakage). Release
+2.3: `core_clk` skew 38.6 ps at SS, 30.0 ps at TT and 26.3 ps at FF, worst clock slew 74.4 ps at SS
+[checks], port skew of `core_clk` 16.1 ps at SS and clock slew 47.0 ps at TT [26], 17 spares in use
+and 2,326 free with the reach of release 2.2 [checks], CTRL's D +109.5 ps of setup at SS and its scan
+input +26.45 ps of hold at FF (`runs/share_off_paths_excerpt.txt`), line and branch coverage and
+mutants 99.57% lines and 98.75% branches, mutants 29 of 30 (control 19 of 20) [27].
 
 ## Known limits
 
@@ -193,6 +235,14 @@ within 17.3 um in the control column, power 3 uW above release 2.1 (2.2 uW of it
   wire crosses them, up to 31 um from their cluster's centroid, and around cells of the control
   column the eighth nearest spare flop lies within 24.7 um, not 20 um. A cluster has 7 to 14 tie
   cells, not 2, since a tie net on M1 and M2 cannot leave its row.
+- Release 2.3: the change keeps to logic with large slack, because a spare gate with its route costs
+  about 60 ps at SS and cannot go near the tightest paths. A metal-only change removes no cell, so
+  `_28963_` with its AND3x1 `_52139_`, and `net1703` with its buffer `rebuffer1703`, stay without a
+  load. Cluster 39, which gave 14 of its cells to the change, has no NAND2x1 left. The CTRL flop's
+  leaf (`clknet_leaf_42_core_clk`) now spreads over 4.3 ps at SS instead of 0.7 ps, and the slew at
+  its sinks rose from 35 ps to at most 43 ps. A lookup in flight across a CTRL write may share or
+  fetch (the interface specification, CTRL write against lookups). The limits above on mutants and
+  on the SRAM views hold for release 2.3 too.
 - Release 1.1: the bench checks ERR_REUSE exactly in its `reuse` run only, and elsewhere leaves
   bit 5 out of the comparison after a lookup that may have waited. The reference model has no
   cycles, and the three-cycle delay from a wait to the bit is not checked (the verification plan,
@@ -249,8 +299,22 @@ a spare or not). `make spares-<target>` makes any target of the release's rules 
 `build/g1200_spares` with 4 threads. `make check-spares-selftest`, `check-clocks-spare-selftest` and
 `check-floorplan-spare-selftest` show the spare, clock and floorplan checks failing on bad copies of
 its layout, and `make spare-reach` measures a spare gate's reach on its extraction. These three
-self-tests need the routed layout, which CI does not build, so they run outside CI. `make signoff`
-runs the releases' chains side by side, three at a time: 1.0 then 1.1, 2.0, and 2.1 then 2.2.
+self-tests need the routed layout, which CI does not build, so they run outside CI.
+
+For release 2.3, CI also runs the sign-off command on its patched sources (lock, design, bench at
+833 ps, `make share-off-front`), the model's tests and scenarios with SHARE_OFF (`make
+share-off-model`), and the patched bench on release 2.2's RTL, which must fail at its first access to
+CTRL (`make share-off-bench-on-2.2`). These three need only the patched sources, which CI makes
+first, so they run beside the other steps, and CI takes 16 min 3 s (42 steps, from a clean clone with an empty HOME at ff78e4e) in all. `make share-off-<target>`
+makes any target of the release's rules for release 2.3, in `build/g1200_share_off` with 4 threads:
+`share-off-layout` (the change on a copy of release 2.2's routed database), `share-off-signoff`,
+`share-off-checks` (release 2.2's checks with the list of free spares, the spare check with the used
+ones, and the pin check), `share-off-bench` (the patched bench on the patched RTL),
+`share-off-paths` (every endpoint that the changed nets reach, before and after the change),
+`share-off-picture` (the picture of the change) and `share-off-list` (the spare list with each
+spare's role). `make share-off-bench-selftest` and `make share-off-check-spares-selftest` show the
+bench and the spare check failing on bad copies. `make signoff` runs the releases' chains side by
+side, three at a time: 1.0 then 1.1, 2.0, and 2.1 then 2.2 then 2.3.
 Reports and excerpts stay under `build/`, and `make timing-excerpt` and `make ir-excerpt` (with a
 release's prefix) copy a release's excerpt into `runs/`.
 
@@ -267,9 +331,9 @@ which also says which tool runs each step.
 | `tb/` | the self-checking testbench, locked since release 1.1, and the list of open items (`tb/pending`) |
 | `model/` | the reference model, its vector generator and the protocol models |
 | `constraints/` | the functional and shift-mode constraints, of release 1.x and of the 1.2 GHz grade |
-| `eco/` | release 1.1: the RTL, model and bench patches and the change list for the routed database |
+| `eco/` | the RTL, model and bench patches and the change list for the routed database, of release 1.1 and of release 2.3 (`share_off_*`) |
 | `low_power/` | release 2.1: the clock-gating patch over release 1.1's RTL |
-| `flow/` | the layout stages, the release 1.1 change stages, the release 2.2 spare stages, the settings by stage of the grade and of releases 2.1 and 2.2, the bump and pin views and their generators |
+| `flow/` | the layout stages, the release 1.1 change stages, the release 2.2 spare stages, the release 2.3 change stages, the settings by stage of the grade and of releases 2.1 to 2.3, the bump and pin views and their generators |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
