@@ -20,10 +20,16 @@ share-off-source`` applies after release 2.1's patches to a copy of the
 frozen sources. The testbench is release 1.1's with that patch, run at
 833 ps.
 
-Release 2.3's layout passed every check of the sign-off command but
-``record`` before its rows were written, and every own check (run record
-Register CTRL in metal: sign-off of release 2.3). A ``make signoff`` from a
-clean checkout has not been run for it yet.
+Release 2.3 is commit 9f06559. A ``make signoff`` from a clean checkout of
+that commit (77 min, with the chains 1.0 then 1.1, 2.0, and 2.1 then 2.2
+then 2.3 side by side at 4 threads each) rebuilt releases 1.0 to 2.2 bit
+for bit with SIGNOFF PASS for each, then built release 2.3 to GDS and gave
+SIGNOFF PASS for ``signoff/cavally_egr_1200_share_off.toml`` (30 passed,
+four not applicable), and every own check passed on all six layouts. The
+clean run's ``final.def`` has SHA-256 ccc140a5364c25ab, that of the layout
+of commit 49ef426. ``signoff run
+signoff/cavally_egr_1200_share_off.toml --release`` on the same build gave
+SIGNOFF PASS with nothing open.
 
 The change is made by ``make share-off-layout``, a scripted stage on a
 copy of release 2.2's routed database in ``build/g1200_share_off``, which

@@ -101,3 +101,16 @@ budgets, so the two worst figures need not agree. Both are above the
 
 Not checked here: the sign-off's DRC deck ran on 40 of the die's 200
 windows, as for every release; the SRAM views are typical only.
+
+The release run is a ``make signoff`` from a clean checkout of commit
+9f06559 (77 min at 4 threads a chain, with release 2.3 after release 2.2
+in its chain). It rebuilt releases 1.0 to 2.2 bit for bit with SIGNOFF
+PASS for each, built release 2.3 to the same ``final.def``
+(ccc140a5364c25ab) with SIGNOFF PASS (30 passed, ``lock`` and ``record``
+among them), passed every own check on all six layouts and left the
+checkout unmodified. The checkout stood outside the folder of the locked
+files, so the runs of releases 1.0 to 2.2 reported ``lock`` as not
+applicable; ``signoff lock`` on the checkout passed before release 2.3's
+run. ``signoff run signoff/cavally_egr_1200_share_off.toml --release`` on
+that build gave SIGNOFF PASS with nothing open. CI on commit 9f06559 from a clean clone with an
+empty HOME: 42 passed, 0 failed in 15 min 56 s, beside the release run.

@@ -370,6 +370,16 @@ run did not record is left empty.
      - 0
      - 6,337
      - 27_share_off_signoff
+   * - release 2.3, clean checkout
+     - 9f06559
+     - full sign-off of the six releases (77 min), own checks, release bars of release 2.3
+     - +35.9 ps
+     - 0
+     - +12.5 ps
+     -
+     - 0
+     - 6,337
+     - 27_share_off_signoff (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -389,6 +399,6 @@ those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``share_off_paths_excerpt.txt`` holds the
 paths that release 2.3's change touches, before and after, from ``make share-off-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
-(release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1) and of
-0705628 (release 2.2),
+(release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1), of
+0705628 (release 2.2) and of 9f06559 (release 2.3),
 each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.

@@ -120,9 +120,15 @@ each spare that the change uses with its role. The plan (Metal-only change on th
 that turns fetch sharing off), `runs/25_share_off_trial.rst` and `runs/26_share_off_change.rst`
 give the way there.
 
-Release 2.3's layout passed every check of the sign-off command but `record` before its rows were
-written, and every own check (`runs/27_share_off_signoff.rst`). A `make signoff` from a clean checkout
-has not been run for it yet.
+Release 2.3 is commit 9f06559. A `make signoff` from a clean checkout of that commit (77 min, the
+releases' chains side by side at 4 threads each) rebuilt releases 1.0 to 2.2 bit for bit (`final.def`
+SHA-256 5ad15166442fec27, 817c65d951a24a0a, 71d701070b9f5b4b, 6ecceee4aafc7180, 9b5cf4238a10f3f2)
+with SIGNOFF PASS for each, built release 2.3 to GDS (`final.def` SHA-256 ccc140a5364c25ab, the
+layout of commit 49ef426) and gave SIGNOFF PASS for `signoff/cavally_egr_1200_share_off.toml`
+(30 passed, four not applicable), and every own check passed on all six layouts. The checkout stood
+outside the folder of the locked files, so the first five runs had no lock to compare; `signoff lock`
+on the checkout passed. `signoff run signoff/cavally_egr_1200_share_off.toml --release` on the same
+build gave SIGNOFF PASS with nothing open.
 
 ![Release 2.3 change](doc/images/share_off_1200.png)
 
