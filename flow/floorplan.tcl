@@ -219,8 +219,111 @@ set_io_pin_constraint -pin_names $request_ports -region [format "bottom:%.3f-%.3
 set_io_pin_constraint -pin_names $row_low -region [format "bottom:%.3f-%.3f" {*}[lindex $rb_channels 0]]
 set_io_pin_constraint -pin_names $row_high -region [format "bottom:%.3f-%.3f" {*}[lindex $rb_channels 1]]
 set_io_pin_constraint -pin_names $west_ports -region left:*
+
+# A pin order view gives each port's edge and its order along that edge, from an earlier release's pin view;
+# the pins are placed afresh in the regions above, each region's ports as one group in that order.
+if {![info exists pin_order_view]} {
+  set pin_order_view ""
+}
+proc view_edges {view_file} {
+  set view [open $view_file]
+  set edges [dict create]
+  foreach line [split [read $view] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [lindex $line 0] eq "units"} continue
+    if {[lindex $line 0] eq "die"} {
+      lassign $line - die_x die_y
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    if {$x0 == 0} {
+      dict set edges $name [list left [expr {($y0 + $y1) / 2.0}]]
+    } elseif {$y0 == 0} {
+      dict set edges $name [list bottom [expr {($x0 + $x1) / 2.0}]]
+    } elseif {[info exists die_y] && $y1 == $die_y} {
+      dict set edges $name [list top [expr {($x0 + $x1) / 2.0}]]
+    } else {
+      fail "$view_file: pin $name is not on the west, south or north edge"
+    }
+  }
+  close $view
+  return $edges
+}
+if {$pin_order_view ne ""} {
+  set view_edges [view_edges $pin_order_view]
+  set pin_groups {}
+  foreach {group edge} [list $lookup_ports top $pooled_ports top $request_ports bottom $row_low bottom $row_high bottom \
+      $west_ports left] {
+    set ordered {}
+    foreach name $group {
+      if {![dict exists $view_edges $name]} { fail "$pin_order_view: no pin for port $name" }
+      lassign [dict get $view_edges $name] view_edge position
+      if {$view_edge ne $edge} { fail "$pin_order_view: port $name on the $view_edge edge, planned $edge" }
+      lappend ordered [list $position $name]
+    }
+    lappend pin_groups $edge [lmap pair [lsort -real -index 0 $ordered] { lindex $pair 1 }]
+  }
+}
+
+# where a port's pin lies along its edge
+proc pin_position {bterm edge} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  expr {$edge eq "left" ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}
+}
+
 if {$pin_view eq ""} {
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 -min_distance 0.1
+  if {$pin_order_view ne ""} {
+    # Within each region the pins keep the places and layers that place_pins chose, and the ports take them in
+    # the view's order along the edge.
+    foreach {edge names} $pin_groups {
+      set slots {}
+      foreach name $names {
+        set bterm [$block findBTerm $name]
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        lappend slots [list [pin_position $bterm $edge] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set slots [lsort -real -index 0 $slots]
+      foreach name $names slot $slots {
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+          odb::dbBPin_destroy $bpin
+        }
+        lassign $slot position layer x0 y0 x1 y1
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+      }
+    }
+    # every port on its planned edge, in the view's order along it
+    set die_box [$block getDieArea]
+    set placed_edges [dict create]
+    foreach bterm [$block getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {[$box xMin] == [$die_box xMin]} {
+        set edge left
+      } elseif {[$box yMin] == [$die_box yMin]} {
+        set edge bottom
+      } elseif {[$box yMax] == [$die_box yMax]} {
+        set edge top
+      } else {
+        fail "port [$bterm getName] is not on the west, south or north edge"
+      }
+      dict lappend placed_edges $edge [list [pin_position $bterm $edge] [$bterm getName]]
+    }
+    foreach edge {left bottom top} {
+      set planned {}
+      dict for {name entry} $view_edges {
+        if {[lindex $entry 0] eq $edge} { lappend planned [list [lindex $entry 1] $name] }
+      }
+      set planned [lmap pair [lsort -real -index 0 $planned] { lindex $pair 1 }]
+      set found [lmap pair [lsort -real -index 0 [dict get $placed_edges $edge]] { lindex $pair 1 }]
+      if {$found ne $planned} {
+        fail "pins on the $edge edge are not in the order of $pin_order_view"
+      }
+      puts "floorplan: [llength $found] pins on the $edge edge in the order of $pin_order_view"
+    }
+  }
 } else {
   # pins of an earlier release, so that the layout fits its slot
   set view [open $pin_view]

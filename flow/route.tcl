@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-require_stage_input 6_cts
-load_stage 6_cts
+# the clock tree stage, or a stage after it that the layout's rules name
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "6_cts"}]
+require_stage_input $route_from
+load_stage $route_from
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] common.tcl]
 # spare cells in the base layers of a routed layout: clusters on the free sites nearest each tile's centre,
 # every released cell held in place, inputs on the cluster's tie nets, outputs open
 set start_db $::env(SPARES_START)
+# A layout that takes its spares before routing saves them as a stage of its own, holds them fixed through the
+# repair and legalization that follow, and gets its fill at the end of the flow.
+if {![info exists spare_stage]} {
+  set spare_stage 13_spares
+}
+if {![info exists spare_status]} {
+  set spare_status PLACED
+}
+if {![info exists spare_fill]} {
+  set spare_fill 1
+}
 if {![file exists $start_db]} {
   fail "missing start database $start_db"
 }
@@ -369,7 +380,7 @@ proc run_distance {run x y} {
 proc place_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $::spare_status
 }
 
 # where a unit of the given width may start in a run: nearest the target first, then the run's ends
@@ -610,7 +621,9 @@ foreach item $released_fill {
   }
 }
 puts "spares: $restored released fill cells restored, $left_out left out under spares"
-filler_placement $fill_cells
+if {$spare_fill} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 
@@ -619,4 +632,4 @@ foreach entry $spares {
   incr cells [llength [lindex $entry 1]]
 }
 puts "spares: [llength $spares] clusters, $cells cells, [llength $tie_nets] tie nets"
-save_stage 13_spares
+save_stage $spare_stage

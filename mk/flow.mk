@@ -78,9 +78,11 @@ $(eval $(call stage_stamp,$(FLOW_DIR)/stamps/6_cts.sha256,$(FLOW_DIR)/5_place.od
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sha256
 	$(call run_stage,cts,6_cts,$(FLOW_SETTINGS_CTS))
 
-$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route.sha256,$(FLOW_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS_ROUTE)))
+# the stage that routing starts from: the clock tree's, or one after it that a layout's rules add
+ROUTE_FROM ?= 6_cts
+$(eval $(call stage_stamp,$(FLOW_DIR)/stamps/7_route.sha256,$(FLOW_DIR)/$(ROUTE_FROM).odb flow/route.tcl $(FLOW_SETTINGS_ROUTE)))
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/7_route.sha256
-	$(call run_stage,route,7_route,$(FLOW_SETTINGS_ROUTE))
+	export ROUTE_FROM=$(ROUTE_FROM); $(call run_stage,route,7_route,$(FLOW_SETTINGS_ROUTE))
 
 # post-route timing repair on extracted parasitics, at the fast corner and then at the slow one,
 # each repair and extraction in a session of its own
@@ -135,6 +137,13 @@ pins: $(BUILD)/eco/flow/final.def
 bumps: $(FLOW_DIR)/1_floorplan.odb
 	tclsh flow/bumps/make_bumps.tcl $$(awk '/^die/ {print $$2, $$4; exit}' $(FLOW_DIR)/reports/floorplan.rpt) >$(BUMP_VIEW)
 
+# A layout with an outline of its own names its floorplan settings, and the slot that its die must fit, for the check.
+FLOORPLAN_CHECK_SETTINGS ?=
+SLOT_WIDTH_UM ?=
+SLOT_HEIGHT_UM ?=
+floorplan_settings_env = $(if $(FLOORPLAN_CHECK_SETTINGS), FLOW_SETTINGS="$(abspath $(FLOORPLAN_CHECK_SETTINGS))")
+floorplan_slot_env = $(if $(SLOT_WIDTH_UM)$(SLOT_HEIGHT_UM), SLOT_WIDTH_UM=$(SLOT_WIDTH_UM) SLOT_HEIGHT_UM=$(SLOT_HEIGHT_UM))
+
 check-floorplan: $(PLACED_DEF)
-	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 SPARE_LIST=$(SPARE_LIST) \
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN=1 SPARE_LIST=$(SPARE_LIST)$(floorplan_settings_env)$(floorplan_slot_env) \
 		$(OPENROAD) scripts/check_floorplan.tcl
