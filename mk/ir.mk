@@ -59,7 +59,7 @@ $(IR_DIR)/window.saif: $(IR_DIR)/window.txt $(IR_DEF) scripts/activity_window.py
 $(IR_DIR)/ir_peak.rpt: $(IR_DIR)/window.saif $(IR_DEF) $(MACRO_POWER_LIBS) $(SDC_FUNC) $(BUMP_VIEW) \
 		scripts/report_ir_peak.tcl flow/settings.tcl $(IR_LIMITS) mk/ir.mk
 	rm -f $@
-	FLOW_ROOT=$(CURDIR) IR_DEF=$(IR_DEF) IR_SAIF=$< IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR) \
+	FLOW_ROOT=$(CURDIR) FLOW_BUMPS=$(abspath $(BUMP_VIEW)) IR_DEF=$(IR_DEF) IR_SAIF=$< IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR) \
 	IR_MACRO_LIBS="$(MACRO_POWER_LIBS)" IR_MACRO_MW="$(ir_macro_mw)" IR_PEAK_FACTOR=$(IR_PEAK_FACTOR) \
 	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_WINDOW="$$(cat $(IR_DIR)/window.txt)" \
 		$(PNR) scripts/report_ir_peak.tcl >$(IR_DIR)/ir_peak.log 2>&1; \

@@ -1,5 +1,17 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 
+# a layout's own settings over these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    if {![file exists $settings_file]} {
+      puts "FAIL input: no settings $settings_file"
+      exit 1
+    }
+    puts "settings $settings_file"
+    source $settings_file
+  }
+}
+
 set def_file $::env(CHECK_DEF)
 set check_scan [expr {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)}]
 set failures 0
@@ -38,6 +50,20 @@ check outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width - $o
     && abs($die_width / $die_height - $aspect_ratio) < 0.02 * $aspect_ratio}] \
   [format "die %.3f x %.3f um from the origin, ratio %.3f (fixed at %.3f x %.3f)" $die_width $die_height \
     [expr {$die_width / $die_height}] $outline_width $outline_height]
+
+# the slot of the die that the block goes into, where one is given
+set slot_width [expr {[info exists ::env(SLOT_WIDTH_UM)] ? $::env(SLOT_WIDTH_UM) : ""}]
+set slot_height [expr {[info exists ::env(SLOT_HEIGHT_UM)] ? $::env(SLOT_HEIGHT_UM) : ""}]
+if {$slot_width ne "" || $slot_height ne ""} {
+  if {![string is double -strict $slot_width] || ![string is double -strict $slot_height]} {
+    puts "FAIL input: slot '$slot_width' x '$slot_height' um, both edges are needed"
+    exit 1
+  }
+  check slot [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] <= round($slot_width * $units)
+      && [$die dy] <= round($slot_height * $units)}] \
+    [format "die %.3f x %.3f um from (%.3f, %.3f), slot %.3f x %.3f um" $die_width $die_height \
+      [um [$die xMin]] [um [$die yMin]] $slot_width $slot_height]
+}
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]

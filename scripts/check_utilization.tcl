@@ -58,6 +58,12 @@ if {$stage eq "floorplan"} {
 }
 puts [format "%-9s %6d cells %7.1f um2, taps %5.1f um2, macros %6.1f um2, core %7.1f um2: utilization %.1f%% (%s)" \
     $stage $cells $cell_area $tap_area $macro_area $core_area $utilization $rule]
+
+# The plan's target replaces the requirement's where the slot fixes the die, and both are reported.
+if {$stage eq "floorplan" && [info exists ::env(REQUIRED_PCT)] && $::env(REQUIRED_PCT) ne ""} {
+    puts [format "start utilization %.2f%% (plan %s%% within %s; the requirement's %s%% sized release 1.x's outline)" \
+        $utilization $::env(TARGET_PCT) $::env(TOLERANCE_PCT) $::env(REQUIRED_PCT)]
+}
 if {!$ok} {
     puts "check_utilization: FAIL"
     exit 1

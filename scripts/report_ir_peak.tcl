@@ -27,6 +27,41 @@ foreach lib [concat $::env(SS_LIBS) $::env(IR_MACRO_LIBS)] {
 }
 read_def $::env(IR_DEF)
 
+# The bump view must be the one made for this die, with one bump in each 50 um square whose centre lies on it.
+set view_die {}
+set view_bumps {}
+set bump_file [open $bump_view]
+while {[gets $bump_file line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    die { set view_die [lrange $words 1 2] }
+    pitch { set view_pitch [lindex $words 1] }
+    VDD - VSS { lappend view_bumps [lrange $words 0 2] }
+  }
+}
+close $bump_file
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {double([$die dx]) / $units}]
+set die_height [expr {double([$die dy]) / $units}]
+if {[llength $view_die] != 2 || ![info exists view_pitch] || abs([lindex $view_die 0] - $die_width) > 0.0005
+    || abs([lindex $view_die 1] - $die_height) > 0.0005} {
+  puts stderr [format "report_ir_peak: bump view %s was made for a die of %s um, the layout's is %.3f x %.3f um" \
+    $bump_view [expr {[llength $view_die] == 2 ? [join $view_die " x "] : "no size"}] $die_width $die_height]
+  exit 1
+}
+set expected_bumps {}
+for {set row 0} {($row + 0.5) * $view_pitch <= $die_height} {incr row} {
+  for {set column 0} {($column + 0.5) * $view_pitch <= $die_width} {incr column} {
+    lappend expected_bumps [list [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $column $row]
+  }
+}
+if {[lsort $view_bumps] ne [lsort $expected_bumps]} {
+  puts stderr "report_ir_peak: bump view $bump_view holds [llength $view_bumps] bumps, the die takes [llength $expected_bumps]"
+  exit 1
+}
+puts "report_ir_peak: bump view $bump_view, [llength $view_bumps] bumps on the die of $die_width x $die_height um"
+
 # parasitics of the routed layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
