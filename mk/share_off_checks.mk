@@ -1,7 +1,8 @@
-# spare check of release 2.3 with the spares that the change uses, from the change stage's own report
+# spare check of release 2.3 with the spares that the change uses, from the change stage's own report, and the
+# clock check with the leaf of CTRL's flop
 SHARE_OFF_USED = $(SHARE_OFF_FLOW_DIR)/reports/share_off_spares.tsv
 SHARE_OFF_MARKED = $(SHARE_OFF_DIR)/checks/spares/marked.tsv
-SHARE_OFF_CHECK_VARS = SPARE_USED=$(SHARE_OFF_USED)
+SHARE_OFF_CHECK_VARS = SPARE_USED=$(SHARE_OFF_USED) CLOCK_REPORT_FLOPS=spare_39_sdfh_1
 
 # the spare list for the block owner, every spare marked free or with its role in the change
 .PHONY: share-off-list share-off-check-spares-selftest

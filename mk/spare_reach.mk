@@ -1,12 +1,15 @@
 # reach of the spares of release 2.2: a spare gate and its route at SS on the router's extraction, and the slack
 # that one spare 20 um away leaves on the tightest paths
-REACH_DIR = $(BUILD)/g$(GRADE)_spares/reach
+REACH_DIR ?= $(BUILD)/g$(GRADE)_spares/reach
 REACH_DEF ?= $(SPARES_FINAL_DEF)
 REACH_SPEF ?= $(SPARES_DIR)/views/$(TOP).spef
 REACH_SPARES ?= $(SPARES_LIST)
+REACH_PLAN ?= $(SPARES_SETTINGS)
+# the rank of the spare flop whose distance from each cell of the control column is reported, none by default
+REACH_FLOPS ?=
 reach_run = REACH_DEF=$(1) REACH_SPEF=$(2) REACH_SDC=$(GRADE_SDC_FUNC) REACH_SPARES=$(REACH_SPARES) \
-	REACH_PLAN=$(SPARES_SETTINGS) REACH_MACRO_LIBS="$(MACRO_POWER_LIBS)" REACH_OUT=$(3) \
-	$(PNR) scripts/spare_reach.tcl >$(3)/spare_reach.log 2>&1
+	REACH_PLAN="$(REACH_PLAN)" REACH_MACRO_LIBS="$(MACRO_POWER_LIBS)" REACH_OUT=$(3) \
+	$(if $(REACH_FLOPS),REACH_FLOPS=$(REACH_FLOPS)) $(PNR) scripts/spare_reach.tcl >$(3)/spare_reach.log 2>&1
 
 # The layout, its parasitics and the spare list are no prerequisites, so that this target never starts the
 # spare stage or the views. A missing file fails the script.

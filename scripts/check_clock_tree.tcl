@@ -273,6 +273,58 @@ if {$flop_total != $flop_count || $macro_total != $macro_count || [llength $miss
     incr faults
 }
 
+# leaf of each named flop
+proc timed_pin {name} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {$pin eq ""} {
+        return ""
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e9 || abs($early) > 1e9} {
+        return ""
+    }
+    return [list [expr {($early + $late) / 2.0}] [get_property $pin slew_max] [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+set report_flops {}
+if {[info exists ::env(CLOCK_REPORT_FLOPS)]} {
+    set report_flops [lmap flop $::env(CLOCK_REPORT_FLOPS) { string map {\\ ""} $flop }]
+}
+foreach flop $report_flops {
+    if {![dict exists $flop_instances $flop]} {
+        puts "check_clock_tree $tag: flop $flop to report is no flop of the layout"
+        incr faults
+        continue
+    }
+    set clock_pins [lmap iterm [[dict get $flop_instances $flop] getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set iterm
+    }]
+    set net [expr {[llength $clock_pins] == 1 ? [[lindex $clock_pins 0] getNet] : "NULL"}]
+    set own [expr {$net eq "NULL" ? "" : [timed_pin "$flop/[[[lindex $clock_pins 0] getMTerm] getName]"]}]
+    if {$own eq "" || [llength [lindex $own 2]] == 0} {
+        puts "check_clock_tree $tag: flop $flop to report has no clock at its clock pin"
+        incr faults
+        continue
+    }
+    lassign $own arrival slew clocks
+    set leaf [string map {\\ ""} [$net getName]]
+    set arrivals {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr sinks
+        set sink [timed_pin "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if {$sink ne ""} {
+            lappend arrivals [lindex $sink 0]
+        }
+    }
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    puts [format "check_clock_tree %s: flop %s on leaf %s (%s), %d sinks (%d timed), arrival %.1f to %.1f ps (spread %.1f), flop %.1f ps, clock pin slew %.1f ps" \
+        $tag $flop $leaf [join $clocks ,] $sinks [llength $arrivals] $least $most [expr {$most - $least}] $arrival $slew]
+}
+
 if {$faults > 0} {
     puts "check_clock_tree $tag: FAIL"
     exit 1

@@ -54,7 +54,7 @@ def show(value):
 
 
 # spare plan
-def read_plan(path):
+def read_settings(path):
     with open_text(path) as handle:
         lines = handle.read().splitlines()
     settings = {}
@@ -85,6 +85,16 @@ def read_plan(path):
         if name in settings:
             raise InputError(f"{path} line {number}: {name} is set twice")
         settings[name] = value
+    return settings
+
+
+# A plan may come in several files, read in order, in which a later setting replaces an earlier one. Names that
+# the check does not use are the flow's own and are left alone.
+def read_plan(paths):
+    settings = {}
+    for path in paths:
+        settings.update(read_settings(path))
+    path = " + ".join(paths)
 
     plan = {}
     for name, kind in PLAN_SETTINGS.items():
@@ -990,7 +1000,7 @@ def main():
     parser = argparse.ArgumentParser(description="check the spare cells of a routed layout against the spare plan")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+")
-    parser.add_argument("--plan")
+    parser.add_argument("--plan", nargs="+", help="settings files of the spare plan, a later one overriding")
     parser.add_argument("--reference")
     parser.add_argument("--out")
     parser.add_argument("--used", help="spares in use by a metal-only change: role, instance, kind, x_um, y_um")

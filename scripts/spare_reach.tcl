@@ -21,11 +21,13 @@ proc fail {message} {
     exit 1
 }
 
-# spare plan
+# spare plan, from one or more settings files in order
 set plan [interp create]
-set plan_file [open $::env(REACH_PLAN)]
-$plan eval [read $plan_file]
-close $plan_file
+foreach plan_path $::env(REACH_PLAN) {
+    set plan_file [open $plan_path]
+    $plan eval [read $plan_file]
+    close $plan_file
+}
 set reach_um [$plan eval {set spare_reach}]
 set route_um [expr {$reach_um * sqrt(2.0)}]
 set masters {}
@@ -669,6 +671,53 @@ set routed [gate_delays]
 gate_fragment $fragments/gates.pin.spef 0
 set unloaded [gate_delays]
 
+# spare flops around the control column's cells
+# Each core logic cell of the layout (spares, tie cells, taps and fill aside) west of the control column's end takes
+# the distance to its REACH_FLOPS-th nearest spare flop, centre to centre, since a change there may need that many.
+if {[info exists ::env(REACH_FLOPS)] && $::env(REACH_FLOPS) ne ""} {
+    set flop_rank $::env(REACH_FLOPS)
+    set control_end [$plan eval {set spare_control_column_end}]
+    proc centre_um {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    }
+    set flop_points {}
+    dict for {kind entries} $spares {
+        foreach entry $entries {
+            set inst [$block findInst [lindex $entry 0]]
+            if {$inst eq "NULL"} {
+                fail "[lindex $entry 0] of the spare list is not in $::env(REACH_DEF)"
+            }
+            if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+                lappend flop_points [centre_um $inst]
+            }
+        }
+    }
+    if {![string is integer -strict $flop_rank] || $flop_rank < 1 || $flop_rank > [llength $flop_points]} {
+        fail "REACH_FLOPS $flop_rank is not a count from 1 to the [llength $flop_points] spare flops of the list"
+    }
+    set distances {}
+    set farthest {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {BLOCK CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}} continue
+        if {[regexp {^spare_\d+_} [$inst getName]]} continue
+        lassign [centre_um $inst] x y
+        if {$x >= $control_end} continue
+        set nth [lindex [lsort -real [lmap point $flop_points {
+            expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}
+        }]] $flop_rank-1]
+        lappend distances $nth
+        if {$farthest eq "" || $nth > [lindex $farthest 0]} {
+            set farthest [list $nth [string map {\\ {}} [$inst getName]] [$master getName] $x $y]
+        }
+    }
+    if {![llength $distances]} {
+        fail "no core logic cell west of $control_end um"
+    }
+    set beyond [llength [lmap distance $distances { if {$distance <= $reach_um} continue; set distance }]]
+}
+
 # report
 set report [open $out/spare_reach.txt w]
 proc say {text} {
@@ -731,5 +780,13 @@ foreach area [dict keys $tight] {
     lassign [dict get $tight $area] slack start end_name
     set same [dict get $timed_ends $end_name]
     puts $report "$area: $start -> $end_name[expr {$same ne $area ? ", the path of $same" : ""}]"
+}
+
+if {[info exists flop_rank]} {
+    lassign $farthest worst name master x y
+    puts $report ""
+    say [format "flops: %d core logic cells west of %.3f um, %d spare flops; spare flop %d at most %.2f um (cell %s, %s,\
+        at (%.3f, %.3f)), median %.2f um, %d cells beyond %.1f um" [llength $distances] $control_end [llength $flop_points] \
+        $flop_rank $worst $name $master $x $y [median $distances] $beyond $reach_um]
 }
 close $report
