@@ -65,6 +65,11 @@ CELL_MODELS = $(BUILD)/cells/asap7_cells.v
 SLVT_LIMIT_PCT = 35
 START_UTILIZATION_PCT = 54
 UTILIZATION_LIMIT_PCT = 75
+# A layout whose slot fixes the die is held to its plan's starting utilization instead, and the check reports the
+# requirement's beside it.
+UTILIZATION_TARGET_PCT ?= $(START_UTILIZATION_PCT)
+UTILIZATION_REQUIRED_PCT ?=
+utilization_required_env = $(if $(UTILIZATION_REQUIRED_PCT), REQUIRED_PCT=$(UTILIZATION_REQUIRED_PCT))
 CLOCK_SKEW_LIMIT_PCT = 5
 CLOCK_LATENCY_LIMIT_PCT = 50
 MACRO_CLOCK_OFFSET_LIMIT_PCT = 10
@@ -146,7 +151,7 @@ UTILIZATION_STAGES = floorplan=$(SCAN_DEF) placed=$(PLACED_DEF) $(if $(UTILIZATI
 
 check-utilization: $(SCAN_DEF) $(PLACED_DEF) $(if $(UTILIZATION_FINAL),$(FINAL_DEF))
 	for stage in $(UTILIZATION_STAGES); do \
-		CHECK_STAGE=$${stage%%=*} CHECK_DEF=$${stage#*=} TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=1 \
+		CHECK_STAGE=$${stage%%=*} CHECK_DEF=$${stage#*=} TARGET_PCT=$(UTILIZATION_TARGET_PCT) TOLERANCE_PCT=1$(utilization_required_env) \
 			LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) $(OPENROAD) scripts/check_utilization.tcl | grep -E "utilization" || exit 1; \
 	done
 
@@ -156,14 +161,16 @@ check-utilization-final:
 check-placed: $(PLACED_DEF)
 	FLOW_ROOT=$(CURDIR) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_placed.tcl
 
-# skew, insertion delay and slew of every clock, at every corner and mode, on the routed layout
+# skew, insertion delay and slew of every clock, at every corner and mode, on the routed layout, and the leaf of
+# each flop named in CLOCK_REPORT_FLOPS
+CLOCK_REPORT_FLOPS ?=
 check-clocks: $(FINAL_DEF) $(VIEW_DIR)/$(TOP).spef $(SPARE_LIST)
 	for corner in SS TT FF; do \
 		for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 			SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) LATENCY_LIMIT_PCT=$(CLOCK_LATENCY_LIMIT_PCT) \
 			MACRO_OFFSET_LIMIT_PCT=$(MACRO_CLOCK_OFFSET_LIMIT_PCT) REQUIRE_CLOCK_SLEW_LIMIT=$(REQUIRE_CLOCK_SLEW_LIMIT) \
-			SPARE_LIST=$(SPARE_LIST) \
+			SPARE_LIST=$(SPARE_LIST) CLOCK_REPORT_FLOPS='$(CLOCK_REPORT_FLOPS)' \
 			$(OPENROAD) scripts/check_clock_tree.tcl | grep -E "^(core|fabric)_clk|check_clock_tree" || exit 1; \
 		done; \
 	done
@@ -208,28 +215,30 @@ views: $(VIEW_GDS) $(VIEW_DIR)/$(TOP).spef
 # sign-off: every result from a clean checkout to GDS, then the command, the own checks, the hand-off
 # views and their read-back, and the drop report at 1.25 times peak; then the same for release 1.1, the
 # change on the release 1.0 layout, for release 2.0, the 1.2 GHz speed grade, for release 2.1, the grade
-# with clock gates, for release 2.2, release 2.1 with spare cells, and for release 2.3, the change in release 2.2's
-# metal layers
+# with clock gates, for release 2.2, release 2.1 with spare cells, for release 2.3, the change in release 2.2's
+# metal layers, and for release 3.0, release 2.3's function in the next die's slot
 LAYOUT_CHECKS = check-vt check-utilization-final check-placed check-clocks check-scan check-xprop check-floorplan \
 	views check-views ir-report
 
-# The releases' chains run side by side, three at a time at their own thread counts: 1.0 then 1.1, 2.0, and 2.1
-# then 2.2 and 2.3. The later releases' pin checks read release 1.1's layout and views, so their checks wait for it. Files
-# that every chain reads are made first, so that no two chains write one file.
-SIGNOFF_JOBS = signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
+# The releases' chains run side by side, four at a time at their own thread counts: 1.0 then 1.1, 2.0, 2.1
+# then 2.2 and 2.3, and 3.0. The later releases' pin checks read release 1.1's layout and views, so their checks wait for it.
+# Files that every chain reads are made first, so that no two chains write one file: release 3.0's sign-off holds its pin
+# order to release 2.3's layout, which is laid out before the chains start.
+SIGNOFF_JOBS = signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-3.0
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source grade-source low-power-source share-off-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory share-off-layout
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(SIGNOFF_JOBS)
 	test ! -d $(SIGNOFF_STATUS) || { cat $(SIGNOFF_STATUS)/*; exit 1; }
 
 # $(call signoff_step,TARGET): a failed step is written down and the chain goes on; each step runs its own
 # rules one at a time, as they were written to run
 signoff_step = $(MAKE) -j 1 --no-print-directory $(1) || { mkdir -p $(SIGNOFF_STATUS); echo "FAILED: $(1)" | tee $(SIGNOFF_STATUS)/$(1); }
 
-.PHONY: $(SIGNOFF_JOBS) signoff-2.0-layout signoff-2.1-layout signoff-2.2-layout signoff-2.3-layout
+.PHONY: $(SIGNOFF_JOBS) signoff-2.0-layout signoff-2.1-layout signoff-2.2-layout signoff-2.3-layout signoff-3.0-layout
 signoff-1.0:
 	$(call signoff_step,signoff-release)
 
@@ -260,6 +269,12 @@ signoff-2.3-layout: signoff-2.2-layout
 
 signoff-2.3: signoff-2.3-layout signoff-2.2
 	$(call signoff_step,share-off-checks)
+
+signoff-3.0-layout:
+	$(call signoff_step,compact-signoff)
+
+signoff-3.0: signoff-3.0-layout
+	$(call signoff_step,compact-checks)
 
 signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF)
@@ -303,9 +318,13 @@ define ci_group
 endef
 
 # Release 2.3's steps read only its patched sources, so they run beside the others, after the sources and
-# libraries that both read are made.
+# libraries that both read are made. Release 3.0's steps read the same sources, with a synthesis and layout of
+# their own, and run beside them too.
 CI_SHARE_OFF_STEPS = share-off-front share-off-model share-off-bench-on-2.2
 CI_SHARE_OFF_LOG = $(BUILD)/ci_share_off.log
+CI_COMPACT_STEPS = compact-front compact-synth compact-check-vt-synth compact-equiv-synth
+CI_COMPACT_PLACED_STEPS = compact-equiv-place compact-early compact-ci-check-floorplan compact-ci-check-utilization
+CI_COMPACT_LOG = $(BUILD)/ci_compact.log
 
 ci:
 	@mkdir -p $(BUILD)
@@ -313,6 +332,7 @@ ci:
 		>$(BUILD)/ci_sources.log 2>&1 || { cat $(BUILD)/ci_sources.log; echo "0 passed, 1 failed"; exit 1; }
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-share-off >$(CI_SHARE_OFF_LOG) 2>&1 & share_off=$$!; \
+	$(MAKE) --no-print-directory ci-compact >$(CI_COMPACT_LOG) 2>&1 & compact=$$!; \
 	$(call ci_group,$(CI_STEPS),ci-place,$(CI_PLACED_STEPS)); \
 	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
 	$(call ci_group,$(CI_LOW_POWER_STEPS),low-power-ci-place,$(CI_LOW_POWER_PLACED_STEPS)); \
@@ -320,6 +340,11 @@ ci:
 	cat $(CI_SHARE_OFF_LOG); \
 	counts=$$(grep -E "^ci-share-off: [0-9]+ passed, [0-9]+ failed$$" $(CI_SHARE_OFF_LOG)) \
 		|| { counts="ci-share-off: 0 passed, 1 failed"; echo "FAILED: ci-share-off ended without its counts"; }; \
+	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
+	wait $$compact; \
+	cat $(CI_COMPACT_LOG); \
+	counts=$$(grep -E "^ci-compact: [0-9]+ passed, [0-9]+ failed$$" $(CI_COMPACT_LOG)) \
+		|| { counts="ci-compact: 0 passed, 1 failed"; echo "FAILED: ci-compact ended without its counts"; }; \
 	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -333,6 +358,14 @@ ci-share-off:
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "ci-share-off: $$passed passed, $$failed failed"
+
+# release 3.0: its sources, synthesis and equivalence, its layout through placement with the early sign-off,
+# and the floorplan and utilization checks on that placement
+.PHONY: ci-compact
+ci-compact:
+	@passed=0; failed=0; \
+	$(call ci_group,$(CI_COMPACT_STEPS),compact-ci-place,$(CI_COMPACT_PLACED_STEPS)); \
+	echo "ci-compact: $$passed passed, $$failed failed"
 
 .PHONY: ci-front ci-place ci-scan ci-scan-spare-selftest ci-xprop ci-pins-selftest
 ci-front: $(MACRO_POWER_LIBS)

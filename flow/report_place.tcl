@@ -50,4 +50,4 @@ foreach unit [lsort [dict keys $units]] {
 close $by_unit
 
 # congestion from a trial global route
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt

@@ -120,6 +120,16 @@ $(FINAL_GDS): $(FLOW_DIR)/stamps/final_gds.sha256
 		-rd tech_file=$(FLOW_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_DIR)/logs/gds.log 2>&1 \
 		|| { tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
+# timing, endpoints under the limit by unit and congestion per layer of a stage before routing, to judge a layout
+REPORT_STAGE ?= 5_place
+
+.PHONY: report-place
+report-place: $(FLOW_DIR)/$(REPORT_STAGE).odb
+	export REPORT_STAGE=$(REPORT_STAGE); $(call run_stage,report_place,report_$(REPORT_STAGE),$(FLOW_SETTINGS_ROUTE))
+	cat $(FLOW_DIR)/reports/$(REPORT_STAGE)/summary.rpt
+	grep -A12 "Final congestion report" $(FLOW_DIR)/logs/report_$(REPORT_STAGE).log
+	grep "GRT-9011" $(FLOW_DIR)/logs/report_$(REPORT_STAGE).log
+
 # pictures for the README
 picture: $(FLOW_DIR)/reports/layout.png
 

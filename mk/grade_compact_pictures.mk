@@ -1,7 +1,5 @@
 # (named after grade_compact.mk, whose COMPACT_ names the rules below use)
 # release 3.0's floorplan beside release 2.3's, and the placement density of release 3.0 and release 2.1
-COMPACT_SLOT_WIDTH_UM ?= 186
-COMPACT_SLOT_HEIGHT_UM ?= 93
 COMPACT_DENSITY_DIR = $(COMPACT_DIR)/checks/density
 LOW_POWER_DENSITY_DIR = $(LOW_POWER_DIR)/checks/density
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
