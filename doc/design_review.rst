@@ -19,7 +19,11 @@ the plan's section on spare cells in the base layers of the grade (release
 Rows MR-1 to MR-5 come from a reading of the plan's section on the
 metal-only change that turns fetch sharing off (release 2.3). Rows MR-6 to
 MR-10 answer, from the change's runs, the points that this reading did not
-reach, and rows MR-11 to MR-13 are findings of those runs.
+reach, and rows MR-11 to MR-13 are findings of those runs. Rows CR-1 to CR-8
+come from a reading of the plan's section on the area recovery of the grade
+(release 3.0) against the requirements, the locked limits and the
+floorplan, grid, bump, clock-tree, spare and check scripts of the built
+releases, and rows CR-9 to CR-11 are findings of release 3.0's runs.
 The clock-gating patch of release 2.1 has a review of its own, in the last
 section.
 
@@ -557,6 +561,127 @@ section.
      - Run record Sharing switch: the change on release 2.2's layout. A
        ``make signoff`` from a clean checkout, which must rebuild
        releases 2.1 and 2.2 bit for bit beside release 2.3.
+   * - CR-1
+     - Spares placed before the clock tree: the tree stage removes every
+       buffer and inverter whose output drives nothing, so about 540 spare
+       BUFx2 and INVx1 cells would be deleted, or the stage would stop on
+       their dont_touch.
+     - serious
+     - The spares go in as a stage of their own after the clock tree
+       (``6_spares``), on free sites found by query, fixed and
+       dont_touch, with no cell of the design moved. Routing starts from
+       that stage and routes their tie nets with the design.
+     - The spare check on the routed layout: 2,220 spares in 58 clusters,
+       every planned spare present, inputs on tie nets, outputs open (run
+       record Area recovery: sign-off and checks).
+   * - CR-2
+     - Release 2.x's 18 um row-buffer channels and 24 um accumulator
+       channel in a core 11.9 um narrower leave 7.4 um between the
+       order-queue macro and the row buffer. The 14 um rule blocks that
+       gap, so the request FIFO's rows vanish and the 55 ``rq_`` pins fall
+       back under the order-queue macro.
+     - serious
+     - The channels go to the plan's minimums, 14 um for the row buffer
+       and 20 um for the accumulator, which leaves a gap of 19.2 um beside
+       the order queue. The 264 ``rr_`` pins still fit across the two
+       row-buffer channels on M5 and M7.
+     - The floorplan check (channels 14.03, 14.03 and 20.02 um, pin sides,
+       keep-outs) and the placement trial's density map (run record Area
+       recovery: floorplan and placement).
+   * - CR-3
+     - The starting utilization (5,489 + 4,538) / 16,088 um2 is 62.3%,
+       against the requirement's 54% and the utilization check's 54 within
+       1, so the check would fail on every compact build.
+     - serious
+     - The slot fixes the die, so the 54% that sized release 1.x's outline
+       does not apply to release 3.0. Its starting utilization is the
+       plan's derived 62.2%, held within 1 point and reported beside 54%.
+     - The utilization check of release 3.0 (62.33%) and its self-test
+       with 54% as target. The README's targets table.
+   * - CR-4
+     - A die area of at most 17,300 um2 would exceed 186 x 93 = 17,298 um2
+       and cannot hold the edges: a die of 186.516 x 92.61 um passes while
+       0.5 um wider than the slot. The floorplan check read release 1.x's
+       outline from the common settings and would fail on any compact die.
+     - serious
+     - The limit is 17,298 um2, and the floorplan check reads the compact
+       outline from the layout's own settings and holds each edge to the
+       slot from the origin.
+     - ``goals`` in the sign-off (17,273 um2). The floorplan check in CI
+       on the compact placement, and its self-test with a die one site
+       wider, one row taller and one site off the origin.
+   * - CR-5
+     - The spare check's reference layout defaulted to release 2.1's
+       ``final.def``, so its tiles, clusters and reach would be release
+       2.1's and not release 3.0's.
+     - serious
+     - The spare check takes release 3.0's own database before the spares
+       (``6_cts.def``) as reference, and the control column's east edge at
+       61.992 um, a third of the new die.
+     - The spare check (43 tiles, 15 in the control column) and its
+       self-test on release 3.0's layout.
+   * - CR-6
+     - A core of 181.68 x 88.68 um lies off the site and row grid (3,364.4
+       sites, 328.4 rows).
+     - minor
+     - The core is 3,364 sites by 328 rows (181.656 x 88.56 um) in a die of
+       3,444 sites by 344 rows (185.976 x 92.88 um).
+     - The floorplan check (outline, core on the grid).
+   * - CR-7
+     - The lane region under the banks is about 40 um high, not 38 (46.0 in
+       release 2.x), and cannot widen toward the row buffer, whose east
+       halo ends at bank 0's west edge.
+     - minor
+     - About 88 x 40 um, from the banks' foot at 43.92 um and the row
+       buffer's east edge at 95.3 um.
+     - The placement trial's density map (lanes 54.1% of their free rows).
+   * - CR-8
+     - The rows outside the macros, halos and blocked gaps (about
+       10,240 um2) fill to about 62% with release 2.3's 6,337 um2 of cells,
+       not 60%.
+     - minor
+     - Corrected in the plan.
+     - The density map's free rows (10,320 um2) and the utilization
+       check's final figure (68.2%).
+   * - CR-9
+     - The project's path report and the hand-off timing report read the
+       port budgets' reference register through the sign-off helper that
+       picks the register whose clock arrival is nearest the mean. Under
+       the router's own timer the helper takes a fallback that also counts
+       the SRAM clock pins, so it picks another register than the sign-off
+       run does. On release 2.3 the report read ``po_ready`` to
+       ``u_output.held[2]`` 3.9 ps lower than the sign-off (+34.2 against
+       +38.1 ps), and the 2.7 ps loss from release 2.2 that its record gave
+       to a rerouted reset net is that choice alone.
+     - minor
+     - The reports err on the low side, so they hide no miss. The
+       figures stand as recorded, and the records name the cause.
+     - Run record Area recovery: sign-off and checks, the path compared
+       term by term in both analyses on releases 2.3 and 3.0.
+   * - CR-10
+     - A change to a layout script shared by every release (the floorplan
+       stage's pin order view, the route stage's start, the spare stage's
+       options) redoes the stages that read it in every build folder.
+     - minor
+     - Each new behaviour stands behind a setting or variable whose default
+       keeps the released path, and ``make signoff`` from a clean checkout
+       rebuilds every release.
+     - Release 2.1's stages rebuilt locally with the changed scripts gave
+       ``final.def`` 6ecceee4aafc7180 again. The release run of ``make
+       signoff``.
+   * - CR-11
+     - A run of release 2.1's utilization check, made to keep its report
+       for comparison with the changed script, lost the quoting of release
+       2.1's settings lists, so make laid release 2.1's stages from the
+       clock tree to the end out again with the floorplan settings alone,
+       in release 2.1's own folder.
+     - minor
+     - Release 2.1 was laid out again by its own rules to the same
+       ``final.def`` (6ecceee4aafc7180) and ``final.odb``, and the checks
+       of release 3.0 hold its layout files with ``-o`` so that no check
+       starts a layout run.
+     - The release run of ``make signoff``, which rebuilds release 2.1 bit
+       for bit.
 
 Review of the clock-gating patch
 ================================

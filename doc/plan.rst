@@ -2552,6 +2552,246 @@ so these checks end the existing sharing run rather than form a run of
 their own. The run must fail on release 2.2's RTL at its first CTRL
 access.
 
+Area recovery of the grade: a smaller outline
+=============================================
+
+The buffer's next die gives each of its four engines a slot of 186 x 93 um,
+12% less than the 198.18 x 99.09 um of releases 1.0 to 2.3, on the same
+50 um bump checkerboard. Release 3.0 is release 2.3's function laid out
+anew in that slot: the same RTL (release 2.1's patched sources with the
+CTRL patch, so CTRL is now synthesized in standard cells and its flop is a
+scan flop in a chain), the same bench, clocks, port budgets, margins and
+power goal, and spare cells as release 2.2 carries them. Nothing of release
+2.3's layout is kept but the ports' edges and their order along each edge.
+The layout is built in ``build/g1200_compact`` by ``make compact-<target>``
+(``compact-final``, ``compact-signoff``, ``compact-checks``), with the
+settings in ``flow/settings_1200_compact/`` over the grade's and release
+2.1's, and the configuration ``signoff/cavally_egr_1200_compact.toml``,
+whose limits are release 2.1's with a die area of at most 17,298 um2.
+
+Outline
+-------
+
+The slot fixes the die, and the starting utilization follows from it. The
+die is the largest on the site and row grid within the slot, 3,444 sites by
+344 rows (185.976 x 92.88 um, 17,273 um2, ratio 2.002). With release 1.x's
+core margin of 8 rows (2.16 um), the core is 3,364 sites by 328 rows
+(181.656 x 88.56 um, 16,087.5 um2), 11.9 um narrower and 10.5 um lower than
+release 2.x's.
+
+Release 2.3's scan netlist holds 5,489.4 um2 of standard cells (release
+2.1's 5,478.4 um2 and CTRL), so with the 4,538.0 um2 of macros the starting
+utilization is 62.3%, against 54.5% in release 2.x. The requirement's 54% sized release 1.x's outline, and a slot
+that fixes the die leaves no such choice, so release 3.0's utilization
+check holds the start to this plan's 62.2% within 1 point and reports the
+requirement's figure beside it. The floorplan check reads the outline from
+the compact settings and holds each edge to the slot, since the sign-off
+command counts the die's area alone.
+
+Regions
+-------
+
+The data flow is release 1.x's, so the arrangement of the macros is kept,
+but their places are derived again for the smaller core rather than scaled.
+Release 2.x's 18 um row-buffer channels and 24 um accumulator channel would
+leave 7.4 um between the order-queue macro and the row buffer, which the
+14 um rule blocks, so the request FIFO would lose its rows and the ``rq_``
+pins their place. The channels therefore go to the minimums of the plan's
+floorplan, 14 um for the row buffer and 20 um for the accumulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Release 3.0 (um)
+     - Release 2.x (um)
+   * - Accumulator banks, north-east
+     - x 97.27 to 183.79, y 43.92 to 90.72
+     - x 105.48 to 195.98, y 50.11 to 96.91
+   * - Accumulator channel
+     - 20.02
+     - 24.00
+   * - Row buffer, south
+     - x 29.81 to 95.26, y 2.16 to 35.76
+     - x 30.00 to 103.47, y 2.16 to 35.76
+   * - Row-buffer channels
+     - 14.03 and 14.03
+     - 18.01 and 18.01
+   * - Gap beside the order queue (request FIFO)
+     - 19.2
+     - 19.4
+   * - Lanes, under the banks and east of the row buffer
+     - about 87 x 40
+     - about 91 x 46
+   * - Descriptor, under the ``lk_`` pins
+     - x 29.01, y 79.49
+     - x 31.03, y 85.73
+
+The lanes keep the south-east region under the banks, now about 40 um high
+against 46 um, and cannot widen toward the row buffer, whose east halo ends
+at bank 0's west edge. Outside the macros, their 2 um halos and the blocked
+gaps, 10,320 um2 of rows remain (12,605 um2 in release 2.1), which the
+placed cells fill to 56.2% (45.6%).
+
+Pins
+----
+
+The ports stand on release 1.1's edges and in its order along each edge,
+and are placed afresh for the new regions. The floorplan takes release
+1.1's pin view as an order view (``pin_order_view``): the pin placer places
+each region's ports, with its layers and spacing, and the ports of the
+region then take those places in the view's order along the edge. The
+stage stops if any edge's order differs from the view's. The ``lk_`` pins
+lie over the west third (2.16 to 61.99 um), the ``po_`` pins over the
+accumulator (97.27 to 183.82 um), the ``rq_`` pins under the request FIFO
+(10.57 to 29.83 um) and the 264 ``rr_`` pins under the two row-buffer
+channels (38.19 to 52.19 and 72.91 to 86.91 um) on M5 and M7, so that each
+256-bit flow still crosses the block in one column and crosses no macro.
+The west edge holds the AHB, clock, reset and scan ports.
+
+Release 3.0 has a block view of its own, so the pin check against release
+1.1 does not apply. The sign-off's ``[frozen]`` table holds the ports and
+their edges and order to release 2.3's layout, and the floorplan check
+holds each port group to its edge and region.
+
+Bumps and grid
+--------------
+
+The bump view is made again from the die by ``make compact-bumps``
+(``flow/bumps/cavally_egr_compact.bumps``). Each 50 um square whose centre
+lies on the die holds one bump, which gives the same 8 bumps at x = 25, 75,
+125 and 175 um and y = 25 and 75 um, and the grid is fed from that view
+alone. The drop report reads the same view and stops on a view made for
+another die. The grid keeps release 2.x's structure. The plan allowed the
+M5 to M7 straps in the flows' channels to be thinned where the drop
+report shows room, the first row-buffer channel last, but the layout
+routed with no overflow on the full grid, so none was thinned.
+
+Spares
+------
+
+The spares follow release 2.2's plan: one cluster of 29 gates and flops in
+every 20 um tile that holds standard cells, two in each tile of the control
+column, whose east edge is a third of the die (61.992 um). In a new layout
+they go in with the design, as a stage of their own after the clock tree
+(``6_spares``), because the tree stage removes every buffer and inverter
+whose output drives nothing. Each cluster is placed on the free sites
+nearest its tile's centre, found by query, and held fixed and dont_touch,
+so that the post-route repair and the router work around them, and no cell
+of the design moves. Their flops' clock pins are tied and they stay outside
+the eight chains. The tie nets are routed with the design.
+
+Of the 50 tiles, 43 hold standard cells, 15 of them in the control column,
+so there are 58 clusters, 1,682 gates and flops and 538 tie cells. The
+spare check takes release 3.0's own database before the spares
+(``6_cts.def``) as its reference for tiles, clusters and reach.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Floorplan
+     - ``outline_width``, ``outline_height``
+     - The slot's die on the site and row grid.
+   * - Floorplan
+     - ``row_buffer_channel 14``, ``accumulator_channel 20``
+     - The request FIFO keeps a gap of 19.2 um beside the order queue.
+   * - Floorplan
+     - ``pin_order_view``, release 1.1's pins
+     - The same edges and order, placed for the new regions.
+   * - Grid
+     - ``bump_view``, the compact view
+     - The same 8 bumps, made from the new die.
+   * - Spares
+     - ``spare_stage 6_spares``, ``spare_status FIRM``, ``spare_fill 0``,
+       ``spare_control_column_end 61.992``
+     - Spares after the clock tree, fixed, with fill at the end of the
+       flow.
+
+Placement, the clock tree, routing and the post-route repair keep the
+grade's and release 2.1's settings. The placement density of 0.62 holds,
+since the placed cells fill 56.2% of the free rows and no 10 um bin
+passes 80%.
+
+Results
+-------
+
+The figures come from the sign-off command on release 3.0's layout (run
+record Area recovery: sign-off and checks), and the hand-off figures from
+``make compact-checks`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Sign-off
+     - Own checks, hand-off
+   * - Die
+     - within 186 x 93 um
+     - 17,273.5 um2
+     - 185.976 x 92.88 um
+   * - Power at the workload
+     - at most 32.4 mW
+     - 31.59 mW
+     -
+   * - Setup, ``func`` at SS
+     - at least +15 ps
+     - +23.4 ps
+     - +13.3 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +13.5 ps
+     - +13.5 ps
+   * - Hold at SS, both modes
+     - at least +5 ps
+     - +33.4 ps
+     - +33.3 ps
+   * - North inputs, setup at SS / hold at FF
+     - +15 / +5 ps
+     -
+     - +23.1 / +22.7 ps
+   * - North outputs, setup at SS
+     - +15 ps
+     -
+     - +43.6 ps
+   * - Clock skew at SS, worst tree pin
+     - 41.6 ps, 80 ps
+     -
+     - 35.2 ps, 77.6 ps
+   * - Utilization, floorplan / placed / final
+     - 62.2% within 1 / at most 75%
+     -
+     - 62.3%, 64.2%, 68.2%
+   * - SLVT share
+     - at most 35%
+     -
+     - 3.8%
+   * - Drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     -
+     - 1.66% / 2.27%
+   * - Cycles per lookup, latency
+     - 8.0, 16 cycles
+     - 7.999, 12 cycles
+     -
+
+The first layout met every margin, so no second attempt was made. Setup
+is 12.5 ps below release 2.3's, and the worst path now runs from the row
+buffer's grouped data into lane 0's alignment across the lane region,
+which is lower and fuller than release 2.x's. The drop on VSS rose from
+1.92% to 2.27% at about the same power. Its worst points are the
+row-buffer SRAM clock buffers in the first row-buffer channel, where the
+plan kept the straps at full width.
+
 RTL freeze
 ==========
 

@@ -65,7 +65,10 @@ reach, 728 with the loads of the reset and scan enable nets, on release
       84.58    87.00  u_dup_filter.group_index[84]$_DFF_P_/QN -> u_dup_filter.shareable[8]$_SDFF_PP0_/D
 
 ``u_output.held[2]`` lost 2.7 ps because one of the changed reset nets,
-which reaches its D logic, was routed again. CTRL's D has +109.5 ps at SS from
+which reaches its D logic, was routed again. That was corrected later: the
+loss is a change of the port budgets' reference register, and the path
+itself did not change (run record Register CTRL in metal: sign-off of
+release 2.3). CTRL's D has +109.5 ps at SS from
 ``request_address[2]``, and its QN reaches the SI of ``response_valid``
 with +43.2 ps of hold at FF. No endpoint came near the margins, so no hold
 buffer was needed.
@@ -123,7 +126,8 @@ The sign-off's own drop check, with ideal supplies at the M9 pins, read
 The path report reads +34.20 ps at ``u_output.held[2]``, under the
 sign-off's worst setup of +35.909 ps at SS, so the two analyses differ on
 that input path by at least 1.7 ps. The difference has not been
-explained.
+explained here (it is explained in run record Register CTRL in metal:
+sign-off of release 2.3).
 
 Own checks
 ----------

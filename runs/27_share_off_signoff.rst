@@ -99,6 +99,21 @@ project's constraints, while the sign-off command applies its own port
 budgets, so the two worst figures need not agree. Both are above the
 +15 ps margin. Where the 2.7 ps on that path went was not traced.
 
+Correction, from the comparison in the run record Area recovery: sign-off
+and checks. Both analyses read the same SDC, and the port budgets count
+from the clock pin of the register whose arrival is nearest the mean. The
+path report runs under the router's timer, where the helper that picks
+that register takes a fallback branch that also counts the SRAM clock
+pins, so it picks ``u_dup_filter.count[72]`` (late arrival 294.37 ps)
+where the sign-off picks ``u_output.tail[1]`` (290.34 ps). That 4.03 ps of
+launch is the whole difference: the sign-off times this path at
++38.10 ps, and the project's script run under OpenROAD gives the same
+figure. On release 2.2 the report's register was
+``u_output.u_entry[6].low[5]``, so the 2.7 ps that run record Sharing
+switch: the change on release 2.2's layout puts down to a rerouted reset
+net is the change of reference register alone. The data path and capture
+clock of this path are the same in both releases.
+
 Not checked here: the sign-off's DRC deck ran on 40 of the die's 200
 windows, as for every release; the SRAM views are typical only.
 

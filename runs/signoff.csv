@@ -33,6 +33,23 @@ cavally_egr-1200,setup_slack_ns,0.035309
 cavally_egr-1200,synth_cells,31859
 cavally_egr-1200,timed_endpoints,36698
 cavally_egr-1200,wire_length_um,253344
+cavally_egr-1200-compact,bench_latency_cycles,12
+cavally_egr-1200-compact,bench_row_cycles,7.999
+cavally_egr-1200-compact,bench_sustained_end_ns,54840.1
+cavally_egr-1200-compact,bench_sustained_start_ns,1477.4
+cavally_egr-1200-compact,cell_area_um2,6361.43
+cavally_egr-1200-compact,core_area_um2,16087.5
+cavally_egr-1200-compact,die_area_um2,17273.5
+cavally_egr-1200-compact,excepted_endpoints,400
+cavally_egr-1200-compact,exceptions,16
+cavally_egr-1200-compact,hold_slack_ns,0.013506
+cavally_egr-1200-compact,max_delays_ns,10.833
+cavally_egr-1200-compact,period_ns,0.833
+cavally_egr-1200-compact,power_mw,31.5915
+cavally_egr-1200-compact,setup_slack_ns,0.02342
+cavally_egr-1200-compact,synth_cells,32179
+cavally_egr-1200-compact,timed_endpoints,37008
+cavally_egr-1200-compact,wire_length_um,251998
 cavally_egr-1200-low-power,bench_latency_cycles,12
 cavally_egr-1200-low-power,bench_row_cycles,7.999
 cavally_egr-1200-low-power,bench_sustained_end_ns,54840.1
