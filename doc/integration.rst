@@ -16,13 +16,13 @@ figure names another run, it comes from the signed-off layout, which the
 flow of commit 594ffb4 builds (``final.def`` SHA-256 5ad15166442fec27),
 and from the sign-off run on it.
 
-These notes serve releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3. Release 2.0,
-the 1.2 GHz speed grade, release 2.1, the grade with its power recovered,
-release 2.2, release 2.1 with spare cells, and release 2.3, release 2.2
-with a register that turns fetch sharing off, have sections of their own
-below. Release 1.1 adds
-ERR_STATUS bit 5 and keeps the ports, pins, outline, grid, clock tree and
-budgets of release 1.0. Its views come from ``make eco-checks``, and its
+These notes serve releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0. Release
+2.0, the 1.2 GHz speed grade, release 2.1, the grade with its power
+recovered, release 2.2, release 2.1 with spare cells, release 2.3, release
+2.2 with a register that turns fetch sharing off, and release 3.0, release
+2.3's function in a smaller outline, have sections of their own below.
+Release 1.1 adds ERR_STATUS bit 5 and keeps the ports, pins, outline, grid,
+clock tree and budgets of release 1.0. Its views come from ``make eco-checks``, and its
 figures differ from those here by the amounts that the release notes give
 (hold at FF +10.16 ps in place of +9.30 ps, 17 more cells).
 
@@ -808,6 +808,156 @@ loads, the reset pins of the ``shareable`` flags that moved. ``_28963_``
 and its driver, the AND3x1 ``_52139_``, lost the decode pin that now
 admits word 0x017. ``spare_tie_39_1`` and its tie cell lost the inputs of
 the CTRL flop.
+
+Area recovery of the grade (release 3.0)
+========================================
+
+Release 3.0 is release 2.3's function laid out anew in the slot of
+186 x 93 um that the buffer's next die gives each engine. Its ports, their
+edges and their order along each edge, the budgets at the ports, the
+register map with CTRL, the resets, the clocks and the clock-path limit
+are release 2.3's, and so are the places of the 8 bumps. A chip top that
+takes release 3.0 in place of release 2.3 must change the outline, the pin
+places, the block view, the bump view, the timing views and the spare
+list, as below. Its views come from ``make compact-views`` into
+``build/g1200_compact/views``, with the same names as release 2.3's, and
+read back in all 12 steps.
+
+Outline and pins
+----------------
+
+The die is 185.976 x 92.88 um (17,273.5 um2) with its origin at (0, 0), so
+every edge lies within the slot. The core is 181.656 x 88.56 um, 2.16 um
+inside each edge. The 776 ports stand on release 1.1's edges and in its
+order along each edge, and the pin placer gave each group new places
+within its region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 28 18
+
+   * - Ports
+     - Edge
+     - Pins
+     - Region along the edge (um)
+     - Layers
+   * - ``lk_``
+     - north
+     - 66
+     - 2.16 to 61.99
+     - M5, M7
+   * - ``po_``
+     - north
+     - 263
+     - 97.27 to 183.82
+     - M5, M7
+   * - ``rq_``
+     - south
+     - 55
+     - 10.57 to 29.83
+     - M5, M7
+   * - ``rr_``
+     - south
+     - 264
+     - 38.19 to 52.19 and 72.91 to 86.91
+     - M5, M7
+   * - AHB, clocks, resets, scan, ``test_mode``
+     - west
+     - 128
+     - 0 to 92.88
+     - M4, M6
+
+The ``rr_`` pins lie under the two row-buffer channels and the ``po_``
+pins over the accumulator, so that each 256-bit flow crosses the block in
+one column. The east edge has no pins, and M8 and M9 carry only the power
+grid, as before. The pin map of the Pins section holds for releases 1.0
+to 2.3 only, and ``make check-pins`` against release 1.1 does not apply.
+The exact places are those of the block view. The sign-off's ``[frozen]``
+check found the ports and their order along each edge equal to release
+2.3's.
+
+Bumps
+-----
+
+The bump view is ``flow/bumps/cavally_egr_compact.bumps``, made from the
+new die by ``make compact-bumps``. The same 8 bumps stand at the same
+places, VDD at (25, 25), (125, 25), (75, 75) and (175, 75) um and VSS at
+the other four, with the same supply pins on M9 in the block view. The
+grid is fed from that view alone.
+
+Changes at the boundary
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.3
+     - Release 3.0
+   * - Die
+     - 198.18 x 99.09 um
+     - 185.976 x 92.88 um
+   * - Core
+     - 193.86 x 94.77 um
+     - 181.656 x 88.56 um
+   * - CTRL
+     - the spare flop ``spare_39_sdfh_1`` and spare gates, made in metal
+     - the synthesized register ``u_core_regs.share_off``, a scan flop in
+       a core chain
+   * - Scan chains
+     - 1,189, 1,191, 1,190, 1,189, 1,189, 1,190, 1,189 and 149 flops
+     - 4 core chains of 1,190, 3 of 1,189, and 149, 8,476 flops in all
+   * - Spare cells
+     - 2,343 in 60 clusters, 17 used
+     - 2,220 in 58 clusters, none used
+   * - Power at the workload
+     - 31.555 mW
+     - 31.592 mW
+   * - Setup at SS, hold at FF (sign-off)
+     - +35.9 ps, +12.5 ps
+     - +23.4 ps, +13.5 ps
+   * - Mean clock latency of ``core_clk`` at SS, TT, FF
+     - 275.1, 200.5, 159.0 ps
+     - 308.0, 224.3, 177.4 ps
+   * - Skew of ``core_clk`` at SS, worst clock edge
+     - 38.6 ps, 74.4 ps
+     - 35.2 ps, 77.6 ps
+   * - Tightest boundary paths, setup at SS
+     - north inputs +33.0 ps, north outputs +53.9 ps
+     - north inputs +23.1 ps, south inputs +23.4 ps, north outputs
+       +43.6 ps
+   * - Tightest boundary paths, hold at FF
+     - north inputs +21.5 ps
+     - north inputs +22.7 ps
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 1.91% and 1.92%
+     - 1.66% and 2.27% (``runs/ir_peak_excerpt_1200_compact.txt``)
+
+The boundary figures and latencies come from release 3.0's hand-off timing
+report (``runs/timing_excerpt_1200_compact.txt``), which also counts the
+232 spare flops as register clock pins reached by no clock and their open
+outputs among its 1,760 drivers without parasitics. The budgets at the
+ports are unchanged. A top that balances its tree to the block's clock
+latency must use release 3.0's, about 33 ps more than release 2.3's at
+SS. Every chain is stitched anew, so test patterns must be generated again
+for all eight.
+
+Spares
+------
+
+The spare list is ``doc/spares_1200_compact.tsv`` (written by ``make
+compact-spares-list``), with each cell's instance, kind, cluster, place
+and tie net. Each of the 58 clusters holds 4 SDFHx1, 6 NAND2x1, 4 NOR2x1,
+5 INVx1, 2 AOI22x1, 1 OAI22x1, 1 AOI21x1, 1 XOR2x1, 1 XNOR2x1 and
+4 BUFx2, 232 spare flops in all, beside 538 TIELOx1 tie cells. The spares
+were placed after the clock tree and are held fixed and dont_touch, with
+their inputs on tie nets, their outputs open and the flops' clock pins
+tied, outside the chains. Around every cell of the core logic a cluster
+lies within 14.66 um, around every cell of the control column a second
+one within 16.64 um, and the eighth nearest spare flop within 17.61 um. A
+metal-only change uses them as for release 2.2, with ``base_layers``
+frozen against release 3.0's ``final.def``.
 
 Known limits
 ============

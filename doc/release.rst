@@ -2,6 +2,156 @@
 Cavally-EGR release notes
 =========================
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.3's function laid out anew in the slot of
+186 x 93 um that the buffer's next die gives each engine, 12% smaller than
+the 198.18 x 99.09 um of releases 1.0 to 2.3. Its RTL, model and bench are
+release 2.3's. The RTL is release 2.1's patched sources with
+``eco/share_off_rtl.patch``, so CTRL is now a register synthesized in
+standard cells, and the bench is the locked bench with ``eco/bench.patch``
+and ``eco/share_off_bench.patch``, run at 833 ps. The clocks, constraints, port budgets, margins and power goal are
+release 2.3's. Nothing of release 2.3's layout is kept but the ports' edges
+and their order along each edge. The plan gives the outline, regions, pins
+and spares (Area recovery of the grade: a smaller outline).
+
+The release run and its commit are given below when made.
+
+The layout is made by ``make compact-final`` in ``build/g1200_compact``
+with the grade's settings, release 2.1's and those of
+``flow/settings_1200_compact/``, from a synthesis of its own at 833 ps.
+The flow takes under 3 minutes from synthesis to GDS at 4 threads. ``make
+compact-signoff`` runs the sign-off command with
+``signoff/cavally_egr_1200_compact.toml``, whose limits are release 2.1's
+with a die area of at most 17,298 um2, and ``make compact-checks`` runs the
+own checks, the views and their self-tests. The layout of commit 2227b26
+(``final.def`` SHA-256 0248c1182af0f432) gave SIGNOFF PASS with
+``--record`` (29 passed, five not applicable) and passed every own check
+(run record Area recovery: sign-off and checks).
+
+What changed from release 2.3:
+
+* A die of 185.976 x 92.88 um (3,444 sites by 344 rows, 17,273.5 um2) with
+  a core of 181.656 x 88.56 um, 2.16 um inside each edge.
+* The macros placed again in release 1.x's arrangement, with row-buffer
+  channels of 14.03 um and an accumulator channel of 20.02 um, which leave
+  a gap of 19.2 um beside the order queue.
+* The 776 ports on release 1.1's edges and in its order along each edge,
+  placed afresh for the new regions, and a block view of its own.
+* A bump view made again from the die
+  (``flow/bumps/cavally_egr_compact.bumps``), with the same 8 bumps in the
+  same places.
+* CTRL synthesized in standard cells. Its flop ``u_core_regs.share_off``
+  is a scan flop in a core chain, and no spare is used.
+* 58 clusters of spare cells (1,682 gates and flops, 232 of them SDFHx1,
+  and 538 TIELOx1 tie cells) placed after the clock tree as stage
+  ``6_spares``, held fixed and dont_touch, with their tie nets routed with
+  the design.
+
+Contents
+--------
+
+The same items as release 2.3, written by ``make compact-checks`` into
+``build/g1200_compact``: GDS, abstract LEF, netlist, SPEF, functional and
+scan-shift Liberty views at SS, TT and FF, the timing report of both modes
+at SS, TT and FF (``runs/timing_excerpt_1200_compact.txt``), the drop
+report at 1.25 times its own peak
+(``runs/ir_peak_excerpt_1200_compact.txt``), and the spare list
+(``doc/spares_1200_compact.tsv``). ``make check-views`` read the views back
+in all 12 steps. The outline, pins and block view are new, so ``make
+check-pins`` against release 1.1 does not apply. The sign-off's
+``[frozen]`` check passed ``ports`` and ``pin_order`` against release
+2.3's layout, and the floorplan check holds each port group to its edge
+and region. Test patterns must be generated again for every chain.
+
+Figures
+-------
+
+Figures marked with the run record come from the sign-off (run record
+Area recovery: sign-off and checks). The hand-off reports and own checks
+were run by ``make compact-checks`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Target
+     - Release 3.0
+   * - Die
+     - within 186 x 93 um, at most 17,298 um2
+     - 185.976 x 92.88 um, 17,273.5 um2 (run record)
+   * - Power at the sustained workload, SS
+     - at most 32.4 mW
+     - 31.592 mW, 20.55 mW of it in the macros (run record)
+   * - Setup slack, functional, SS, sign-off
+     - at least +15 ps
+     - +23.4 ps (run record)
+   * - Setup slack, functional, SS, hand-off parasitics
+     - no negative slack
+     - +13.3 ps
+   * - Hold slack, both modes, FF
+     - at least +5 ps
+     - +13.5 ps (run record)
+   * - Hold slack, both modes, SS
+     - at least +5 ps
+     - +33.4 ps (run record)
+   * - Clock skew and worst clock slew, SS
+     - 41.6 ps, 80 ps
+     - 35.2 ps, 77.6 ps
+   * - Static drop at 1.25 times peak, VDD / VSS
+     - at most 3%
+     - 1.66% / 2.27% (hand-off report)
+   * - Sustained rate and latency
+     - 8 cycles a row, at most 16 cycles
+     - 7.999 and 12 cycles (run record)
+   * - SLVT share
+     - at most 35%
+     - 3.8%
+   * - Utilization at the floorplan, placed, final
+     - 62.2% within 1, at most 75%
+     - 62.3%, 64.2%, 68.2%
+   * - Cells, synthesized and final
+     - at most 64,000
+     - 32,179 and 41,126
+   * - Spare reach, nearest cluster and second nearest in the control
+       column
+     - within 20 um
+     - 14.66 um and 16.64 um
+   * - DRC, LVS, coverage, mutants, gate-level runs
+     - as for release 2.3
+     - DRC 0 beyond the stock markers, LVS 7 of 7, coverage 99.57% / 98.75%, mutants 29 of 30 (control 19 of 20), gate-level 24 of 24
+
+Known limits
+------------
+
+The limits of release 2.3 on the function, the bench and the views hold.
+Those of its metal-only change (released logic without a load, cluster 39,
+CTRL's leaf) do not apply to a new layout. In addition:
+
+* Setup at SS is +23.4 ps, 8.4 ps above the margin and 12.5 ps below
+  release 2.3's. The worst path runs from ``u_row_buffer.grp_data[7]`` into
+  lane 0's alignment across the lane region, which is lower and fuller
+  than release 2.x's (run record Area recovery: spares, routing and
+  repair).
+* The worst clock-tree pin, the input of row-buffer bank 2's SRAM clock
+  buffer, is 77.6 ps at SS, 2.4 ps within 80 ps.
+* The hand-off parasitics read 11.5% more capacitance and 31% more
+  resistance than the sign-off's extraction, so the hand-off report reads
+  setup at +13.3 ps against +23.4 ps. The cause was not traced.
+* The drop on VSS at 1.25 times peak rose from release 2.3's 1.92% to
+  2.27% at about the same power. Its worst points are the SRAM clock
+  buffers of the first row-buffer channel, now 14 um wide, and no strap was
+  thinned.
+* The project's path and hand-off reports time the port budgets under the
+  router's timer, where the procedure that picks their reference register
+  chooses another one than the sign-off run does. Their port figures err
+  low (``po_ready`` +24.46 ps against +25.08 ps). The same choice
+  explains release 2.3's reading of +34.20 ps on that path against the
+  sign-off's +38.10 ps (design review CR-9).
+* The DRC deck ran on 38 of the die's 190 windows.
+
 Release 2.3
 ===========
 
@@ -160,8 +310,10 @@ The limits of release 2.2 hold. In addition:
   check's limit.
 * The change's path report reads +34.20 ps of setup at ``u_output.held[2]``
   on the sign-off parasitics, 1.7 ps under the sign-off's worst slack of
-  +35.9 ps, and the difference has not been explained (run record Sharing
-  switch: the change on release 2.2's layout).
+  +35.9 ps (run record Sharing switch: the change on release 2.2's layout).
+  The work on release 3.0 explained it: under the router's timer the port
+  budgets count from another reference register than in the sign-off run,
+  which times the same path at +38.10 ps (design review CR-9).
 
 Release 2.2
 ===========

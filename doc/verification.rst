@@ -1078,6 +1078,106 @@ release 2.3 with sharing on behaves as release 2.2 rests on the 12 runs and
 on the workload and latency figures. The 2,326 free spares have no
 function, and no run exercises them.
 
+Release 3.0
+===========
+
+Release 3.0 lays release 2.3's function out anew in a smaller outline. Its
+RTL is release 2.3's, release 2.1's patched sources with
+``eco/share_off_rtl.patch``, synthesized again at 833 ps, so CTRL is a
+register in standard cells and its flop ``u_core_regs.share_off`` stands in
+a core scan chain. The bench is release 2.3's: the locked bench of ``tb/``
+with ``eco/bench.patch`` and ``eco/share_off_bench.patch``, both locked
+now, run at ``+period_ns=0.833``. No run, case or model check was added.
+
+The sign-off with ``--record`` on the layout of commit 2227b26 gave these
+results (run record Area recovery: sign-off and checks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Result
+   * - Testbench on the RTL
+     - bench 16 of 16 items, FIGURE row_cycles 7.999 and latency_cycles 12
+   * - Gate-level simulation
+     - gatesim 24 of 24
+   * - Coverage
+     - Lines 99.57% (693 of 696), branches 98.75% (316 of 320)
+   * - Mutants
+     - 29 of 30 over all modules and 19 of 20 in control logic. The
+       survivors are those of every release at 833 ps,
+       ``egr_lane.sv:132`` and ``egr_order_queue.sv:130``
+   * - Equivalence
+     - ``equiv`` 6 of 6 against release 3.0's synthesized netlist (32,179
+       cells) and ``rtl`` 6 of 6 against the patched RTL
+   * - Ports
+     - ``frozen`` 2 of 2, the ports and their order along each edge equal
+       to release 2.3's ``final.def``
+
+The project's checks of release 3.0 take its own outline, slot, starting
+utilization and bump view. ``make compact-checks`` ran them on the routed
+layout, then ``make compact-checks-selftest`` and ``make
+compact-check-spares-selftest``, and each new rule was seen to fail on a
+bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On release 3.0
+     - Bad input that fails it
+   * - Floorplan check, slot rule
+     - PASS on the placed and the routed layout: die 185.976 x 92.880 um
+       from the origin within 186 x 93 um, channels 14.03, 14.03 and
+       20.02 um, every port on its side
+     - copies of the placed layout one site wider (186.054 um), one row
+       taller (93.270 um) and one site off the origin, each read with
+       settings whose outline is that die, so that the slot rule and not
+       the outline rule fails them
+   * - Utilization check
+     - PASS: 62.33% at the floorplan against the plan's 62.2% within 1,
+       the requirement's 54% reported beside it, 64.2% placed, 68.2% final
+     - the same layout with the requirement's 54% as the target
+   * - Drop report, bump view
+     - PASS: 1.661% VDD and 2.272% VSS at 1.25 times its peak of
+       31.781 mW
+     - release 1.x's bump view, made for a die of 198.180 x 99.090 um, and
+       the compact view less one bump
+   * - Spare check, on release 3.0's database before the spares
+     - PASS: 2,220 spares in 58 clusters, inputs on tie nets, outputs
+       open, reach 14.66 um and 16.64 um
+     - a copy with cluster 0 removed, and a copy with the output of
+       ``spare_0_nand2_0`` joined to a functional net
+   * - Clock check, leaf of a named flop
+     - PASS: ``u_core_regs.share_off`` on ``clknet_leaf_23_core_clk``,
+       18 sinks spread over 1.1 ps, clock pin slew 39.3 ps at SS.
+       ``core_clk`` skew 35.2 ps at SS (limit 41.6 ps), worst tree pin
+       77.6 ps (limit 80 ps), the 232 spare flops left out
+     - a named flop that is not in the layout, and a spare flop whose
+       clock pin is tied
+   * - Scan check
+     - PASS: 8 chains (4 of 1,190, 3 of 1,189, and 149), 8,476 flops, the
+       232 spare flops the only ones outside, shift simulation through
+       all 8 chains
+     - release 2.2's self-test (``make check-scan-spare-selftest``, in CI
+       on release 1.0's placed netlist)
+
+The other own checks passed too: Vt (3.8%), four-state reset, placement,
+the views read back in 12 of 12 steps and the hand-off timing report. In
+CI, the floorplan and utilization checks run on release 3.0's placed
+layout, which has no spares yet, so every scan flop must be in a chain
+there. Their self-tests need the routed layout, which CI does not build,
+so they run in ``make compact-checks`` outside CI.
+
+In CI release 3.0's sources go through lock and design only, since
+release 2.3's steps run the same bench and model on the same sources, and
+the sign-off runs the bench on release 3.0's own netlists. The spares have
+no function, and no run exercises them. No layout with ``LANES`` = 4 was
+made, glitch power is not counted, the crossing check does not search
+shift, the DRC deck ran on 38 of the die's 190 windows, and the SRAM views
+are typical only.
+
 Not covered
 ===========
 

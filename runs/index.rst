@@ -380,6 +380,56 @@ run did not record is left empty.
      - 0
      - 6,337
      - 27_share_off_signoff (same layout)
+   * - release 3.0, first floorplan
+     - before 2227b26
+     - floorplan, stopped with PPL-0093: each region's pins as one ordered group do not fit one layer
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28_compact_floorplan
+   * - release 3.0, floorplan and placement
+     - 2227b26
+     - placement, with congestion per layer and density maps
+     - +54.0 ps placed (ideal clocks), +29.8 ps after the tree
+     - 0
+     - +10.0 ps after the tree
+     - 0.099 (global placement)
+     -
+     -
+     - 28_compact_floorplan
+   * - release 3.0, route and repair
+     - 2227b26
+     - spares, detailed route, post-route repair, GDS
+     - +30.4 ps (flow)
+     - 0
+     - +9.8 ps (flow)
+     - 15 gcell edges over capacity at global route, each with free tracks
+     - 0 router violations
+     - 6,361
+     - 29_compact_route
+   * - release 3.0, first full sign-off
+     - 2227b26
+     - every check but record
+     - +23.4 ps
+     - 0
+     - +13.5 ps
+     -
+     - 0
+     - 6,361
+     - 30_compact_signoff
+   * - release 3.0, sign-off with --record
+     - d14e9b6
+     - SIGNOFF PASS (29 passed), rows cavally_egr-1200-compact; own checks, views, 31.592 mW
+     - +23.4 ps (+13.3 ps on the hand-off parasitics)
+     - 0
+     - +13.5 ps
+     -
+     - 0
+     - 6,361
+     - 30_compact_signoff
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -388,14 +438,16 @@ release 1.1 (rows ``cavally_egr-eco``), and by ``signoff run signoff/cavally_egr
 on the grade's layout of commit 30340af for release 2.0 (rows ``cavally_egr-1200``), and by
 ``signoff run signoff/cavally_egr_1200_low_power.toml --record`` on the layout of commit 32ebdbe for
 release 2.1 (rows ``cavally_egr-1200-low-power``), by ``signoff run signoff/cavally_egr_1200_spares.toml --record``
-for release 2.2 (rows ``cavally_egr-1200-spares``), and by ``signoff run
+for release 2.2 (rows ``cavally_egr-1200-spares``), by ``signoff run
 signoff/cavally_egr_1200_share_off.toml --record`` on the layout of commit 11842ad for release 2.3 (rows
-``cavally_egr-1200-share-off``).
+``cavally_egr-1200-share-off``), and by ``signoff run signoff/cavally_egr_1200_compact.toml --record`` on the
+layout of commit 2227b26 for release 3.0 (rows ``cavally_egr-1200-compact``).
 ``timing_excerpt_1200.txt`` and ``ir_peak_excerpt_1200.txt`` are the grade's hand-off timing and
 drop reports, ``timing_excerpt_1200_low_power.txt`` and ``ir_peak_excerpt_1200_low_power.txt``
-those of release 2.1, and ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excerpt_1200_spares.txt``
-those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``, and
-``timing_excerpt_1200_share_off.txt`` and ``ir_peak_excerpt_1200_share_off.txt`` those of release 2.3. ``eco_paths_excerpt.txt`` holds the paths that the change
+those of release 2.1, ``timing_excerpt_1200_spares.txt`` and ``ir_peak_excerpt_1200_spares.txt``
+those of release 2.2, copied by ``make spares-timing-excerpt`` and ``make spares-ir-excerpt``,
+``timing_excerpt_1200_share_off.txt`` and ``ir_peak_excerpt_1200_share_off.txt`` those of release 2.3, and
+``timing_excerpt_1200_compact.txt`` and ``ir_peak_excerpt_1200_compact.txt`` those of release 3.0. ``eco_paths_excerpt.txt`` holds the paths that the change
 of release 1.1 touches or sits beside, before and after, from ``make eco-paths``. ``share_off_paths_excerpt.txt`` holds the
 paths that release 2.3's change touches, before and after, from ``make share-off-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403

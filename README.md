@@ -10,7 +10,8 @@ eight SRAM macros, and is fed from its own bump array. Release 2.0 is its 1.2 GH
 the same slot, release 2.1 that grade with its power brought back within the power plan, and
 release 2.2 release 2.1 with spare cells in its base layers for later metal-only fixes. Release 2.3
 is the first such fix: release 2.2 with register CTRL, made in the metal layers from those spares,
-whose bit SHARE_OFF turns fetch sharing off.
+whose bit SHARE_OFF turns fetch sharing off. Release 3.0 is release 2.3's function laid out anew in
+the 186 x 93 um slot of the buffer's next die.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -20,7 +21,7 @@ south, the descriptor and lookup-order queue macros in the west third.
 
 ## Status
 
-Six releases stand side by side, and `make signoff` builds and signs off all six.
+Seven releases stand side by side, and `make signoff` builds and signs off all seven.
 
 Release 1.0, signed off at commit b0ca403. A `make signoff` from a clean checkout of that commit
 rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed, five not applicable), every own
@@ -141,6 +142,33 @@ routed nets (grey).
 
 The routed release 2.3 layout, drawn by `make share-off-doc-picture`.
 
+Release 3.0 is release 2.3's function laid out anew in the slot of 186 x 93 um that the buffer's
+next die gives each engine, 12% smaller than the 198.18 x 99.09 um of releases 1.0 to 2.3. Its
+RTL is release 2.3's patched sources, so CTRL is now a register synthesized in standard cells, and
+its flop stands in a core scan chain. `make compact-<target>` synthesizes it and lays it out in
+`build/g1200_compact` with the grade's constraints, release 2.1's settings and those of
+`flow/settings_1200_compact/`, and its configuration is `signoff/cavally_egr_1200_compact.toml`,
+whose limits are release 2.1's with a die area of at most 17,298 um2. The die is 185.976 x 92.88 um.
+The same 776 ports stand on the same edges in release 1.1's order along each edge, placed afresh
+for the new floorplan, so release 3.0 has a block view of its own. The bump view
+`flow/bumps/cavally_egr_compact.bumps` is made again from the die and holds the same 8 bumps in the
+same places. 2,220 spare cells in 58 clusters, 232 of them flops and 538 tie cells, are placed after
+the clock tree, held fixed and routed with the design, and `doc/spares_1200_compact.tsv` lists them.
+The plan (Area recovery of the grade: a smaller outline), `runs/28_compact_floorplan.rst`,
+`runs/29_compact_route.rst` and `runs/30_compact_signoff.rst` give the way there.
+
+Release 3.0's release run is given in the release notes.
+
+![Release 3.0 floorplan](doc/images/floorplan_1200_compact.png)
+
+Release 3.0's floorplan beside release 2.3's at one scale, drawn by `make compact-floorplan-picture`:
+die, core and slot outlines, macros with their halos, blocked gaps, pin groups, channel widths and
+bumps.
+
+![Release 3.0 layout](doc/images/layout_1200_compact.png)
+
+The routed release 3.0 layout, drawn by `make compact-doc-picture`.
+
 The verdict lines are in `runs/signoff_excerpt.txt`, the release notes in `doc/` give each
 release's contents and limits, and the run records in `runs/` give the way there.
 The list of open items is `tb/pending`, and it is empty.
@@ -162,31 +190,36 @@ column each figure names its run. [25] is the logic group of the sign-off on the
 f919430, whose hand-off reports are `runs/timing_excerpt_1200_share_off.txt` and
 `runs/ir_peak_excerpt_1200_share_off.txt`. [bench] is `make share-off-bench` with the bench patch of
 commit 11842ad. [27] is the full sign-off of commit
-11842ad (`runs/27_share_off_signoff.rst`). Release 2.1's hand-off reports
+11842ad (`runs/27_share_off_signoff.rst`). In the release 3.0 column each figure names its run too.
+[28] is the floorplan and placement of commit 2227b26 (`runs/28_compact_floorplan.rst`), and [29]
+its spares, routing and repair (`runs/29_compact_route.rst`). [30] is the sign-off of that layout
+with `--record`, run at commit d14e9b6, and `make compact-checks` on the same layout
+(`runs/30_compact_signoff.rst`), whose hand-off reports are `runs/timing_excerpt_1200_compact.txt`
+and `runs/ir_peak_excerpt_1200_compact.txt`. Release 2.1's hand-off reports
 are `runs/timing_excerpt_1200_low_power.txt` and `runs/ir_peak_excerpt_1200_low_power.txt`. The grade's hand-off reports are `runs/timing_excerpt_1200.txt`
 and `runs/ir_peak_excerpt_1200.txt`. The hand-off reports of release 1.0 are
 `runs/ir_peak_excerpt.txt` and `runs/timing_excerpt.txt`, and the integration notes in `doc/` give
 the figures that chip integration needs. The SRAM views are typical only, so every figure that
 rests on a macro is an estimate.
 
-| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) | release 2.2 (2.1 with spare cells) | release 2.3 (2.2 with CTRL in metal) |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func [26] (+25.4 ps on the hand-off parasitics [checks]), shift +4.35 ns [27] |
-| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 | 36 of 36 | slack check passes [26], 36 of 36 in the full sign-off [27] |
-| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes [26] |
-| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF | sdc and slack checks pass [26], north inputs +33.0 ps setup at SS, north outputs +53.9 ps, north inputs +21.5 ps hold at FF [checks] |
-| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 | 12 [bench] |
-| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 | 7.999 | 7.999 [bench] |
-| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) | the same (`make check-pins` [checks], `[frozen]` [25]) |
-| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final | 54.5% at the floorplan and 59.6% final, release 2.2's cells in their places (`[frozen]` [25]), utilization check passes [checks] |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) | the same, the 38 routed nets on M1 to M7, M8 and M9 unchanged (`[frozen]` [25]), routing check passes [26] |
-| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) | 3.6% (1,476 of 41,116) | 3.6% (1,476 of 41,116), release 2.2's cells (`[frozen]` [25]), Vt check passes [checks] |
-| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak [checks], sign-off 1.32% VDD, 1.22% VSS at peak [26] |
-| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | release 2.1's chains; the 240 spare flops stand outside them, clock pins tied | 8 chains with 8,476 flops, CTRL in chain 1 (1,191 flops), the 239 free spare flops outside [checks] |
-| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates | 273 clock gates | 273 clock gates, release 2.2's cells [25] |
-| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same | the same | 0 violations beyond the kit's stock markers, LVS 7 of 7 [27] |
-| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW | 31.55 mW (3 uW above release 2.1) | 31.555 mW (2 uW above release 2.2) [26] |
-| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final | 32,196 synthesized, 41,116 final (2,343 spare cells) | 32,179 synthesized again (the reference of `equiv`), 41,116 final with 17 spares in use [25] |
+| target (the requirements, Targets) | required | release 1.0 | release 1.1 | release 2.0 (1.2 GHz) | release 2.1 (1.2 GHz, power recovered) | release 2.2 (2.1 with spare cells) | release 2.3 (2.2 with CTRL in metal) | release 3.0 (2.3's function in the 186 x 93 um slot) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS (27 ps uncertainty, 5% OCV) | 909 ps, slack >= 0 (+15 ps planned) | +40.8 ps func, +4.33 ns shift | +40.8 ps func, +4.33 ns shift | 833 ps: +35.3 ps func (+22.4 ps on the hand-off parasitics), +4.34 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func (+25.4 ps on the hand-off parasitics), +4.37 ns shift | 833 ps: +35.9 ps func [26] (+25.4 ps on the hand-off parasitics [checks]), shift +4.35 ns [27] | 833 ps: +23.4 ps func (+13.3 ps on the hand-off parasitics), shift +4.37 ns [30] |
+| fabric clock 400 MHz, scan shift 100 MHz | slack >= 0 | 36 of 36 slack items pass (func and shift at SS, TT, FF) | 36 of 36 | 36 of 36 | 36 of 36 | 36 of 36 | slack check passes [26], 36 of 36 in the full sign-off [27] | 36 of 36 slack items pass (func and shift at SS, TT, FF) [30] |
+| hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes [26] | +13.5 ps at FF, +33.4 ps at SS, both modes [30] |
+| port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF | sdc and slack checks pass [26], north inputs +33.0 ps setup at SS, north outputs +53.9 ps, north inputs +21.5 ps hold at FF [checks] | sdc and slack checks pass, north inputs +23.1 ps setup at SS, north outputs +43.6 ps, north inputs +22.7 ps hold at FF [30] |
+| latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 | 12 [bench] | 12 [30] |
+| sustained rate, random bags among 16 open | 8.0 cycles a row | 8.000 (`+test=workload`) | 8.000 | 7.999 | 7.999 | 7.999 | 7.999 [bench] | 7.999 [30] |
+| outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) | the same (`make check-pins` [checks], `[frozen]` [25]) | 185.976 x 92.88 um (2.002) within the 186 x 93 um slot [28], 17,273.5 um2, floorplan check and `goals` pass [30] |
+| starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final | 54.5% at the floorplan and 59.6% final, release 2.2's cells in their places (`[frozen]` [25]), utilization check passes [checks] | 62.3% at the floorplan (the plan's 62.2% within 1; the slot fixes the die, the requirement's 54% sized release 1.x's outline), 64.2% placed, 68.2% final [30] |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) | the same, the 38 routed nets on M1 to M7, M8 and M9 unchanged (`[frozen]` [25]), routing check passes [26] | 0 router violations [29], routing check passes, no signal wire above M7 [30] |
+| SLVT share | <= 35% of cells | 3.1% (1,199 of 39,036) | 3.1% (1,199 of 39,053) | 4.6% (1,806 of 39,387) | 3.8% (1,476 of 38,773) | 3.6% (1,476 of 41,116) | 3.6% (1,476 of 41,116), release 2.2's cells (`[frozen]` [25]), Vt check passes [checks] | 3.8% (1,577 of 41,126), Vt check passes [30] |
+| static IR drop | <= 3% at 1.25 x peak | 1.83% VDD, 1.80% VSS (`make ir-report`); sign-off 1.31% at peak | 1.83% VDD, 1.80% VSS; sign-off 1.31% | 2.31% VDD, 2.23% VSS at 1.25 x its own peak; sign-off 1.66% | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak | 1.91% VDD, 1.92% VSS at 1.25 x its own peak [checks], sign-off 1.32% VDD, 1.22% VSS at peak [26] | 1.66% VDD, 2.27% VSS at 1.25 x its own peak, sign-off 1.23% VDD, 1.57% VSS at peak [30] |
+| full scan | every flop in a chain | 8 chains: 7 x 1,189 on core_clk, 149 on fabric_clk | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | 3 core chains of 1,190, 4 of 1,189, 149 | release 2.1's chains; the 240 spare flops stand outside them, clock pins tied | 8 chains with 8,476 flops, CTRL in chain 1 (1,191 flops), the 239 free spare flops outside [checks] | 8 chains with 8,476 flops (4 core chains of 1,190, 3 of 1,189, 149), CTRL's flop among them, the 232 spare flops outside, clock pins tied [30] |
+| clock gating | register banks behind clock gates | 120 clock gates in the netlist | the same | the same | 273 clock gates | 273 clock gates | 273 clock gates, release 2.2's cells [25] | release 2.3's RTL synthesized again, `equiv` and `rtl` 6 of 6 [30] |
+| DRC and LVS | no class beyond a stock block's | 0 violations beyond the kit's stock markers, LVS passes | the same | the same | the same | the same | 0 violations beyond the kit's stock markers, LVS 7 of 7 [27] | 0 violations beyond the kit's stock markers, LVS 7 of 7 [30] |
+| power at the sustained workload, SS | release 2.1 at most 32.4 mW | 30.67 mW | 30.67 mW | 33.43 mW | 31.55 mW | 31.55 mW (3 uW above release 2.1) | 31.555 mW (2 uW above release 2.2) [26] | 31.592 mW (release 2.3: 31.555 mW) [30] |
+| cells | at most 64,000 | 31,271 synthesized, 39,036 final | 31,767 resynthesized, 39,053 final | 31,859 synthesized, 39,387 final | 32,196 synthesized, 38,773 final | 32,196 synthesized, 41,116 final (2,343 spare cells) | 32,179 synthesized again (the reference of `equiv`), 41,116 final with 17 spares in use [25] | 32,179 synthesized, 41,126 final (2,220 spare cells) [30] |
 
 Other figures of release 1.0: clock latency 268 ps and skew 34 ps at SS, clock slew 27 ps, port skew
 22 ps, wire length 253,819 um, power 30.7 mW (18.9 mW of it in the macros at the figures of the
@@ -205,7 +238,20 @@ within 17.3 um in the control column, power 3 uW above release 2.1 (2.2 uW of it
 [checks], port skew of `core_clk` 16.1 ps at SS and clock slew 47.0 ps at TT [26], 17 spares in use
 and 2,326 free with the reach of release 2.2 [checks], CTRL's D +109.5 ps of setup at SS and its scan
 input +26.45 ps of hold at FF (`runs/share_off_paths_excerpt.txt`), line and branch coverage and
-mutants 99.57% lines and 98.75% branches, mutants 29 of 30 (control 19 of 20) [27].
+mutants 99.57% lines and 98.75% branches, mutants 29 of 30 (control 19 of 20) [27]. Release 2.3's
+figures of CTRL's leaf now come from the clock check (`make share-off-check-clocks`), which reports
+the leaf of a named flop, in place of a query run once: `spare_39_sdfh_1` on
+`clknet_leaf_42_core_clk`, 16 sinks arriving at 259.1 to 263.4 ps at SS (spread 4.3 ps), the flop
+at 259.5 ps with a clock pin slew of 39.6 ps. Release 3.0: `core_clk` skew 35.2 ps at SS, 26.7 ps at
+TT and 23.8 ps at FF, latency 285.7 to 320.9 ps at SS, worst clock-tree pin 77.6 ps at SS at the
+input of row-buffer bank 2's SRAM clock buffer, CTRL's flop `u_core_regs.share_off` on
+`clknet_leaf_23_core_clk` with 18 sinks spread over 1.1 ps, the flop at 294.7 ps with a clock pin
+slew of 39.3 ps at SS (26.3 ps at TT, 19.9 ps at FF) (all by the clock check), port skew of
+`core_clk` 13.3 ps at SS and clock slew 47.9 ps at TT, wire length 251,998 um, every core cell within
+14.66 um of a spare cluster and 16.64 um of a second one in the control column, line coverage 99.57%
+(693 of 696), branch coverage 98.75% (316 of 320), mutants 29 of 30 (control 19 of 20) with the
+survivors of release 2.3 [30], and the eighth nearest spare flop within 17.61 um of every cell of
+the control column (release 2.2: 24.69 um, `make compact-spare-reach`).
 
 ## Known limits
 
@@ -249,6 +295,18 @@ mutants 99.57% lines and 98.75% branches, mutants 29 of 30 (control 19 of 20) [2
   its sinks rose from 35 ps to at most 43 ps. A lookup in flight across a CTRL write may share or
   fetch (the interface specification, CTRL write against lookups). The limits above on mutants and
   on the SRAM views hold for release 2.3 too.
+- Release 3.0: setup at SS is +23.4 ps, 8.4 ps above the +15 ps margin and 12.5 ps below release
+  2.3's. Its worst path runs from the row buffer (`u_row_buffer.grp_data[7]`) into lane 0's alignment
+  across the lane region, which is lower and denser than in release 2.x. The worst clock-tree pin
+  (77.6 ps) is 2.4 ps within 80 ps. The hand-off parasitics read 11.5% more capacitance and 31% more
+  resistance than sign-off's extraction, for a cause not traced, so the hand-off report gives
+  +13.3 ps against +23.4 ps. The drop at 1.25 x peak is 2.27% on VSS, higher than release 2.3's
+  1.92% at about the same power, with its worst points at the row-buffer SRAM clock buffers, and the
+  grid's straps were not thinned. The project's path and hand-off reports time the port budgets under
+  the router's timer, where the procedure that picks their reference register chooses another one than
+  the sign-off run does, so they err low (`po_ready` +24.46 ps against +25.08 ps, design review CR-9).
+  The sign-off DRC ran on 38 of the die's 190 windows. The limits above on mutants and on the SRAM
+  views hold for release 3.0 too.
 - Release 1.1: the bench checks ERR_REUSE exactly in its `reuse` run only, and elsewhere leaves
   bit 5 out of the comparison after a lookup that may have waited. The reference model has no
   cycles, and the three-cycle delay from a wait to the bit is not checked (the verification plan,
@@ -319,10 +377,28 @@ ones, and the pin check), `share-off-bench` (the patched bench on the patched RT
 `share-off-paths` (every endpoint that the changed nets reach, before and after the change),
 `share-off-picture` (the picture of the change) and `share-off-list` (the spare list with each
 spare's role). `make share-off-bench-selftest` and `make share-off-check-spares-selftest` show the
-bench and the spare check failing on bad copies. `make signoff` runs the releases' chains side by
-side, three at a time: 1.0 then 1.1, 2.0, and 2.1 then 2.2 then 2.3.
+bench and the spare check failing on bad copies. `make signoff` makes release 2.3's layout first and
+then runs the releases' chains side by side, four at a time: 1.0 then 1.1, 2.0, 2.1 then 2.2 then
+2.3, and 3.0.
 Reports and excerpts stay under `build/`, and `make timing-excerpt` and `make ir-excerpt` (with a
 release's prefix) copy a release's excerpt into `runs/`.
+
+For release 3.0, CI also runs `ci-compact` beside the other steps: the sign-off command on its
+sources (lock and design, `compact-front`), its synthesis, Vt check and equivalence with the RTL
+(`compact-synth`, `compact-check-vt-synth`, `compact-equiv-synth`), its flow through placement
+(`compact-ci-place`), equivalence of the placed netlist (`compact-equiv-place`), the early sign-off on
+the placed layout (`compact-early`), and the floorplan and utilization checks on that placement
+(`compact-ci-check-floorplan`, `compact-ci-check-utilization`). CI's time with these steps is given
+in the release notes. `make compact-<target>` makes any target of the release's rules for release
+3.0, in `build/g1200_compact` with 4 threads: `compact-final` (the layout to GDS), `compact-spares`
+(the stage that places the spares after the clock tree), `compact-signoff`, `compact-checks` (the own
+checks, and the self-tests of the slot, utilization, drop-view and spare checks),
+`compact-report-place` (timing and congestion per layer of a stage before routing, named by
+`REPORT_STAGE`), `compact-density` (the placement density against release 2.1's),
+`compact-floorplan-picture`, `compact-spares-list` (the spare list) and `compact-spare-reach` (the
+reach of a spare gate and of the eighth nearest spare flop in the control column). In `make signoff`
+release 3.0 is a chain of its own, which starts after release 2.3's layout is made, because its
+sign-off holds its pin order to that layout.
 
 The project needs the installed sign-off command `signoff`, OpenROAD and KLayout with the ASAP7
 platform, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
@@ -339,7 +415,7 @@ which also says which tool runs each step.
 | `constraints/` | the functional and shift-mode constraints, of release 1.x and of the 1.2 GHz grade |
 | `eco/` | the RTL, model and bench patches and the change list for the routed database, of release 1.1 and of release 2.3 (`share_off_*`) |
 | `low_power/` | release 2.1: the clock-gating patch over release 1.1's RTL |
-| `flow/` | the layout stages, the release 1.1 change stages, the release 2.2 spare stages, the release 2.3 change stages, the settings by stage of the grade and of releases 2.1 to 2.3, the bump and pin views and their generators |
+| `flow/` | the layout stages, the release 1.1 change stages, the release 2.2 spare stages, the release 2.3 change stages, the settings by stage of the grade and of releases 2.1 to 3.0, the bump and pin views and their generators |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
