@@ -16,7 +16,16 @@ release 2.3's. Nothing of release 2.3's layout is kept but the ports' edges
 and their order along each edge. The plan gives the outline, regions, pins
 and spares (Area recovery of the grade: a smaller outline).
 
-The release run and its commit are given below when made.
+Release 3.0 is commit ffb58e7. A ``make signoff`` from a clean checkout of
+that commit (101 min, release 2.3's layout first, then four chains side by
+side at 4 threads each) rebuilt releases 1.0 to 2.3 bit for bit with
+SIGNOFF PASS for each, built release 3.0 to the ``final.def`` of commit
+2227b26 (SHA-256 0248c1182af0f432) with SIGNOFF PASS (30 passed, ``lock``
+and ``record`` among them), passed every own check on all seven layouts
+and left the checkout unmodified. ``signoff run
+signoff/cavally_egr_1200_compact.toml --release`` on the same build gave
+SIGNOFF PASS with nothing open. CI ran 51 steps with 0 failed in
+20 min 19 s at that commit.
 
 The layout is made by ``make compact-final`` in ``build/g1200_compact``
 with the grade's settings, release 2.1's and those of

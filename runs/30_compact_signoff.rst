@@ -180,3 +180,18 @@ hand-off parasitics read 11.5% more capacitance and 31% more resistance
 than the sign-off's over the common nets, which was not traced further.
 Both effects make the project's figures lower than the sign-off's, so they
 hide no miss, and the reports stand as they are (design review CR-9).
+
+Release run
+-----------
+
+The release run is a ``make signoff`` from a clean checkout of commit
+ffb58e7 (101 min 27 s): release 2.3's layout first, whose sign-off holds
+release 3.0's pin order, then the seven releases' chains four at a time at
+4 threads each. It rebuilt releases 1.0 to 2.3 bit for bit with SIGNOFF
+PASS for each, built release 3.0 to the same ``final.def``
+(0248c1182af0f432) with SIGNOFF PASS (30 passed, ``lock`` and ``record``
+among them), passed ``make compact-checks`` and every other release's own
+checks, and left the checkout unmodified. ``signoff run
+signoff/cavally_egr_1200_compact.toml --release`` on that build followed.
+CI from a clean clone of the same commit with an empty HOME passed 51
+steps, 0 failed, in 20 min 19 s beside the release run.

@@ -430,6 +430,16 @@ run did not record is left empty.
      - 0
      - 6,361
      - 30_compact_signoff
+   * - release 3.0, clean checkout
+     - ffb58e7
+     - full sign-off of the seven releases (101 min), own checks, release bars of release 3.0
+     - +23.4 ps
+     - 0
+     - +13.5 ps
+     -
+     - 0
+     - 6,361
+     - 30_compact_signoff (same layout)
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -452,5 +462,5 @@ of release 1.1 touches or sits beside, before and after, from ``make eco-paths``
 paths that release 2.3's change touches, before and after, from ``make share-off-paths``. ``signoff_excerpt.txt``
 holds the verdict lines of the release runs, a ``make signoff`` from a clean checkout of b0ca403
 (release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1), of
-0705628 (release 2.2) and of 9f06559 (release 2.3),
+0705628 (release 2.2), of 9f06559 (release 2.3) and of ffb58e7 (release 3.0),
 each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.

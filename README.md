@@ -157,7 +157,16 @@ the clock tree, held fixed and routed with the design, and `doc/spares_1200_comp
 The plan (Area recovery of the grade: a smaller outline), `runs/28_compact_floorplan.rst`,
 `runs/29_compact_route.rst` and `runs/30_compact_signoff.rst` give the way there.
 
-Release 3.0's release run is given in the release notes.
+Release 3.0 is commit ffb58e7. A `make signoff` from a clean checkout of that commit (101 min, with
+release 2.3's layout made first and then four chains side by side at 4 threads each) rebuilt releases
+1.0 to 2.3 bit for bit (`final.def` SHA-256 5ad15166442fec27, 817c65d951a24a0a, 71d701070b9f5b4b,
+6ecceee4aafc7180, 9b5cf4238a10f3f2, ccc140a5364c25ab) with SIGNOFF PASS for each (29, 30, 29, 29, 30
+and 30 checks passed, lock among them), built release 3.0 to GDS (`final.def` SHA-256
+0248c1182af0f432, the layout of commit 2227b26) and gave SIGNOFF PASS for
+`signoff/cavally_egr_1200_compact.toml` (30 passed, four not applicable), every own check passed on
+all seven layouts, and the checkout was left unmodified. `signoff run
+signoff/cavally_egr_1200_compact.toml --release` on the same build gave SIGNOFF PASS with nothing
+open.
 
 ![Release 3.0 floorplan](doc/images/floorplan_1200_compact.png)
 
@@ -388,8 +397,9 @@ sources (lock and design, `compact-front`), its synthesis, Vt check and equivale
 (`compact-synth`, `compact-check-vt-synth`, `compact-equiv-synth`), its flow through placement
 (`compact-ci-place`), equivalence of the placed netlist (`compact-equiv-place`), the early sign-off on
 the placed layout (`compact-early`), and the floorplan and utilization checks on that placement
-(`compact-ci-check-floorplan`, `compact-ci-check-utilization`). CI's time with these steps is given
-in the release notes. `make compact-<target>` makes any target of the release's rules for release
+(`compact-ci-check-floorplan`, `compact-ci-check-utilization`). With them CI runs 51 steps: 20 min 19 s
+from a clean clone with an empty HOME at ffb58e7, beside the release run of `make signoff`, and
+16 min 35 s at d14e9b6, beside a sign-off run. `make compact-<target>` makes any target of the release's rules for release
 3.0, in `build/g1200_compact` with 4 threads: `compact-final` (the layout to GDS), `compact-spares`
 (the stage that places the spares after the clock tree), `compact-signoff`, `compact-checks` (the own
 checks, and the self-tests of the slot, utilization, drop-view and spare checks),
