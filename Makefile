@@ -288,7 +288,8 @@ signoff-release:
 	exit $$status
 
 # what CI runs on every landing, for release 1.0, the release 1.1 sources, the speed grade and releases 2.1 and 2.2; steps on a
-# placed layout are counted failed, not retried, once its placement fails
+# placed layout are counted failed, not retried, once its placement fails. Coverage and mutants run on release 3.0's
+# sources, the shipped design (compact-front), and release 1.0's sources get lock, design and bench.
 CI_STEPS = ci-front eco-front eco-bench-on-1.0 lane-test-mutant synth check-vt-synth equiv-synth
 CI_PLACED_STEPS = equiv-place early check-floorplan check-placed check-utilization ci-scan ci-scan-spare-selftest ci-xprop \
 	ci-pins-selftest
@@ -369,7 +370,7 @@ ci-compact:
 
 .PHONY: ci-front ci-place ci-scan ci-scan-spare-selftest ci-xprop ci-pins-selftest
 ci-front: $(MACRO_POWER_LIBS)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) --only lock,design,bench
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 

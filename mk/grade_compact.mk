@@ -61,10 +61,10 @@ compact-spares: compact-source
 compact-%: compact-source
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
-# the sources alone, as CI judges them
+# the sources alone, as CI judges them: the shipped RTL and its bench, with coverage and mutants
 compact-front: compact-source $(MACRO_POWER_LIBS)
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/compact_front \
-		--only lock,design
+		--only lock,design,bench,coverage,mutants
 
 compact-signoff: compact-source
 	$(MAKE) --no-print-directory signoff-run $(COMPACT_VARS)
