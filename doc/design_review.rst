@@ -59,8 +59,8 @@ section.
        first rows preferred while a drain waits, a lane stall only after
        512 cycles.
      - ``+test=workload``, FIGURE row_cycles of at most 8.0 with lookups
-       to random bags among 16 open (8.000 on seeds 1 to 4 at RTL
-       aab81fd). ``+test=order``, bags finishing far out of open order.
+       to random bags among 16 open and rows back within 20 to 60 cycles
+       (8.000 on seeds 1 to 4 at RTL aab81fd). ``+test=order``, bags finishing far out of open order.
    * - DR-3
      - Lookups A0, B0, A1 arrive and B0's row is late. A1's last beat
        enters with the lanes idle, bag A oldest and output ready, but A1

@@ -94,10 +94,10 @@ Resets
      - Minimum low time
    * - ``core_rst_n``
      - ``core_clk``
-     - 40 ``fabric_clk`` cycles and 100 ns, with both clocks running
+     - 40 cycles of each clock and 100 ns, with both clocks running
    * - ``fabric_rst_n``
      - ``fabric_clk``
-     - 40 ``fabric_clk`` cycles and 100 ns, with both clocks running
+     - 40 cycles of each clock and 100 ns, with both clocks running
 
 Both resets are active low and may be asserted and released
 asynchronously. Each is synchronized by two flops of its own clock, so its

@@ -374,8 +374,8 @@ Row return
 A row returns as four beats with the tag of its request. Beat n carries
 elements 16n to 16n+15, element 16n+i in ``rr_data[16*i +: 16]``.
 ``rr_last`` is 1 on the fourth beat and 0 on the others. Rows may return in
-any order. The partner sends the four beats of a row together, but the
-engine places every beat by its slot's own beat count.
+any order. Beats of different rows may interleave, and ``rr_valid`` may be
+0 between beats. The engine places every beat by its slot's own beat count.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +530,8 @@ intake, and no later lookup passes it, until the bag has left, and then
 opens the bag again at the end of the open order. While it waits at the
 filter it sets ERR_REUSE (see Registers). The bag can leave only
 after every bag opened before it has closed and left. If the closing lookup
-of such an older bag comes behind the waiting lookup, no bag can leave, and
+of such an older bag comes behind the waiting lookup, no bag from that older
+bag on in the open order can leave, and
 ``lk_ready`` stays low until a core reset. The engine does not resolve this
 host error, and ERR_REUSE stays set while it lasts.
 
@@ -665,7 +666,9 @@ equals FETCH_COUNT + SHARE_COUNT + ERR_LOOKUP_COUNT.
        every cycle of the wait
 
 Every ERR_STATUS bit stays set until software writes 1 to it or the core
-domain is reset.
+domain is reset. A beat transferred at the edge that starts core cycle n
+sets ERR_TAG or ERR_FRAMING in cycle n + 3, and a lookup whose error is
+found at the filter in cycle n sets its bit in cycle n + 3.
 
 Release 1.1 has ERR_REUSE and release 1.0 does not. In release 1.0 bit 5
 reads 0 and ignores writes, and a lookup waits for its closed bag without
@@ -787,7 +790,9 @@ switch).
 
 The host's rule for row updates follows from this. A lookup returns the
 row as read by its own fetch or by a fetch of the same row that was already
-outstanding when the lookup was accepted. After the host has written a row
+outstanding when the lookup was accepted. A fetch is outstanding from the
+acceptance of the lookup that issues it until the transfer of its fourth
+beat. After the host has written a row
 in DRAM, a lookup sees the new data once every fetch of that row that was
 outstanding at the write has returned. A descriptor write of the table
 ends every sharing at once, so a lookup accepted after it always fetches
@@ -927,7 +932,7 @@ happen one cycle after the domain leaves reset.
 Minimum length
 --------------
 
-Each reset pin must stay low for at least 40 ``fabric_clk`` cycles and at
+Each reset pin must stay low for at least 40 cycles of each clock and at
 least 100 ns, with both clocks running. At the functional frequencies these
 are the same, 40 fabric cycles or 110 core cycles. The longest chain that
 a reset must clear is a fabric reset that meets a bridge transfer:

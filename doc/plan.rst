@@ -529,8 +529,16 @@ starts an even-parity cycle and at edge 4 otherwise.
 The count is therefore 12 cycles at most, against the requirement of 16.
 The bench's latency run (``+test=latency``, RTL at aab81fd) measures 12
 cycles for a bag of three rows and 11 for a bag of one row, and reports
-FIGURE latency_cycles 12. With the output stalled while a bag finishes,
-its first beat is presented 14 cycles after its last row beat. A drained
+FIGURE latency_cycles 12. ``po_ready`` does not delay the first beat:
+with it at 0 and no earlier beat waiting, ``po_valid`` rises at the same
+edge, since the output register loads whenever ``po_valid`` is 0. A copy of
+the latency run with the output stalled while its first two bags finish
+gives the three-row bag's figure unchanged at both parities of group 0 (11
+or 12 cycles), and 11 or 12 cycles for the one-row bag
+(``runs/31_spec_measure.rst``). The latency run's
+stalled case reads 14 cycles because it releases the bag's two rows one
+after the other, so the lanes still reduce the first row when the last
+beat enters; with 60 idle cycles between the two it reads 12. A drained
 bag takes longer, because its drain reads begin only after the
 write of its group 7, so the drain is never the path that the requirement
 measures.
@@ -545,16 +553,75 @@ return port carries a row in 4 cycles, twice the lanes' rate. Every lookup
 is reduced, shared or not, so sharing saves DRAM traffic but no lane
 cycles.
 
-With 32 slots in use and one row consumed every 8 cycles, the rate holds
-while the round trip from request to last beat stays under 32 x 8 = 256
-core cycles (233 ns). The lookup-order queue holds 64 lookups, 512 cycles
-of work.
+A slot is taken at the filter, before its request leaves, and is released
+only once the row's last group has been read (Reorder and lanes), well
+after the row's last beat. At one row every 8 cycles the 32 slots turn over
+every 256 cycles, so the rate holds only while a slot's whole holding time,
+the round trip and the time from the first beat to the last group read,
+stays under 256 cycles. With every row back 250 cycles after its request
+the measured rate is one row every 8.40 cycles, a holding time of about
+269 cycles. Closed bags that wait to leave in open order also hold bag
+numbers, and with short bags all 16 numbers are often held, so that no
+lookup can be offered. The lookup-order queue holds 64 lookups, 512 cycles
+of work, and covers short gaps only.
 
 The bench's sustained run (``+test=workload``) offers lookups to random bags
-among the 16 open, returns rows within 20 to 60 cycles, and measures the
-cycles per accepted lookup over a window of 8,000 lookups. It reports
-FIGURE row_cycles 8.000 on seeds 1 to 4 (RTL at aab81fd, bench at
-a402a3e), so drains cost no lane cycles.
+among the 16 open, bags of 1 to 8 lookups, returns rows within 20 to 60
+cycles, and measures the cycles per accepted lookup over a window of 8,000
+lookups. It reports FIGURE row_cycles 8.000 on release 1.0 and 7.999 on
+release 3.0 at seed 1, so drains cost no lane cycles. The rate of one row
+every 8 cycles is measured only with rows back within 20 to 60 cycles.
+
+At longer round trips it is missed. A copy of the bench that takes the DRAM
+latency, the bag length and the reuse share as settings
+(``make spec-measure``, ``runs/31_spec_measure.rst``, seeds 1 to 3) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Traffic, rows back after
+     - release 1.0 (909 ps)
+     - release 3.0 (833 ps)
+   * - bench's run, bags of 1 to 8, 20 to 60 cycles
+     - 8.000, 8.000, 8.000
+     - 7.999, 7.993, 8.000
+   * - bench's run, 40 to 140 cycles
+     - 8.008, 8.006, 8.013
+     - 8.024, 8.010, 8.009
+   * - bench's run, 250 cycles
+     - 9.528, 9.305, 9.123
+     - 9.417, 9.190, 9.268
+   * - bags of 20 to 60, no reuse, 100 cycles
+     - 8.001, 8.001, 8.000
+     - 8.000, 8.000, 8.000
+   * - the same, 150 cycles
+     - 8.003, 8.001, 8.001
+     - 8.000, 8.000, 8.001
+   * - the same, 200 cycles
+     - 8.000, 8.008, 8.000
+     - 8.048, 8.000, 8.013
+   * - the same, 230 cycles
+     - 8.021, 8.015, 8.055
+     - 8.171, 8.091, 8.055
+   * - the same, 250 cycles
+     - 8.400, 8.400, 8.395
+     - 8.399, 8.403, 8.405
+   * - the same, 40 to 140 cycles
+     - 8.000, 8.001, 8.001
+     - 8.000, 8.002, 8.000
+   * - the same, 60 to 200 cycles
+     - 8.001, 8.005, 8.008
+     - 8.000, 8.003, 8.003
+
+With bags of 20 to 60 lookups the rate is within 0.003 cycles of 8 while
+rows return within 150 cycles of their request, and within 0.008 at
+random round trips of 40 to 140 and 60 to 200 cycles; it falls from 200
+cycles on, where slots run out. With the bench's bags of 1 to 8 lookups it
+is 8.006 to 8.024 cycles a row already at 40 to 140 cycles, because all bag
+numbers are held by closed bags waiting to leave in open order: no lookup
+could be offered in 8,168 to 33,757 of the window's 64,000 cycles, against
+2,403 to 3,706 at 20 to 60 cycles.
 
 Protocol model findings
 =======================

@@ -58,7 +58,8 @@ under 40 seconds. The runs are chosen by ``+test=NAME``.
        cycles and the output always ready. Prints FIGURE row_cycles over a
        window of 8,000 lookups (goal at most 8.0), and FIGURE
        sustained_start_ns and sustained_end_ns, the window from which the
-       power run takes its activity.
+       power run takes its activity. The rate is measured at these round
+       trips only; at longer ones it is missed (the plan, Throughput).
    * - ``latency``
      - The latency case of the requirement, for a three-row bag and a
        one-row bag, the case where another bag's row is late, and the
@@ -146,8 +147,9 @@ Sign-off inserts mutants into the RTL: 30 drawn over all modules, of which
 the runs must catch 26, and 20 in control logic, of which they must catch
 14. This check runs from the first landing whose testbench passes, and a
 surviving mutant is answered with a better test. Line and branch coverage
-of all runs together must reach 90%. Coverage has run in CI since the RTL
-freeze (commit aab81fd).
+of all runs together must reach 90%. CI runs bench, coverage and mutants on
+the shipped design, release 3.0's sources with its sign-off configuration
+(``make compact-front``), and the bench alone on release 1.0's sources.
 
 Equivalence
 ===========

@@ -440,6 +440,16 @@ run did not record is left empty.
      - 0
      - 6,361
      - 30_compact_signoff (same layout)
+   * - bench measurements of the specification's figures (rate at longer round trips, stalled output, interleaved beats)
+     - f9c4c02
+     - RTL simulation, releases 1.0 and 3.0
+     -
+     -
+     -
+     -
+     -
+     -
+     - 31_spec_measure
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and
@@ -464,3 +474,6 @@ holds the verdict lines of the release runs, a ``make signoff`` from a clean che
 (release 1.0), of b18e530 (release 1.1), of 0645f1a (release 2.0), of 7b8c584 (release 2.1), of
 0705628 (release 2.2), of 9f06559 (release 2.3) and of ffb58e7 (release 3.0),
 each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.
+``spec_measure.tsv`` is the table of every run of ``make spec-measure``, written by ``make
+spec-measure-record`` at commit f9c4c02 on release 1.0's and release 3.0's sources
+(``31_spec_measure.rst``).
