@@ -115,19 +115,22 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl -- $(SS_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS)
 
-# equivalence
-equiv-synth: $(BUILD)/equiv/synth/pass
+# equivalence, in the release's own check folder, so that releases checked side by side share no folder and no
+# release takes another's pass for its own
+EQUIV_DIR = $(CHECK_DIR)/equiv
 
-$(BUILD)/equiv/synth/pass: $(SYNTH_NETLIST)
+equiv-synth: $(EQUIV_DIR)/synth/pass
+
+$(EQUIV_DIR)/synth/pass: $(SYNTH_NETLIST)
 	rm -f $@
-	$(call equivalence,$(BUILD)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,0)
+	$(call equivalence,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,0)
 	touch $@
 
-equiv-place: $(BUILD)/equiv/place/pass
+equiv-place: $(EQUIV_DIR)/place/pass
 
-$(BUILD)/equiv/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	rm -f $@
-	$(call equivalence,$(BUILD)/equiv/place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,1)
+	$(call equivalence,$(EQUIV_DIR)/place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,1)
 	touch $@
 
 # constraints and taps on the placed layout
@@ -320,37 +323,41 @@ endef
 
 # Release 2.3's steps read only its patched sources, so they run beside the others, after the sources and
 # libraries that both read are made. Release 3.0's steps read the same sources, with a synthesis and layout of
-# their own, and run beside them too.
+# their own, and run beside them too. The grade's steps and release 2.1's compare their pins with release 1.0's
+# placed layout, so they start once release 1.0's steps are done, side by side: every release checks in folders of
+# its own.
 CI_SHARE_OFF_STEPS = share-off-front share-off-model share-off-bench-on-2.2
-CI_SHARE_OFF_LOG = $(BUILD)/ci_share_off.log
 CI_COMPACT_STEPS = compact-front compact-synth compact-check-vt-synth compact-equiv-synth
 CI_COMPACT_PLACED_STEPS = compact-equiv-place compact-early compact-ci-check-floorplan compact-ci-check-utilization
-CI_COMPACT_LOG = $(BUILD)/ci_compact.log
+
+# $(call ci_counts,BRANCH): adds the counts that the branch's log ends with, or one failure without them
+define ci_counts
+	cat $(BUILD)/$(1).log; \
+	counts=$$(grep -E "^$(1): [0-9]+ passed, [0-9]+ failed$$" $(BUILD)/$(1).log) \
+		|| { counts="$(1): 0 passed, 1 failed"; echo "FAILED: $(1) ended without its counts"; }; \
+	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4))
+endef
 
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory $(MACRO_POWER_LIBS) $(CELL_MODELS) eco-source low-power-source share-off-source \
 		>$(BUILD)/ci_sources.log 2>&1 || { cat $(BUILD)/ci_sources.log; echo "0 passed, 1 failed"; exit 1; }
 	@passed=0; failed=0; \
-	$(MAKE) --no-print-directory ci-share-off >$(CI_SHARE_OFF_LOG) 2>&1 & share_off=$$!; \
-	$(MAKE) --no-print-directory ci-compact >$(CI_COMPACT_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-share-off >$(BUILD)/ci-share-off.log 2>&1 & share_off=$$!; \
+	$(MAKE) --no-print-directory ci-compact >$(BUILD)/ci-compact.log 2>&1 & compact=$$!; \
 	$(call ci_group,$(CI_STEPS),ci-place,$(CI_PLACED_STEPS)); \
-	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
+	$(MAKE) --no-print-directory ci-grade >$(BUILD)/ci-grade.log 2>&1 & grade=$$!; \
 	$(call ci_group,$(CI_LOW_POWER_STEPS),low-power-ci-place,$(CI_LOW_POWER_PLACED_STEPS)); \
+	wait $$grade; \
+	$(call ci_counts,ci-grade); \
 	wait $$share_off; \
-	cat $(CI_SHARE_OFF_LOG); \
-	counts=$$(grep -E "^ci-share-off: [0-9]+ passed, [0-9]+ failed$$" $(CI_SHARE_OFF_LOG)) \
-		|| { counts="ci-share-off: 0 passed, 1 failed"; echo "FAILED: ci-share-off ended without its counts"; }; \
-	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
+	$(call ci_counts,ci-share-off); \
 	wait $$compact; \
-	cat $(CI_COMPACT_LOG); \
-	counts=$$(grep -E "^ci-compact: [0-9]+ passed, [0-9]+ failed$$" $(CI_COMPACT_LOG)) \
-		|| { counts="ci-compact: 0 passed, 1 failed"; echo "FAILED: ci-compact ended without its counts"; }; \
-	set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
+	$(call ci_counts,ci-compact); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-share-off
+.PHONY: ci-share-off ci-grade
 ci-share-off:
 	@passed=0; failed=0; \
 	for step in $(CI_SHARE_OFF_STEPS); do \
@@ -359,6 +366,12 @@ ci-share-off:
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "ci-share-off: $$passed passed, $$failed failed"
+
+# release 2.0: the grade's sources, synthesis and equivalence, its placement, early sign-off and checks
+ci-grade:
+	@passed=0; failed=0; \
+	$(call ci_group,$(CI_GRADE_STEPS),grade-ci-place,$(CI_GRADE_PLACED_STEPS)); \
+	echo "ci-grade: $$passed passed, $$failed failed"
 
 # release 3.0: its sources, synthesis and equivalence, its layout through placement with the early sign-off,
 # and the floorplan and utilization checks on that placement
@@ -401,4 +414,4 @@ doc-picture: $(FINAL_DEF) flow/picture.tcl
 		PICTURE_RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEW_DIR)
+	rm -rf $(SYNTH_DIR) $(CHECK_DIR) $(VIEW_DIR)
