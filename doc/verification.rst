@@ -1172,9 +1172,11 @@ layout, which has no spares yet, so every scan flop must be in a chain
 there. Their self-tests need the routed layout, which CI does not build,
 so they run in ``make compact-checks`` outside CI.
 
-In CI release 3.0's sources go through lock and design only, since
-release 2.3's steps run the same bench and model on the same sources, and
-the sign-off runs the bench on release 3.0's own netlists. The spares have
+In CI release 3.0's sources go through lock, design, bench, coverage and
+mutants with release 3.0's own sign-off configuration (``make
+compact-front``), so coverage and mutants are judged on the RTL that is
+shipped; release 1.0's sources go through lock, design and bench. The
+sign-off runs the bench on release 3.0's own netlists. The spares have
 no function, and no run exercises them. No layout with ``LANES`` = 4 was
 made, glitch power is not counted, the crossing check does not search
 shift, the DRC deck ran on 38 of the die's 190 windows, and the SRAM views

@@ -450,6 +450,16 @@ run did not record is left empty.
      -
      -
      - 31_spec_measure
+   * - CI with coverage and mutants on release 3.0's sources, and a folder of its own for each release's equivalence
+     - 7a5c1eb, a1b1873
+     - CI, clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32_ci_shipped_design
 
 ``signoff.csv`` is the sign-off command's record of the main figures, written by
 ``signoff run signoff/cavally_egr.toml --record`` on the layout of build/r2 for release 1.0, and

@@ -392,7 +392,7 @@ For release 2.3, CI also runs the sign-off command on its patched sources (lock,
 833 ps, `make share-off-front`), the model's tests and scenarios with SHARE_OFF (`make
 share-off-model`), and the patched bench on release 2.2's RTL, which must fail at its first access to
 CTRL (`make share-off-bench-on-2.2`). These three need only the patched sources, which CI makes
-first, so they run beside the other steps, and CI takes 16 min 3 s (42 steps, from a clean clone with an empty HOME at ff78e4e) in all. `make share-off-<target>`
+first, so they run beside the other steps. `make share-off-<target>`
 makes any target of the release's rules for release 2.3, in `build/g1200_share_off` with 4 threads:
 `share-off-layout` (the change on a copy of release 2.2's routed database), `share-off-signoff`,
 `share-off-checks` (release 2.2's checks with the list of free spares, the spare check with the used
@@ -411,9 +411,12 @@ command on its sources (lock, design, bench at 833 ps, coverage and mutants, `co
 (`compact-synth`, `compact-check-vt-synth`, `compact-equiv-synth`), its flow through placement
 (`compact-ci-place`), equivalence of the placed netlist (`compact-equiv-place`), the early sign-off on
 the placed layout (`compact-early`), and the floorplan and utilization checks on that placement
-(`compact-ci-check-floorplan`, `compact-ci-check-utilization`). With them CI runs 51 steps: 20 min 19 s
-from a clean clone with an empty HOME at ffb58e7, beside the release run of `make signoff`, and
-16 min 35 s at d14e9b6, beside a sign-off run. `make compact-<target>` makes any target of the release's rules for release
+(`compact-ci-check-floorplan`, `compact-ci-check-utilization`). CI runs four lines side by side:
+release 1.0's steps and then release 2.1's, the grade's steps once release 1.0's are done (both
+compare their pins with its placed layout), release 2.3's steps, and release 3.0's; each release
+checks in folders of its own. CI runs 51 steps, 0 failed, in 24 min 59 s from a clean clone with an
+empty HOME at a1b1873 (39 min 47 s on the same machine at 73a254c, before coverage and mutants moved
+to release 3.0's sources, `runs/32_ci_shipped_design.rst`). `make compact-<target>` makes any target of the release's rules for release
 3.0, in `build/g1200_compact` with 4 threads: `compact-final` (the layout to GDS), `compact-spares`
 (the stage that places the spares after the clock tree), `compact-signoff`, `compact-checks` (the own
 checks, and the self-tests of the slot, utilization, drop-view and spare checks),
