@@ -19,7 +19,7 @@ MEASURE_RELEASES = 1.0 3.0
 # the latency run as it is and with its first two bags one cycle later (the other parity of group 0), each also with
 # the output stalled while those bags finish, and with 60 idle cycles between the stalled bag's two rows; the
 # sustained run with beats of two rows interleaved, also with idle cycles between beats.
-MEASURE_RATE_SEEDS = 1 2 3
+MEASURE_RATE_SEEDS = $(shell seq 1 32)
 MEASURE_RATE_RUNS = \
 	bench-20-60:+test=workload \
 	bench-40-140:+test=workload,+latency_min=40,+latency_max=140 \
