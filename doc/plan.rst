@@ -558,9 +558,10 @@ only once the row's last group has been read (Reorder and lanes), well
 after the row's last beat. At one row every 8 cycles the 32 slots turn over
 every 256 cycles, so the rate holds only while a slot's whole holding time,
 the round trip and the time from the first beat to the last group read,
-stays under 256 cycles. With every row back 250 cycles after its request
-the measured rate is one row every 8.40 cycles, a holding time of about
-269 cycles. Closed bags that wait to leave in open order also hold bag
+stays under 256 cycles. With bags of 20 to 60 lookups and every row back
+250 cycles after its request the measured rate is one row every 8.39 to
+8.50 cycles, a holding time of at least about 269 cycles (32 x 8.39).
+Closed bags that wait to leave in open order also hold bag
 numbers, and with short bags all 16 numbers are often held, so that no
 lookup can be offered. The lookup-order queue holds 64 lookups, 512 cycles
 of work, and covers short gaps only.
@@ -569,12 +570,18 @@ The bench's sustained run (``+test=workload``) offers lookups to random bags
 among the 16 open, bags of 1 to 8 lookups, returns rows within 20 to 60
 cycles, and measures the cycles per accepted lookup over a window of 8,000
 lookups. It reports FIGURE row_cycles 8.000 on release 1.0 and 7.999 on
-release 3.0 at seed 1, so drains cost no lane cycles. The rate of one row
-every 8 cycles is measured only with rows back within 20 to 60 cycles.
+release 3.0 at seed 1, and 7.996 to 8.001 and 7.993 to 8.004 over seeds 1
+to 32, so drains cost no lane cycles that the measure can show. Over 8,000
+lookups the figure moves by about 0.01 with the lookups held in the intake
+and the lookup-order queue, which the window counts before the lanes take
+them; figures below 8, which the lanes cannot reach, show it. With bags of
+1 to 8 lookups the rate of one row every 8 cycles is measured only with
+rows back within 20 to 60 cycles.
 
 At longer round trips it is missed. A copy of the bench that takes the DRAM
 latency, the bag length and the reuse share as settings
-(``make spec-measure``, ``runs/31_spec_measure.rst``, seeds 1 to 3) gives:
+(``make spec-measure``, ``runs/31_spec_measure.rst``) gives, over seeds 1
+to 32:
 
 .. list-table::
    :header-rows: 1
@@ -584,44 +591,46 @@ latency, the bag length and the reuse share as settings
      - release 1.0 (909 ps)
      - release 3.0 (833 ps)
    * - bench's run, bags of 1 to 8, 20 to 60 cycles
-     - 8.000, 8.000, 8.000
-     - 7.999, 7.993, 8.000
+     - 7.996 to 8.001
+     - 7.993 to 8.004
    * - bench's run, 40 to 140 cycles
-     - 8.008, 8.006, 8.013
-     - 8.024, 8.010, 8.009
+     - 7.992 to 8.030
+     - 7.999 to 8.030
    * - bench's run, 250 cycles
-     - 9.528, 9.305, 9.123
-     - 9.417, 9.190, 9.268
+     - 9.100 to 9.543
+     - 9.123 to 9.601
    * - bags of 20 to 60, no reuse, 100 cycles
-     - 8.001, 8.001, 8.000
-     - 8.000, 8.000, 8.000
+     - 8.000 to 8.011
+     - 8.000 to 8.008
    * - the same, 150 cycles
-     - 8.003, 8.001, 8.001
-     - 8.000, 8.000, 8.001
+     - 8.000 to 8.021
+     - 8.000 to 8.026
    * - the same, 200 cycles
-     - 8.000, 8.008, 8.000
-     - 8.048, 8.000, 8.013
+     - 8.000 to 8.054
+     - 8.000 to 8.089
    * - the same, 230 cycles
-     - 8.021, 8.015, 8.055
-     - 8.171, 8.091, 8.055
+     - 8.009 to 8.137
+     - 8.006 to 8.171
    * - the same, 250 cycles
-     - 8.400, 8.400, 8.395
-     - 8.399, 8.403, 8.405
+     - 8.394 to 8.483
+     - 8.394 to 8.498
    * - the same, 40 to 140 cycles
-     - 8.000, 8.001, 8.001
-     - 8.000, 8.002, 8.000
+     - 7.999 to 8.004
+     - 8.000 to 8.003
    * - the same, 60 to 200 cycles
-     - 8.001, 8.005, 8.008
-     - 8.000, 8.003, 8.003
+     - 8.000 to 8.017
+     - 8.000 to 8.009
 
-With bags of 20 to 60 lookups the rate is within 0.003 cycles of 8 while
-rows return within 150 cycles of their request, and within 0.008 at
-random round trips of 40 to 140 and 60 to 200 cycles; it falls from 200
-cycles on, where slots run out. With the bench's bags of 1 to 8 lookups it
-is 8.006 to 8.024 cycles a row already at 40 to 140 cycles, because all bag
-numbers are held by closed bags waiting to leave in open order: no lookup
-could be offered in 8,168 to 33,757 of the window's 64,000 cycles, against
-2,403 to 3,706 at 20 to 60 cycles.
+With bags of 20 to 60 lookups the rate is within 0.03 cycles of 8 while
+rows return within 150 cycles of their request, also at random round trips
+of 40 to 140 and 60 to 200 cycles; it falls from 200 cycles on, where slots
+run out: up to 8.09 cycles at 200 cycles, 8.17 at 230 and 8.39 to 8.50 at
+250. With the bench's bags of 1 to 8 lookups it is 7.992 to 8.030 cycles a
+row already at 40 to 140 cycles, above 8.004 (the highest figure at 20 to
+60 cycles) in 46 of the 64 runs, because all bag numbers are held by closed
+bags waiting to leave in open order: no lookup could be offered in 6,848 to
+35,531 of the window's 64,000 cycles, against 2,067 to 4,466 at 20 to 60
+cycles. At 250 cycles it is 9.10 to 9.60.
 
 Protocol model findings
 =======================

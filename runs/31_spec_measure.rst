@@ -16,19 +16,25 @@ has it, and runs it in Verilator on two sets of sources:
 
 Every run must end ``BENCH PASS`` with its figure, or the target fails.
 The table of every run is ``runs/spec_measure.tsv``, written by ``make
-spec-measure-record`` at commit f9c4c02 (about 13 min with both bench builds
-at 8 threads, about 4.5 min for the runs alone; an earlier run of the same runs gave the same
-table). With the defaults the copy gives the locked
-bench's figures: row_cycles 8.000 (release 1.0) and 7.999 (release 3.0) at
-seed 1, as the sign-off runs report.
+spec-measure-record`` at commit fabcfd4 with the rate runs on seeds 1 to 32
+(778 runs, 54 min 50 s: the two bench builds side by side at 4 threads
+each, then the runs one after the other). Its first recording, at commit
+f9c4c02, ran seeds 1 to 3 (about 13 min), and an earlier run of those runs
+gave the same table; the 32-seed run reads the same figures on seeds 1 to
+3. With the defaults the copy gives the locked bench's figures: row_cycles
+8.000 (release 1.0) and 7.999 (release 3.0) at seed 1, as the sign-off runs
+report.
 
 Sustained rate at longer round trips
 ------------------------------------
 
 Cycles per accepted lookup over the bench's window of 8,000 lookups, seeds
-1, 2 and 3. "bench's run" is ``+test=workload`` with its DRAM latency alone
-changed (``+latency_min``, ``+latency_max``); "bags of 20 to 60" is the
-same run with bags of 20 to 60 lookups and no reuse of recent rows.
+1 to 32: the lowest figure, the median (the 17th of 32) and the highest,
+each extreme with its seed (the first seed, or the last for the highest,
+where several tie). "bench's run" is ``+test=workload`` with its
+DRAM latency alone changed (``+latency_min``, ``+latency_max``); "bags of
+20 to 60" is the same run with bags of 20 to 60 lookups and no reuse of
+recent rows.
 
 .. list-table::
    :header-rows: 1
@@ -38,50 +44,59 @@ same run with bags of 20 to 60 lookups and no reuse of recent rows.
      - release 1.0
      - release 3.0
    * - bench's run, 20 to 60 cycles (as locked)
-     - 8.000, 8.000, 8.000
-     - 7.999, 7.993, 8.000
+     - 7.996 (8), 8.000, 8.001 (25)
+     - 7.993 (2), 8.000, 8.004 (24)
    * - bench's run, 40 to 140 cycles
-     - 8.008, 8.006, 8.013
-     - 8.024, 8.010, 8.009
+     - 7.992 (28), 8.009, 8.030 (12)
+     - 7.999 (11), 8.010, 8.030 (19)
    * - bench's run, 250 cycles
-     - 9.528, 9.305, 9.123
-     - 9.417, 9.190, 9.268
+     - 9.100 (18), 9.348, 9.543 (31)
+     - 9.123 (25), 9.365, 9.601 (24)
    * - bags of 20 to 60, 100 cycles
-     - 8.001, 8.001, 8.000
-     - 8.000, 8.000, 8.000
+     - 8.000 (3), 8.000, 8.011 (11)
+     - 8.000 (1), 8.000, 8.008 (16)
    * - bags of 20 to 60, 150 cycles
-     - 8.003, 8.001, 8.001
-     - 8.000, 8.000, 8.001
+     - 8.000 (8), 8.001, 8.021 (29)
+     - 8.000 (1), 8.001, 8.026 (6)
    * - bags of 20 to 60, 200 cycles
-     - 8.000, 8.008, 8.000
-     - 8.048, 8.000, 8.013
+     - 8.000 (1), 8.001, 8.054 (29)
+     - 8.000 (2), 8.004, 8.089 (21)
    * - bags of 20 to 60, 230 cycles
-     - 8.021, 8.015, 8.055
-     - 8.171, 8.091, 8.055
+     - 8.009 (9), 8.042, 8.137 (29)
+     - 8.006 (11), 8.054, 8.171 (1)
    * - bags of 20 to 60, 250 cycles
-     - 8.400, 8.400, 8.395
-     - 8.399, 8.403, 8.405
+     - 8.394 (15), 8.414, 8.483 (13)
+     - 8.394 (5), 8.405, 8.498 (23)
    * - bags of 20 to 60, 40 to 140 cycles
-     - 8.000, 8.001, 8.001
-     - 8.000, 8.002, 8.000
+     - 7.999 (18), 8.000, 8.004 (20)
+     - 8.000 (1), 8.001, 8.003 (27)
    * - bags of 20 to 60, 60 to 200 cycles
-     - 8.001, 8.005, 8.008
-     - 8.000, 8.003, 8.003
+     - 8.000 (4), 8.001, 8.017 (23)
+     - 8.000 (1), 8.002, 8.009 (17)
 
-Every run ended ``BENCH PASS``: the bench only reports the figure. The goal
-of 8.0 is missed by the bench's run on every seed at 40 to 140 cycles.
+Every run ended ``BENCH PASS``: the bench only reports the figure. Part of
+the spread from seed to seed, about 0.01, is the measure's own: the window
+counts accepted lookups, and acceptance runs ahead of the lanes
+by the lookups held in the intake and the lookup-order queue (up to 64 in
+the queue), which differ between the window's two ends. Figures below 8,
+which the lanes cannot reach, show it: down to 7.993 at 20 to 60 cycles
+and 7.992 at 40 to 140. The bench's run at 40 to 140 cycles reads above
+8.004, the highest figure at 20 to 60 cycles, in 25 of 32 runs on release
+1.0 and 21 of 32 on release 3.0, with medians of 8.009 and 8.010 against
+8.000: the goal of 8.0 is missed there, by about 0.01 cycles a row, the
+size of the measure's own spread.
 
 Two limits show. With bags of 20 to 60 lookups the generator nearly always
-finds an open bag (no lookup offered in 0 to 1,627 of the 64,000 cycles),
-and the
-rate falls only from 200 cycles on: at 250 cycles one slot is freed every
-8.40 cycles, so a slot is held about 32 x 8.40 = 269 cycles from the filter
-to its row's last group read, 19 cycles more than the round trip, and the
-32 slots run out. With the bench's bags of 1 to 8 lookups the bag numbers
-run out first: no lookup could be offered in 8,168 to 33,757 of the
-window's 64,000 cycles at 40 to 140 cycles (2,403 to 3,706 at 20 to 60),
-because all 16 bag numbers were held by closed bags waiting to leave in
-open order, and the 64 queued lookups did not cover every gap. The plan's
+finds an open bag (no lookup offered in 0 to 1,678 of the 64,000 cycles,
+at most 610 up to 150 cycles), and the rate falls from 200 cycles on: at
+250 cycles the best seeds free one slot every 8.39 cycles, so a slot is
+held about 32 x 8.39 = 269 cycles from the filter to its row's last group
+read, 19 cycles more than the round trip, and the 32 slots run out. With
+the bench's bags of 1 to 8 lookups the bag numbers run out first: no lookup
+could be offered in 6,848 to 35,531 of the window's 64,000 cycles at 40 to
+140 cycles (2,067 to 4,466 at 20 to 60), because all 16 bag numbers were
+held by closed bags waiting to leave in open order, and the 64 queued
+lookups did not cover every gap. The plan's
 earlier bound of 256 cycles counted the round trip alone. Meeting the rate
 at these round trips would take an RTL change; the documents now quote the
 rate with the round trip at which it was measured (the plan, Throughput;
@@ -144,7 +159,8 @@ Interleaved row beats
 ``+interleave=1`` makes the copy's DRAM model alternate the beats of two
 rows whenever a second row is due while one is being sent, and
 ``+beat_gap_percent=25`` adds idle cycles between beats. The sustained run
-passed on every seed on both releases, with every pooled sum checked:
+passed on every seed, 1 to 32, on both releases, with every pooled sum
+checked (lowest and highest over the seeds):
 
 .. list-table::
    :header-rows: 1
@@ -154,17 +170,17 @@ passed on every seed on both releases, with every pooled sum checked:
      - release 1.0
      - release 3.0
    * - interleaved, row_cycles
-     - 8.000, 8.000, 8.000
-     - 8.011, 8.000, 8.008
+     - 7.999 to 8.009
+     - 7.995 to 8.011
    * - interleaved, beats sent while another row was part-sent
-     - 10,696, 10,898, 10,756
-     - 10,888, 10,992, 10,808
+     - 10,374 to 11,028
+     - 10,408 to 11,012
    * - interleaved with beat gaps, row_cycles
-     - 7.999, 7.999, 8.000
-     - 8.000, 7.995, 8.000
+     - 7.999 to 8.005
+     - 7.993 to 8.004
    * - interleaved with beat gaps, beats sent while another row was part-sent
-     - 12,840, 12,772, 12,758
-     - 12,874, 12,624, 12,568
+     - 12,362 to 13,064
+     - 12,494 to 13,066
 
 The first version of the interleaving left a part-sent row in the model
 when no other row started, and those runs ended ``BENCH FAIL`` (no drain, a

@@ -441,7 +441,7 @@ run did not record is left empty.
      - 6,361
      - 30_compact_signoff (same layout)
    * - bench measurements of the specification's figures (rate at longer round trips, stalled output, interleaved beats)
-     - f9c4c02
+     - f9c4c02, fabcfd4 (seeds 1 to 32)
      - RTL simulation, releases 1.0 and 3.0
      -
      -
@@ -485,5 +485,5 @@ holds the verdict lines of the release runs, a ``make signoff`` from a clean che
 0705628 (release 2.2), of 9f06559 (release 2.3) and of ffb58e7 (release 3.0),
 each of which gave SIGNOFF PASS, and of ``signoff run --release`` on each build.
 ``spec_measure.tsv`` is the table of every run of ``make spec-measure``, written by ``make
-spec-measure-record`` at commit f9c4c02 on release 1.0's and release 3.0's sources
+spec-measure-record`` at commit fabcfd4 (rate runs on seeds 1 to 32) on release 1.0's and release 3.0's sources
 (``31_spec_measure.rst``).

@@ -220,8 +220,8 @@ rests on a macro is an estimate.
 | hold (8 ps uncertainty) | slack >= 0 (+5 ps planned) | +9.30 ps at FF, +33.9 ps at SS, both modes | +10.16 ps at FF, +37.2 ps at SS | +13.2 ps at FF, +29.7 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes | +12.5 ps at FF, +27.8 ps at SS, both modes [26] | +13.5 ps at FF, +33.4 ps at SS, both modes [30] |
 | port budgets (north 450/480 ps, south 330 ps, west 1.1 ns) | as stated | sdc and slack checks pass, worst port 9.3 ps hold at FF | sdc and slack checks pass | sdc and slack checks pass, north inputs +33.9 ps setup at SS, worst port hold +13.6 ps at FF | sdc and slack checks pass, north inputs +31.7 ps setup at SS, north outputs +41.8 ps, worst port hold +19.2 ps at FF | sdc and slack checks pass, north inputs +32.0 ps setup at SS, north outputs +42.1 ps, north inputs +20.4 ps hold at FF | sdc and slack checks pass [26], north inputs +33.0 ps setup at SS, north outputs +53.9 ps, north inputs +21.5 ps hold at FF [checks] | sdc and slack checks pass, north inputs +23.1 ps setup at SS, north outputs +43.6 ps, north inputs +22.7 ps hold at FF [30] |
 | latency, last row beat to first pooled beat | <= 16 cycles | 12 (`+test=latency`) | 12 | 12 | 12 | 12 | 12 [bench] | 12 [30] |
-| sustained rate, random bags among 16 open, measured with rows back within 20 to 60 cycles of their request (`+test=workload`) | 8.0 cycles a row | 8.000 | 8.000 | 7.999 | 7.999 | 7.999 | 7.999 [bench] | 7.999 [30] |
-| the same run with rows back within 40 to 140 cycles, and 250 cycles (`make spec-measure`, seeds 1 to 3) | 8.0 cycles a row | missed: 8.006 to 8.013, and 9.12 to 9.53 [31] | not measured | not measured | not measured | not measured | not measured; release 3.0's sources and period | missed: 8.009 to 8.024, and 9.19 to 9.42 [31] |
+| sustained rate, random bags among 16 open, measured with rows back within 20 to 60 cycles of their request (`+test=workload`; seed 1 in the sign-off runs, seeds 1 to 32 in `make spec-measure`) | 8.0 cycles a row | 8.000 at seed 1, 7.996 to 8.001 over seeds 1 to 32 [31] | 8.000 at seed 1 | 7.999 at seed 1 | 7.999 at seed 1 | 7.999 at seed 1 | 7.999 at seed 1 [bench] | 7.999 at seed 1 [30], 7.993 to 8.004 over seeds 1 to 32 [31] |
+| the same run with rows back within 40 to 140 cycles, and 250 cycles (`make spec-measure`, seeds 1 to 32) | 8.0 cycles a row | missed: 7.992 to 8.030, above 8.004 in 25 of 32 runs, and 9.10 to 9.54 [31] | not measured | not measured | not measured | not measured | not measured; release 3.0's sources and period | missed: 7.999 to 8.030, above 8.004 in 21 of 32 runs, and 9.12 to 9.60 [31] |
 | outline | near 2:1, long edges north and south | 198.18 x 99.09 um (2.000), 19,637.7 um2 | the same (frozen) | the same (`make check-pins`) | the same (`make check-pins`) | the same (`make check-pins`, `[frozen]`) | the same (`make check-pins` [checks], `[frozen]` [25]) | 185.976 x 92.88 um (2.002) within the 186 x 93 um slot [28], 17,273.5 um2, floorplan check and `goals` pass [30] |
 | starting utilization | 54% | 53.9% at the floorplan (55.5% placed, 58.4% final) | 58.4% final | 54.2% at the floorplan (55.7% placed, 58.5% final) | 54.5% at the floorplan (56.0% placed, 58.2% final) | 54.5% at the floorplan and 56.0% placed (release 2.1's), 59.6% final | 54.5% at the floorplan and 59.6% final, release 2.2's cells in their places (`[frozen]` [25]), utilization check passes [checks] | 62.3% at the floorplan (the plan's 62.2% within 1; the slot fixes the die, the requirement's 54% sized release 1.x's outline), 64.2% placed, 68.2% final [30] |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes, no signal wire above M7 | the same | the same | the same | the same; tie nets on M1 and M2, M3 to M7 unchanged (`[frozen]`) | the same, the 38 routed nets on M1 to M7, M8 and M9 unchanged (`[frozen]` [25]), routing check passes [26] | 0 router violations [29], routing check passes, no signal wire above M7 [30] |
@@ -320,8 +320,9 @@ the control column (release 2.2: 24.69 um, `make compact-spare-reach`).
   The sign-off DRC ran on 38 of the die's 190 windows. The limits above on mutants and on the SRAM
   views hold for release 3.0 too.
 - The sustained rate of one row every 8 cycles is measured only with rows back within 20 to 60
-  cycles of their request. With rows back within 40 to 140 cycles the bench's run reads 8.006 to
-  8.024 cycles a row on releases 1.0 and 3.0, and with rows back after 250 cycles 9.12 to 9.53: a
+  cycles of their request. With rows back within 40 to 140 cycles the bench's run reads 7.992 to
+  8.030 cycles a row over seeds 1 to 32 on releases 1.0 and 3.0, above 8.004 (the highest figure at
+  20 to 60 cycles) in 46 of the 64 runs, and with rows back after 250 cycles 9.10 to 9.60: a
   miss. With the bench's bags of 1 to 8 lookups, all 16 bag numbers are often held by closed bags
   that wait to leave in open order, so no lookup can be offered, and beyond about 200 cycles the
   32 slots, each held from the filter until its row's last group is read, run out (the plan,
@@ -357,8 +358,8 @@ SDC) into `build/views`, and `make check-views` reads them back. `make ir-report
 `make model` runs the protocol models, outside CI. `make spec-measure`, also outside CI, runs a copy
 of the bench that takes the DRAM latency, the bag length, the reuse share, interleaved row beats and
 a stalled output as settings (`tests/cases/bench_measure.patch`; the locked bench stays as it is) on
-release 1.0's and release 3.0's sources, and `make spec-measure-record` writes its table to
-`runs/spec_measure.tsv`.
+release 1.0's and release 3.0's sources, the rate runs on seeds 1 to 32 (about 55 min), and `make
+spec-measure-record` writes its table to `runs/spec_measure.tsv`.
 
 For release 2.0, CI also runs the sign-off command on the grade's sources (lock, design, bench at
 833 ps), its synthesis, equivalence of its synthesized and placed netlists with the RTL, its flow
